@@ -1,0 +1,132 @@
+Pickering PNA interface
+=======================
+
+This is what the block shows at its ports and registers. The numeric results
+that the registers return are defined in the specification (*Pickering PNA
+specification*, section Numeric definition).
+
+Ports
+-----
+
+=====================  ===  =====  ========  ===================================
+Port                   Dir  Width  Clock     Use
+=====================  ===  =====  ========  ===================================
+clk_wb                 in   1                wideband ADC clock, 137.5 MHz
+clk_nb                 in   1                precision ADC clock, 100 MHz
+rst_n                  in   1                datapath reset, active low
+smp_data               in   64     clk_core  ``{q1, i1, q0, i0}``, signed
+smp_valid              in   1      clk_core  sample present
+smp_gate               in   1      clk_core  pulse gate
+scan_clk               in   1                scan shift clock, 25 MHz
+scan_mode              in   1                test mode, static in function
+scan_en                in   1                scan shift enable
+scan_in                in   8      scan_clk  chain inputs
+scan_out               out  8      scan_clk  chain outputs
+pclk                   in   1                APB clock, 50 MHz
+presetn                in   1                APB reset, active low
+apb_psel               in   1      pclk
+apb_penable            in   1      pclk
+apb_pwrite             in   1      pclk
+apb_paddr              in   12     pclk      byte address, bits 1:0 ignored
+apb_pwdata             in   32     pclk
+apb_pstrb              in   4      pclk      byte strobes of a write
+apb_prdata             out  32     pclk
+apb_pready             out  1      pclk
+apb_pslverr            out  1      pclk
+irq                    out  1      pclk      done interrupt, level
+clk_sys                in   1                trace clock, 125 MHz
+sys_rst_n              in   1                trace reset, active low
+trc_in                 in   136    clk_sys   trace capture bus, south edge
+trc_out                out  136    clk_sys   the same bus two cycles later, north
+=====================  ===  =====  ========  ===================================
+
+The sample ports are timed against clk_core, whichever source drives it. The
+trace bus passes through exactly two clk_sys flop stages: ``trc_out`` in cycle
+t + 2 equals ``trc_in`` in cycle t. While ``sys_rst_n`` is low, ``trc_out`` is
+zero and ``trc_in`` is not sampled.
+
+APB
+---
+
+The slave follows APB with strobes. Register accesses in pclk take two cycles
+with PREADY high in the access phase. Core accesses (tables, core status and the
+control register) cross to clk_core and take about 10 pclk cycles, longer at a
+spectrum read. A write with a strobe low leaves that byte unchanged; for the
+window table only strobes 1:0 count. Unmapped addresses read zero and
+writes to them are ignored, without an error.
+
+Register map
+------------
+
+=======  ===============  ====  =====  =======================================
+Offset   Name             Type  Where  Fields
+=======  ===============  ====  =====  =======================================
+0x000    ID               RO    pclk   0x504E4131
+0x004    FIT_LENGTH       RW    pclk   [1:0] L - 6, fit length N = 2^L; reset 0
+0x008    RECORD_OFFSET    RW    pclk   [11:0] record offset O; reset 0
+0x00C    PULSES           RW    pclk   [10:0] pulses per run, 1 to 1,024;
+                                       reset 1; other values are refused
+0x010    REF_EXPONENT     RW    pclk   [4:0] reference exponent R; reset 0
+0x014    CLOCK_SELECT     RW    pclk   [0] 0 = clk_wb, 1 = clk_nb; reset by
+                                       rst_n only; written only while idle
+0x018    CONTROL          WO    core   [0] start, [1] abort
+0x01C    STATUS           RO    pclk   see below
+0x020    IRQ_ENABLE       RW    pclk   [0] done; reset 0
+0x024    IRQ_STATUS       W1C   pclk   [0] done, set when the run ends
+0x028    MULTIPLIERS      RO    pclk   m, the number of cross-product
+                                       multipliers
+0x040    PULSES_DONE      RO    core   [10:0] pulses accumulated in the run
+0x044    PULSES_DROPPED   RO    core   [15:0] pulses dropped, held at 65,535
+0x048    SATURATIONS      RO    core   [15:0] saturated products, held
+0x04C    LAST_EXPONENT    RO    core   [4:0] block exponent of the last
+                                       record accumulated
+0x050    RUN_SETTINGS     RO    core   the run's copies: [1:0] L - 6,
+                                       [15:4] O, [26:16] pulses
+0x200    TWIDDLE[0..127]  RW    core   [15:0] real, [31:16] imaginary
+0x400    WINDOW[0..255]   RW    core   [15:0] coefficient
+0x800    SPECTRUM         RO    core   bin k: real at 0x800 + 8k,
+                                       imaginary at 0x804 + 8k
+=======  ===============  ====  =====  =======================================
+
+STATUS bits: [0] idle, [1] done, [2] clk_core active, [3] clk_wb source on,
+[4] clk_nb source on, [5] switch pending, [6] core in reset, [7] core access
+blocked. Bits 0 and 1 follow the core through synchronizers, so they lag by
+a few pclk cycles. ``irq`` is IRQ_STATUS.done AND IRQ_ENABLE.done.
+
+A write of CONTROL.start copies FIT_LENGTH, RECORD_OFFSET, PULSES and
+REF_EXPONENT, as they are at that write, into the core.
+
+Where requests meet
+-------------------
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+Spectrum read during a cross-spectrum pass     PREADY stays low until the pass
+                                               ends (at most 1,024/m plus 20
+                                               cycles); the read then returns
+                                               the sum over whole pulses
+Spectrum read between passes of a run          Allowed; scaled by the pulses
+                                               accumulated so far
+Window or twiddle access while a run is        PSLVERR; the table is unchanged
+active
+CONTROL.start while a run is active            PSLVERR; the run goes on
+CONTROL.abort while idle                       No effect, no error
+CLOCK_SELECT write while a run is active       PSLVERR; the select is unchanged
+Register write between runs, then a read of    The read is scaled by the
+the spectrum                                   finished run's own settings
+A pulse that starts while no record buffer     Dropped and counted
+is free
+A pulse that ends before its record is         Dropped and counted; its buffer
+complete                                       is released
+Pulses after the run has all its records       Ignored, not counted
+Core access while the core is in reset         PSLVERR at once, no effect
+Core access with clk_core stopped              PSLVERR after 1,024 pclk
+                                               cycles; later core accesses
+                                               end at once with PSLVERR until
+                                               the acknowledge returns or
+                                               rst_n clears both ends
+presetn during a core access                   The access writes the whole word
+                                               or nothing
+rst_n during a core access                     The same
+=============================================  ================================

@@ -1,0 +1,457 @@
+Pickering PNA specification
+===========================
+
+The block ``pna`` is the intrapulse phase noise analyzer of the pulsed signal
+source analyzer. Two receivers watch the same pulsed source. For every pulse we
+take the phase of each receiver's I/Q stream, remove the phase trajectory with a
+sliding quadratic fit, window the two residuals, transform them together as one
+complex 512-point record, and accumulate the cross-spectrum of the two channels
+over up to 1,024 pulses. The noise of each receiver is uncorrelated with the
+other's, so it averages out of the cross-spectrum and the source's own phase
+noise remains.
+
+The block is built flat in IHP SG13G2 as one level, top module ``pna``. The core
+clock runs at 137.5 MHz in wideband mode and 100 MHz in precision mode. Ports,
+registers and access rules are in the interface description (*Pickering PNA
+interface*). Every figure below that the customer's requirements do not fix is
+ours, and the reason is given where it is not obvious.
+
+Data flow
+---------
+
+Per channel, one sample per core cycle enters on the west edge:
+
+1. Sample registers and a pipelined CORDIC give a 16-bit phase.
+2. An unwrapper turns the phase into a 25-bit unwrapped phase.
+3. A delay line of 512 words holds the wrapped phases of both channels. Two
+   taps, N/2 and N samples back, feed their own unwrappers.
+4. Three moments of the window, centered on the middle sample, are updated
+   once per sample, and the residual at the window center is formed from them.
+5. The window writer multiplies both residuals by one window coefficient and
+   writes them as one complex word into a free record buffer.
+6. The butterfly engine transforms the record in place, with one block
+   exponent per record.
+7. The cross-spectrum unit splits the two channel spectra, forms the cross
+   product, aligns it to the run's reference exponent, rounds it to 22 bits and
+   adds it into 256 bins of real and imaginary accumulators.
+8. The host reads the bins over APB, scaled for the fit length and the number
+   of pulses accumulated.
+
+Units
+-----
+
+===================  ============================  =========  ==============
+Unit                 Module                        Clock      Memories
+===================  ============================  =========  ==============
+Sample input, CORDIC ``pna_cordic`` (one/channel)  clk_core
+Unwrappers           ``pna_unwrap`` (three/chan.)  clk_core
+Delay line           ``pna_delay_line``            clk_core   DL0, DL1
+Moments, residual    ``pna_fit`` (one/channel)     gated
+Window, writer       ``pna_window``                clk_core   WIN
+Record ownership     ``pna_record``                clk_core   REC0 to REC3
+Butterfly engine     ``pna_fft``                   gated      TW
+Cross-spectrum       ``pna_cross``                 gated      ACR, ACI
+Pulse sequencer      ``pna_sequencer``             clk_core
+APB and registers    ``pna_apb``                   pclk
+Trace pass-through   ``pna_trace``                 clk_sys
+===================  ============================  =========  ==============
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated through a
+wrapper: ``pna_sram_1p_256x32``, ``pna_sram_1p_256x16``, ``pna_sram_1p_64x64``,
+``pna_sram_2p_256x32``, ``pna_clock_gate``, ``pna_clock_mux``,
+``pna_test_clock_mux``, ``pna_sync`` and ``pna_reset_sync``. The top parameter
+``MULTIPLIERS`` (m) sets the number of cross-product multipliers, 1 to 4. It is
+2.
+
+Numeric definition
+------------------
+
+This section defines every result bit for bit. The reference model follows it
+and the RTL must match the model exactly. Shifts written ``>>`` are arithmetic
+(floor). ``sat_w(x)`` clamps x to the w-bit two's complement range.
+``wrap_w(x)`` keeps the low w bits as a two's complement number.
+
+Samples and pulses
+~~~~~~~~~~~~~~~~~~
+
+``smp_data`` is ``{q1, i1, q0, i0}``, four 16-bit two's complement values. A
+sample is taken at a core clock edge with ``smp_valid`` high, and only such
+samples count anywhere below. A pulse is a run of samples with ``smp_gate``
+high. It starts with a sample whose gate is high after a sample whose gate was
+low, and ends with the next sample whose gate is low. Samples of a pulse are
+numbered n = 0, 1, 2 from its start. While no run is active, the gate is
+treated as high, so a pulse already in progress when a run starts does not
+take part in it.
+
+CORDIC
+~~~~~~
+
+For each channel, from ``i`` and ``q``:
+
+* Pre-rotation. If i < 0, then x = -i, y = -q and z = 2^19. Otherwise x = i,
+  y = q and z = 0. x and y are 19-bit signed, z is 20 bits modulo 2^20 (one
+  turn).
+* Iterations k = 0 to 15, with A_k = round(atan(2^-k) / (2 pi) * 2^20):
+  if y >= 0, then x' = x + (y >> k), y' = y - (x >> k), z' = z + A_k;
+  otherwise x' = x - (y >> k), y' = y + (x >> k), z' = z - A_k.
+* Output phase p = ((z + 8) >> 4) modulo 2^16, LSB 2^-16 turn.
+
+The table is A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
+326, 163, 81, 41, 20, 10, 5. The gain of 1.647 keeps |x| and |y| below 2^17, so
+19 bits never overflow. A zero sample gives p = 0 or a small value that the
+model defines like any other.
+
+Unwrap
+~~~~~~
+
+u[0] = p[0] with the turn bits zero, and
+u[n] = (u[n-1] + wrap_16(p[n] - p[n-1])) modulo 2^25. The unwrapped phase has
+16 fraction and 9 turn bits. Only differences of u are used, as
+d = wrap_25(u[a] - u[b]), which is exact while the true difference is below
+256 turns. The window spans at most 511 sample steps of at most half a turn, so
+it always is.
+
+Fit and residual
+~~~~~~~~~~~~~~~~
+
+The fit length is N = 2^L with L = 6 to 9. For a center sample c the window is
+k = -N/2 to N/2 - 1, and
+
+* d_k = wrap_25(u[c+k] - u[c]), with u[j] = u[0] for j < 0 (the history before
+  a pulse is taken as flat at its first phase),
+* S0 = sum d_k, S1 = sum k d_k, S2 = sum k^2 d_k.
+
+These are exact integers. At N = 512 they need 33, 40 and 48 bits: a phase
+that steps half a turn per sample into and out of the center gives
+S2 = 70,368,752,549,888, above 2^46. The RTL keeps them exact in those widths.
+How it updates them is its own choice; the result must equal the sums.
+
+The least-squares quadratic over the window has intercept
+a = m0 S0 + m1 S1 + m2 S2, where (m0, m1, m2) is the first row of the inverse of
+the 3 x 3 matrix of sums of k^(i+j) over the window. The window is asymmetric,
+so m1 is not zero. The residual at the center, where d_0 = 0, is -a. In fixed
+point each coefficient is K_j = round(m_j 2^F_j), with F_j chosen so that
+2^16 <= |K_j| < 2^17:
+
+===  ========  ======  ==========  ======  ==========  ======
+N    K0        F0      K1          F1      K2          F2
+===  ========  ======  ==========  ======  ==========  ======
+64   73722     21      -73746      31      -122910     31
+128  73726     22      -73733      34      -122888     34
+256  73728     23      -73729      37      -122882     37
+512  73728     24      -73728      40      -122880     40
+===  ========  ======  ==========  ======  ==========  ======
+
+Each product keeps 8 bits below the residual's LSB, and the residual is rounded
+once:
+
+* t_j = (K_j S_j) >> (F_j - 8)
+* r = sat_16((-(t0 + t1 + t2) + 128) >> 8)
+
+The coefficients carry 17 significant bits, so each term is within 2^-16 of its
+exact value. For a trajectory whose terms cancel, that leaves an error of a few
+LSB at the extremes of the range and none that the bench can see on ordinary
+signals.
+
+A residual exists for every center c >= N/2 whose window lies inside the pulse,
+that is, for c + N/2 - 1 within the pulse. Its position is pos = c - N/2, so
+the first full window gives position 0.
+
+Window and record
+~~~~~~~~~~~~~~~~~
+
+The record offset O (0 to 4,095) selects the residuals at positions O to
+O + 511 as the record x[0..511]. The pulse must therefore last at least
+N + O + 511 samples. The window coefficient of index i is w_i = WIN[i] for
+i < 256 and WIN[511 - i] otherwise, unsigned 16 bits. For each channel,
+x_ch[i] = (r_ch * w_i + 2^15) >> 16, which always fits 16 bits. The record word
+is z[i] = x0[i] + j x1[i], stored as ``{x1, x0}`` with the real part in bits
+15:0.
+
+Transform
+~~~~~~~~~
+
+A 512-point radix-2 decimation-in-frequency transform is computed in place.
+Stage st = 0 to 8 has half-span h = 256 >> st. For every address a with
+(a AND h) = 0, the butterfly takes A = x[a] and B = x[a + h], with twiddle index
+q = (a AND (h - 1)) << st:
+
+* sum = A + B, dif = A - B, with 17-bit components,
+* X = (sum + round_s) >> s, where round_s = 2^(s-1) for s > 0 and 0 for s = 0,
+* Y_re = (dif_re W_re - dif_im W_im + 2^(14+s)) >> (15 + s),
+* Y_im = (dif_re W_im + dif_im W_re + 2^(14+s)) >> (15 + s),
+* x[a] = wrap_16(X), x[a + h] = wrap_16(Y), per component.
+
+The twiddle W_q for q < 128 is entry q of the twiddle table (real in bits
+15:0, imaginary in bits 31:16, signed Q1.15). For q >= 128,
+W_q = (TW_im[q - 128], -TW_re[q - 128]), which is -j W_(q-128); the negation is
+exact in 17 bits. The host loads W_q = exp(-2 pi j q / 512) as
+(round(32767 cos), round(-32767 sin)). With such a table no result wraps.
+
+Block floating point. The shift s of a stage follows from its 1,024 input
+components: s = 0 if every one fits 14 bits (-8,192 to 8,191), s = 1 if every one
+fits 15 bits, and s = 2 otherwise. Stage 0 takes its flags from the record as it
+is written, and each later stage from the outputs of the stage before, which is
+why the engine drains its pipeline between stages. In each case the outputs
+stay below 23,170 in magnitude. The record's block exponent is e = sum of s over
+the nine stages (0 to 18). After stage 8, bin k (0 to 511) of the record,
+scaled by 2^-e, is at address bitrev9(k).
+
+Cross-spectrum
+~~~~~~~~~~~~~~
+
+For bins k = 0 to 255, with P = Z[k] and Q = Z[(512 - k) mod 512]:
+
+* A = P + conj(Q), B = P - conj(Q) (17-bit components; A = 2 X0, B = 2j X1),
+* G_re = A_re B_im - A_im B_re, G_im = A_re B_re + A_im B_im (35 bits).
+
+G equals 4 X0 conj(X1) at the record's scale, the cross product of the two
+channel spectra. The run's reference exponent R (0 to 31) aligns every record
+to one scale. With sh = 14 + 2 (R - e), each component becomes
+
+* V = sat_22((G + 2^(sh-1)) >> sh) for sh > 0, and V = sat_22(G * 2^-sh) for
+  sh <= 0.
+
+A product of which either component saturates adds one to the saturation count
+(16 bits, held at 65,535). The accumulators hold 32 bits per bin and part. The
+first pass of a run writes V, and every later pass writes acc + V. A sum of 1,024
+values of 22 bits fits 32 bits, so it never wraps.
+
+Readout
+~~~~~~~
+
+A spectrum read of bin k returns, for the real or the imaginary part,
+
+* y = acc * 2^(15 - L), computed exactly (41 bits),
+* value = sign(y) * floor((2 |y| + P) / (2 P)), rounded half away from zero,
+
+where L and P are the run's own: its copied fit length, and the number of
+pulses accumulated so far. With P = 0 the value is 0. The result is the mean per
+pulse in units of 2^(L - 15) of the run's LSB, and always fits 32 bits. One LSB
+of V stands for 2^(2R + 12) LSB^2 of the record scale, so the host needs R, L
+and the window's gain to reach absolute units.
+
+Memories and access schedules
+-----------------------------
+
+==========  ===================================  ==========================
+Instance    Macro                                Use
+==========  ===================================  ==========================
+DL0, DL1    RM_IHPSG13_2P_256x32_c2_bm_bist      delay line, A writes, B reads
+WIN         RM_IHPSG13_1P_256x16_c2_bm_bist      half window
+REC0, REC1  RM_IHPSG13_1P_256x32_c2_bm_bist      record buffer 0, banks 0, 1
+REC2, REC3  RM_IHPSG13_1P_256x32_c2_bm_bist      record buffer 1, banks 0, 1
+TW          RM_IHPSG13_1P_64x64_c2_bm_bist       twiddles, two per word
+ACR, ACI    RM_IHPSG13_2P_256x32_c2_bm_bist      accumulators, A reads, B writes
+==========  ===================================  ==========================
+
+All macros are clocked by clk_core or a gated copy of it. A_DLY and B_DLY are
+tied to 1 and the BIST pins are tied off. Every wrapper registers the read
+data at the macro's output pins with no logic in front, so a read issued in
+cycle t is available from a register in cycle t + 2. The macro's clock to output
+is 5.32 ns at the slow corner, which leaves about 1.2 ns in the wideband period
+for the wire and the register's setup.
+
+* Delay line. One circular buffer of 512 words, one word ``{p1, p0}`` per
+  sample. The bank is address bit L - 1, so the taps N/2 apart always fall in
+  different macros. Each sample writes one word on port A and reads both taps
+  on port B one cycle ahead. At N = 512 the oldest tap reads the word that the
+  same sample then overwrites, so the read comes first.
+* Record buffers. The bank of address a is the parity of its nine bits and the
+  row is a >> 1, so both operands of a butterfly lie in different macros. The
+  engine alternates a read cycle and a write cycle on both banks, two cycles a
+  butterfly and 512 cycles a stage.
+* Bins k and 512 - k share a bank for 170 of the 255 bin pairs. At m = 2 a bin
+  takes two cycles, so the two reads never collide. The pass length is
+  256 * 4 / m cycles plus the pipeline: 1,024 at m = 1, 512 at m = 2, 342 at
+  m = 3 and 256 at m = 4, where a bank-balanced order is needed.
+* Accumulators. The pass reads a bin on port A and writes it on port B a few
+  cycles later. Each bin is touched once per pass, so no read meets a write to
+  the same word.
+* Twiddles. Word w holds twiddles 2w (bits 31:0) and 2w + 1 (bits 63:32); a
+  table write uses the bit mask to write one half.
+* Tables from APB join the owning unit's clock-gate enable, so the macro's
+  port logic is clocked while it serves the request.
+
+Sequencing and throughput
+-------------------------
+
+The host loads the window and twiddle tables, writes the run's settings and
+starts the run. The start copies the fit length, record offset, pulse count
+(1 to 1,024) and reference exponent into the core, clears the pulse, drop and
+saturation counts, and marks the next pass as the run's first.
+
+A pulse takes part in a run if its start reaches the record writer while the
+run is active and still needs records. The writer then claims a free record
+buffer. If none is free, the pulse is dropped and counted. If the pulse ends
+before its record is complete, the buffer is released and the pulse is dropped
+and counted. Once as many records as programmed have been completed, further
+pulses are ignored and not counted. A complete record goes to the engine, then
+to the cross-spectrum unit. Each buffer has one owner at a time: the writer,
+the engine, the cross-spectrum unit, or none.
+
+A pulse is counted when its cross-spectrum pass has written its last bin. When
+the count reaches the programmed number, the run ends: done is set and the
+interrupt raised. At that point every admitted record has been accumulated and
+both buffers are free, so no record of one run can reach another.
+
+An abort ends the run early. No new record is admitted, a record being written
+is discarded, and records already in the engine or cross-spectrum unit are
+finished and counted. The sequencer is then idle, and done is not set.
+
+The engine drains its pipeline at the end of each stage, so a stage takes 512
+cycles plus the drain. The cross-spectrum pass of one record runs while the
+engine transforms the next one in the other buffer, so with pulses arriving
+faster than they can be processed the engine sets the interval between
+spectra. The target is 4,608 + 1,024 / m cycles, 5,120 at m = 2, which leaves 56
+cycles a stage for the drain and the hand-over. The testbench's workload run
+measures the interval as ``FIGURE spectrum_cycles`` and reads m as
+``FIGURE multipliers``.
+
+Clocks and modes
+----------------
+
+=========  ======================  ===========  ============================
+Clock      Source                  Period (ns)  Domain
+=========  ======================  ===========  ============================
+clk_wb     port, west              7.272        clock mux, its own side
+clk_nb     port, west              10.0         clock mux, its own side
+clk_core   clock mux output        7.272, 10.0  datapath, SRAMs, sequencer
+clk_sys    port, south             8.0          trace pass-through
+pclk       port, east              20.0         APB and registers
+scan_clk   port, west              40.0         every flop in shift
+=========  ======================  ===========  ============================
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The three
+modes share one layout: ``wideband`` (clk_core from clk_wb), ``precision``
+(clk_core from clk_nb) and ``shift`` (scan_mode and scan_en high, scan_clk on
+every flop).
+
+Clock mux
+~~~~~~~~~
+
+``pna_clock_mux`` is a glitch-free mux. Each source has an enable flop clocked
+on its falling edge behind a two-stage synchronizer, and the gated sources are
+ORed. A source is enabled only when it is selected and the other source is seen
+off through a synchronizer in its own clock, so no high or low phase of clk_core
+is shorter than the shorter phase of the two sources. The select is a pclk
+register that only ``rst_n`` clears. APB writes to it are refused unless the
+sequencer is idle. A core in reset counts as idle, so the select can be written
+while clk_core is stopped.
+
+A source that stops high holds its gate open. After ``rst_n`` has been low for 4
+pclk cycles, a pclk flop forces each gated source low through an AND gate behind
+its enable, and keeps it low until that source's enable is seen off in pclk. With
+live clocks the enables are already off by then, so the force changes nothing.
+With a stopped source, ``rst_n`` is the way to move to the other one: reset,
+select the other source, release. The activity of clk_core and the state of the
+mux (each source on, switch pending) are readable in pclk without a core access.
+
+Test muxes select scan_clk under scan_mode at five roots: clk_core after the
+clock mux, clk_sys, pclk, and the two source clocks of the clock mux. The clk_core
+path from its pin to the tree root is an AND, an OR and a test mux.
+
+Clock gates (sg13g2_slgcp_1 with its test enable on scan_mode) stop the fit
+while no run is active, and the engine and the cross-spectrum unit while they
+have no work and no table access.
+
+Resets and crossings
+--------------------
+
+==========  ===================================  ===========================
+Reset       Clears                               Minimum length
+==========  ===================================  ===========================
+rst_n       datapath, sequencer, clock mux,      10 pclk cycles (200 ns)
+            clock select, the core end of the
+            APB handshake
+presetn     APB registers, the pclk end of the   4 pclk cycles (80 ns)
+            handshake, the core end through a
+            synchronizer
+sys_rst_n   trace pass-through                   3 clk_sys cycles (24 ns)
+==========  ===================================  ===========================
+
+Each reset asserts asynchronously and releases through a two-flop synchronizer
+in the domain that it clears. Under scan_mode the synchronizers are bypassed.
+``rst_n`` must be held low while scan_mode falls, so the clock mux restarts from
+a cleared state. The lengths cover every synchronizer and the 4-cycle force of
+the clock mux with margin, at the slowest clock that each reset must reach.
+
+* ``rst_n`` alone: the datapath and sequencer clear, the run is lost, the clock
+  mux returns to clk_wb, and core accesses from APB end at once with PSLVERR
+  until the core is out of reset. The APB registers keep their values.
+* ``presetn`` alone: the APB registers return to their reset values, but the
+  clock select, the core clock and a running run go on, on the run's copied
+  settings.
+* ``sys_rst_n`` alone: the trace outputs are zero while it is low. Nothing else
+  changes.
+
+An asynchronous clear never reaches an SRAM control or a clock-gate enable.
+Those flops are reset synchronously, so an access already started always
+completes whole. ``presetn`` reaches the core end of the handshake through a
+plain two-flop synchronizer, and ``rst_n`` the pclk end likewise. The held
+address and data of a table access are never reset, so an access cut by either
+reset writes the whole word or nothing.
+
+Crossings:
+
+* pclk to clk_core: the start command with the run's settings, status reads and
+  table accesses, by a four-phase request and acknowledge handshake with held
+  data. An access that gets no acknowledge in 1,024 pclk cycles ends with
+  PSLVERR. Its request stays outstanding: later core accesses end at once with
+  PSLVERR until the acknowledge returns or ``rst_n`` clears both ends. A timed
+  out write may still take effect.
+* clk_core to pclk: the idle and done levels, the clk_core activity toggle.
+* The clock select into clk_wb and clk_nb, and each source's enable into the
+  other source's clock and into pclk.
+* The resets, as above. The trace pass-through stays in clk_sys.
+
+Scan
+----
+
+After the floorplan every flop becomes a scan flop (the sg13g2_sdfrbpq family),
+and after global placement the flops are stitched by location into 8 chains,
+``scan_in[7:0]`` to ``scan_out[7:0]``. A chain stays within one clock tree or
+passes through a lockup latch, and never ends on a synchronizer's first stage.
+SRAM enables are held low under scan_mode. The RTL declares the scan ports and
+ties ``scan_out`` low; the flow rewires them.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6 : 1, long side east-west. Utilization is
+the standard-cell and macro area over the core area, measured on the
+floorplanned netlist with scan flops and without fill or taps, and starts at 52%.
+The macros total 661,636 um2.
+
+::
+
+   north: trc_out
+   +-----------------------------------------------------------+-----+
+   | DL0 (R0, pins S)        .          ACR (R0, pins S)        | T   |
+   |  band A: samples, CORDIC, unwrap, fit, sequencer, APB      | R   |
+   | DL1 (MX, pins N)      throat        ACI (MX, pins N)       | A   |
+   | REC0 REC1 (R0, pins S) throat  REC2 REC3 (R0, pins S)      | C   |
+   |  band B: window writer, engine, cross-spectrum             | E   |
+   | WIN (MX, pins N)        TW (MX, pins N)                    |     |
+   +-----------------------------------------------------------+-----+
+   south: trc_in, clk_sys       west: samples, clocks, scan      east: APB
+
+* Every macro has its pins toward the logic that uses it. Macros on the north
+  and south edges sit flush with the core edge.
+* A throat of about 100 um between the back-to-back rows carries the residual
+  stream down and the cross products up.
+* The trace corridor, about 135 um wide along the east edge, holds no macro.
+  Stage 1 sits at the south pins and stage 2 at the north pins.
+* Channels between macros are at least 40 um, with soft blockages at their
+  mouths. The widest row (four record macros, 1,667 um, plus the throat and the
+  corridor) must fit the core width with at least 50 um to spare.
+
+Power grid
+----------
+
+One domain, VDD and VSS, with the SRAMs' VDDARRAY on VDD. Metal1 rails,
+TopMetal1 vertical straps as the block's power pins, and Metal5 horizontal
+straps over the macro rows that join the macros' Metal4 pins to TopMetal1.
+TopMetal2 belongs to the top. Signals use Metal1 to Metal5. Static drop is at
+most 3% per rail, judged with sources where the top's TopMetal2 straps cross
+ours, at the pitch that the integration notes state.

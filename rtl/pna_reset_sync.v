@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two edges, bypassed in test mode.
+module pna_reset_sync (
+  input  wire clk,
+  input  wire rst_n_in,
+  input  wire scan_mode,
+  output wire rst_n_out
+);
+
+  reg first_stage;
+  reg second_stage;
+
+  always @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // test mode takes the reset pin directly
+  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+
+endmodule
