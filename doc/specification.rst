@@ -334,7 +334,10 @@ Clock mux
 on its falling edge behind a two-stage synchronizer, and the gated sources are
 ORed. A source is enabled only when it is selected and the other source is seen
 off through a synchronizer in its own clock, so no high or low phase of clk_core
-is shorter than the shorter phase of the two sources. The select is a pclk
+is shorter than the shorter phase of the two sources. The pclk side requests one
+source at a time, and asks for the new one only after the old one is seen off in
+pclk and 4 more pclk cycles have passed, so back-to-back select writes can never
+enable both. The select is a pclk
 register that only ``rst_n`` clears. APB writes to it are refused unless the
 sequencer is idle. A core in reset counts as idle, so the select can be written
 while clk_core is stopped.
@@ -364,9 +367,9 @@ Reset       Clears                               Minimum length
 rst_n       datapath, sequencer, clock mux,      10 pclk cycles (200 ns)
             clock select, the core end of the
             APB handshake
-presetn     APB registers, the pclk end of the   4 pclk cycles (80 ns)
-            handshake, the core end through a
-            synchronizer
+presetn     APB registers and the APB transfer   4 pclk cycles (80 ns)
+            state; an access already handed to
+            the core completes there
 sys_rst_n   trace pass-through                   3 clk_sys cycles (24 ns)
 ==========  ===================================  ===========================
 
@@ -387,9 +390,12 @@ the clock mux with margin, at the slowest clock that each reset must reach.
 
 An asynchronous clear never reaches an SRAM control or a clock-gate enable.
 Those flops are reset synchronously, so an access already started always
-completes whole. ``presetn`` reaches the core end of the handshake through a
-plain two-flop synchronizer, and ``rst_n`` the pclk end likewise. The held
-address and data of a table access are never reset, so an access cut by either
+completes whole. ``presetn`` never drops a request that the core may still be
+serving: the access completes in the core and its acknowledge retires the
+request, and a new core access waits for that. ``rst_n`` reaches the pclk end
+through a plain two-flop synchronizer, and there it ends a waiting access with
+PSLVERR and clears the request. The held address and data of a table access are
+never reset and change only while no request is up, so an access cut by either
 reset writes the whole word or nothing.
 
 Crossings:
