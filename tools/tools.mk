@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
+pnr_stage = $(PNR) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null
+
+# EQUIVALENCE
+# Only exit 0 is a proof. The budget bounds the wall time of the search.
+EQUIVALENCE = tools/run_equivalence
+EQUIVALENCE_JOB = tools/eqcheck.yaml
+EQUIVALENCE_BUDGET_S ?= 3600
+export EQUIVALENCE_BUDGET_S
+
+# LOG CHECKS
+# A constraint that names nothing is only a warning in the timer, so the logs are searched for it.
+CONSTRAINT_LOG_CHECK = tools/check_constraint_log
