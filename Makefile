@@ -1,0 +1,149 @@
+TOP := pna
+BUILD ?= build/pna
+FLOW_THREADS ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_DIR ?= constraints
+SDC_HELPER_DIR ?= /opt/signoff
+MODES := wideband precision shift
+MISSION_SDC = $(SDC_DIR)/pna_wideband.sdc
+SDC_FILES = $(wildcard $(SDC_DIR)/*.sdc)
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STD_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STD_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+DONT_USE_SYNTH := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_sdf* sg13g2_dl*
+
+export TOP FLOW_THREADS RTL_FILES SDC_DIR SDC_HELPER_DIR PLATFORM_DIR TECH_LEF STD_LEF \
+  STD_LIB_SLOW STD_LIB_FAST MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST DONT_USE_SYNTH
+export BUILD_DIR = $(BUILD)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates: each stamp holds the sums of
+# the inputs and is rewritten only when these differ. Settings count by their sections.
+hash := \#
+settings_part = awk '/^$(hash) [A-Z ]+$$/ {part = substr($$0, 3); gsub(/ /, "_", part)} $(foreach name,$(1),part == "$(name)" ||) 0' flow/settings.tcl
+define stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(sort $(1)); $(if $(2),$(call settings_part,SHARED $(2)) | sha256sum;) echo '$(3)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+STAMPS := $(BUILD)/stamps
+PNR_COMMON := flow/load.tcl $(SDC_FILES)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/tracks.tcl $(PNR_COMMON),FLOORPLAN PINS TRACKS SCAN)
+$(STAMPS)/scan_swap: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(PNR_COMMON),SCAN)
+$(STAMPS)/power_grid: $(BUILD)/2_2_scan_swap.odb FORCE
+	$(call stamp,$< flow/power_grid.tcl $(PNR_COMMON),POWER_GRID)
+$(STAMPS)/global_place: $(BUILD)/2_3_power_grid.odb FORCE
+	$(call stamp,$< flow/global_place.tcl $(PNR_COMMON),GLOBAL_PLACEMENT)
+$(STAMPS)/scan_stitch: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$< flow/scan_stitch.tcl $(PNR_COMMON),SCAN PINS)
+$(STAMPS)/detail_place: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$< flow/detail_place.tcl $(PNR_COMMON),DETAILED_PLACEMENT)
+$(STAMPS)/timing: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/report_timing.tcl $(PNR_COMMON))
+$(STAMPS)/picture: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.def flow/picture.tcl)
+$(STAMPS)/flow_checks: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$< flow/flow_checks.tcl $(CONSTRAINT_LOG_CHECK) $(PNR_COMMON))
+$(STAMPS)/equivalence: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/3_2_scan_stitch.v $(RTL_FILES) $(EQUIVALENCE) $(EQUIVALENCE_JOB))
+$(STAMPS)/floorplan_check: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,$(BUILD)/3_2_scan_stitch.def $(BUILD)/2_2_scan_swap.def scripts/check_floorplan \
+	  flow/settings.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad.expected)
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/logs
+	rm -rf $(BUILD)/stages
+	$(SYNTHESIZE) $(BUILD) $(MISSION_SDC) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+floorplan: $(BUILD)/2_3_power_grid.odb
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
+	$(call pnr_stage,floorplan)
+$(BUILD)/2_2_scan_swap.odb: $(STAMPS)/scan_swap
+	$(call pnr_stage,scan_swap)
+$(BUILD)/2_3_power_grid.odb: $(STAMPS)/power_grid
+	$(call pnr_stage,power_grid)
+
+# PLACEMENT
+place: $(BUILD)/place.odb $(BUILD)/reports/place_timing.ok
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(call pnr_stage,global_place)
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch
+	$(call pnr_stage,scan_stitch)
+$(BUILD)/place.odb: $(STAMPS)/detail_place
+	$(call pnr_stage,detail_place)
+
+timing: $(BUILD)/reports/place_timing.ok
+$(BUILD)/reports/place_timing.ok: $(STAMPS)/timing
+	for mode in $(MODES); do \
+	  TIMING_MODE=$$mode $(call pnr_stage,report_timing) || exit 1; \
+	  mv $(BUILD)/logs/report_timing.log $(BUILD)/logs/report_timing_$$mode.log; \
+	  grep -E '^(worst|tns|functional)' $(BUILD)/reports/place_timing_$$mode.txt | sed "s/^/$$mode /"; \
+	done
+	touch $@
+
+# PICTURE
+picture: $(BUILD)/place.png
+$(BUILD)/place.png: $(STAMPS)/picture
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# CI FLOW CHECKS
+# Through global placement and scan stitching: constraint and layout checks in every mode, equivalence of the
+# stitched netlist with the RTL, and the floorplan and scan targets.
+ci-flow: $(BUILD)/ci/flow_checks.ok $(BUILD)/ci/equivalence.ok $(BUILD)/ci/floorplan.ok
+
+$(BUILD)/ci/flow_checks.ok: $(STAMPS)/flow_checks
+	@mkdir -p $(dir $@)
+	status=0; \
+	$(CONSTRAINT_LOG_CHECK) $(foreach stage,floorplan global_place scan_stitch,$(BUILD)/logs/$(stage).log) || status=1; \
+	for mode in $(MODES); do \
+	  CHECK_MODE=$$mode $(call pnr_stage,flow_checks) || status=1; \
+	  mv $(BUILD)/logs/flow_checks.log $(BUILD)/logs/flow_checks_$$mode.log; \
+	  sed "s/^/$$mode /" $(BUILD)/reports/flow_checks_$$mode.txt || status=1; \
+	done; \
+	exit $$status
+	touch $@
+
+$(BUILD)/ci/equivalence.ok: $(STAMPS)/equivalence
+	@mkdir -p $(dir $@)
+	$(EQUIVALENCE) $(BUILD)/3_2_scan_stitch.v $(BUILD)/stages $(BUILD)/equivalence > $(BUILD)/logs/equivalence.log 2>&1 \
+	  || { tail -5 $(BUILD)/logs/equivalence.log; exit 1; }
+	tail -2 $(BUILD)/logs/equivalence.log
+	touch $@
+
+FLOORPLAN_CHECK = scripts/check_floorplan --def $(BUILD)/3_2_scan_stitch.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
+  $(foreach lef,$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS),--lef $(lef)) --settings flow/settings.tcl
+
+# The bad settings must fail exactly as expected, and not for want of an input.
+$(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
+	@mkdir -p $(dir $@)
+	$(FLOORPLAN_CHECK) > $(BUILD)/reports/check_floorplan.txt || { grep -v '^PASS' $(BUILD)/reports/check_floorplan.txt; exit 1; }
+	tail -1 $(BUILD)/reports/check_floorplan.txt
+	$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad.tcl > $(BUILD)/reports/check_floorplan_bad.txt; \
+	  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | diff - tests/cases/floorplan_bad.expected
+	touch $@
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,266 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $top
+read_sdc $mission_sdc
+source $rc_script
+
+# CELL AREA
+# Flops are counted at the size of their scan twins, which replace them right after this stage.
+set db [ord::get_db]
+set std_area 0.0
+set macro_area 0.0
+set flop_count 0
+set std_count 0
+array set twin $scan_flop_twins
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[info exists twin($name)]} {
+    set master [$db findMaster $twin($name)]
+    incr flop_count
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set std_area [expr {$std_area + $area}]
+    incr std_count
+  }
+}
+
+# MACRO ROLES
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [macro_insts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+foreach {role pattern} $macro_roles {
+  set macro($role) [find_macro $pattern]
+}
+if {[llength [macro_insts]] != [llength [array names macro]]} {
+  error "[llength [macro_insts]] macros in the netlist, [llength [array names macro]] roles"
+}
+proc macro_width {role} {
+  return [um [[[set ::macro($role)] getMaster] getWidth]]
+}
+proc macro_height {role} {
+  return [um [[[set ::macro($role)] getMaster] getHeight]]
+}
+
+# CORE SIZE
+foreach lib [$db getLibs] {
+  set found [$lib findSite $site]
+  if {$found ne "NULL"} {
+    set core_site $found
+  }
+}
+set site_width [um [$core_site getWidth]]
+set row_height [um [$core_site getHeight]]
+set core_area [expr {($std_area + $macro_area) / $target_utilization}]
+set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set record_row [expr {[macro_width REC0] + [macro_width REC1] + [macro_width REC2] + [macro_width REC3] \
+  + $throat_width + $corridor_width}]
+if {$core_width < $record_row + $row_spare_min} {
+  set core_width [expr {$record_row + $row_spare_min}]
+}
+set site_count [expr {int(ceil($core_width / $site_width))}]
+set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
+initialize_floorplan -site $site -rows $row_count -sites $site_count -core_space $core_margin
+source [file join [file dirname [info script]] tracks.tcl]
+
+# the core snaps to whole rows, so its corners are read back
+set core [[block] getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set die [[block] getDieArea]
+set die_y0 [um [$die yMin]]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+
+# MACRO PLACEMENT
+proc snap_down {value} {
+  return [expr {floor(($value - $::core_x0) / $::site_width + 1e-6) * $::site_width + $::core_x0}]
+}
+proc put_macro {role x y orientation} {
+  set inst $::macro($role)
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set ::macro_box($role) [list $x $y [expr {$x + [macro_width $role]}] [expr {$y + [macro_height $role]}]]
+}
+
+# record row against the trace corridor at the east edge, the rest of the width to the west
+set record_x0 [snap_down [expr {$core_x1 - $record_row - $site_width}]]
+set throat_x0 [expr {$record_x0 + [macro_width REC0] + [macro_width REC1]}]
+set throat_x1 [snap_down [expr {$throat_x0 + $throat_width + $site_width}]]
+set record_east [expr {$throat_x1 + [macro_width REC2] + [macro_width REC3]}]
+
+# north row and the back-to-back stack share columns aligned to the throat
+set west_column [snap_down [expr {$throat_x0 - max([macro_width DL0], [macro_width DL1])}]]
+set east_column $throat_x1
+
+set north_y [expr {$core_y1 - max([macro_height DL0], [macro_height ACR])}]
+set south_top [expr {$core_y0 + max([macro_height WIN], [macro_height TW])}]
+set stack_height [expr {max([macro_height DL1], [macro_height ACI]) + max([macro_height REC0], [macro_height REC2])}]
+set free_height [expr {$north_y - $south_top - $stack_height}]
+set stack_top [expr {$north_y - $band_a_share * $free_height}]
+set stack_top [expr {$core_y0 + round(($stack_top - $core_y0) / $row_height) * $row_height}]
+set record_y [expr {$stack_top - $stack_height}]
+set mirror_y [expr {$record_y + max([macro_height REC0], [macro_height REC2])}]
+
+put_macro DL0 $west_column $north_y R0
+put_macro ACR $east_column $north_y R0
+put_macro DL1 $west_column $mirror_y MX
+put_macro ACI $east_column $mirror_y MX
+put_macro REC0 $record_x0 $record_y R0
+put_macro REC1 [expr {$record_x0 + [macro_width REC0]}] $record_y R0
+put_macro REC2 $throat_x1 $record_y R0
+put_macro REC3 [expr {$throat_x1 + [macro_width REC2]}] $record_y R0
+put_macro WIN [snap_down [expr {$throat_x0 - [macro_width WIN]}]] $core_y0 MX
+put_macro TW $throat_x1 $core_y0 MX
+
+# HALOS
+# The rows are cut around every macro, so the halo holds no cell, buffers included. Global placement does
+# not read cut rows, so each halo is also a hard blockage, or its cells land there and move far in legalization.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach role [array names macro_box] {
+  lassign $macro_box($role) x0 y0 x1 y1
+  create_blockage -region [list [expr {max($x0 - $macro_halo, $core_x0)}] [expr {max($y0 - $macro_halo, $core_y0)}] \
+    [expr {min($x1 + $macro_halo, $core_x1)}] [expr {min($y1 + $macro_halo, $core_y1)}]]
+}
+
+# CHANNEL MOUTHS
+# Channels between side-by-side macros are joined over their whole height before the mouths are blocked.
+set channels {}
+foreach {role_a box_a} [array get macro_box] {
+  foreach {role_b box_b} [array get macro_box] {
+    lassign $box_a ax0 ay0 ax1 ay1
+    lassign $box_b bx0 by0 bx1 by1
+    set gap [expr {$bx0 - $ax1}]
+    set y0 [expr {max($ay0, $by0)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$gap >= $channel_min && $gap <= 2 * ($channel_min + $macro_halo) && $y1 > $y0} {
+      lappend channels [list $ax1 $y0 $bx0 $y1]
+    }
+  }
+}
+set merged {}
+foreach channel [lsort -real -index 1 $channels] {
+  lassign $channel x0 y0 x1 y1
+  set joined 0
+  for {set i 0} {$i < [llength $merged]} {incr i} {
+    lassign [lindex $merged $i] mx0 my0 mx1 my1
+    if {max($x0, $mx0) < min($x1, $mx1) && $y0 <= $my1 + 1.0} {
+      lset merged $i [list [expr {max($x0, $mx0)}] $my0 [expr {min($x1, $mx1)}] [expr {max($y1, $my1)}]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend merged $channel
+  }
+}
+foreach channel $merged {
+  lassign $channel x0 y0 x1 y1
+  if {$y0 > $core_y0 + 1.0} {
+    create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + $mouth_depth}]] -soft
+  }
+  if {$y1 < $core_y1 - 1.0} {
+    create_blockage -region [list $x0 [expr {$y1 - $mouth_depth}] $x1 $y1] -soft
+  }
+}
+
+# PINS
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+# trace pins in the corridor, trc_out above trc_in bit for bit
+set corridor_x0 $record_east
+set trace_span [expr {($trace_width - 1) * $trace_pin_pitch}]
+set track_x [expr {ceil(($corridor_x0 + $core_x1 - $trace_span) / 2.0 / $track_pitch_x) * $track_pitch_x + $track_offset_x}]
+for {set bit 0} {$bit < $trace_width} {incr bit} {
+  set x [expr {$track_x + $bit * $trace_pin_pitch}]
+  place_pin -pin_name "trc_in\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y0] -force_to_die_boundary
+  place_pin -pin_name "trc_out\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y1] -force_to_die_boundary
+}
+
+set clock_y [expr {($die_y0 + $die_y1) / 2.0}]
+set_io_pin_constraint -pin_names [port_names $pins_west_clock] \
+  -region left:[expr {$clock_y - $clock_pin_span / 2.0}]-[expr {$clock_y + $clock_pin_span / 2.0}]
+set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+set_routing_layers -signal $signal_layers
+
+# CLOCK ROOT
+# The clock mux and the test muxes of clk_wb, clk_nb and clk_core are held next to their pins. Left free,
+# the pclk logic pulls them to the far edge and both source clocks cross the die before the tree starts.
+set region [odb::dbRegion_create [block] clock_root]
+$region setRegionType INCLUSIVE
+set region_box [list $core_x0 [expr {$clock_y - $clock_root_size / 2.0}] \
+  [expr {$core_x0 + $clock_root_size}] [expr {$clock_y + $clock_root_size / 2.0}]]
+foreach role [array names macro_box] {
+  lassign $macro_box($role) mx0 my0 mx1 my1
+  lassign $region_box rx0 ry0 rx1 ry1
+  if {$rx0 < $mx1 + $macro_halo && $mx0 - $macro_halo < $rx1 && $ry0 < $my1 + $macro_halo && $my0 - $macro_halo < $ry1} {
+    error "the clock root region meets the halo of $role"
+  }
+}
+odb::dbBox_create $region {*}[lmap value $region_box {dbu $value}]
+set group [odb::dbGroup_create $region clock_root]
+set root_cells 0
+foreach inst [[block] getInsts] {
+  foreach pattern $clock_root_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr root_cells
+      break
+    }
+  }
+}
+if {$root_cells == 0} {
+  error "no cell matches the clock root patterns"
+}
+
+# FIGURES
+set figures [open $report_dir/floorplan.txt w]
+puts $figures "standard_cells $std_count"
+puts $figures "flops $flop_count"
+puts $figures [format "standard_cell_area_um2 %.1f" $std_area]
+puts $figures [format "macro_area_um2 %.1f" $macro_area]
+puts $figures [format "core_um %.2f %.2f" $core_width $core_height]
+puts $figures [format "die_um %.2f %.2f" $die_x1 $die_y1]
+puts $figures [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
+puts $figures [format "utilization %.4f" [expr {($std_area + $macro_area) / ($core_width * $core_height)}]]
+puts $figures "clock_root_cells $root_cells"
+puts $figures [format "record_row_um %.2f" $record_row]
+puts $figures [format "row_spare_um %.2f" [expr {$core_width - $record_row}]]
+puts $figures [format "throat_um %.2f" [expr {$throat_x1 - $throat_x0}]]
+puts $figures [format "corridor_um %.2f" [expr {$core_x1 - $record_east}]]
+foreach role [lsort [array names macro_box]] {
+  puts $figures "macro $role [$macro($role) getName] [$macro($role) getOrient] [lmap value $macro_box($role) {format %.2f $value}]"
+}
+close $figures
+
+save_stage 2_1_floorplan
