@@ -87,7 +87,8 @@ set scan_flop_twins {
 }
 set scan_lockup_cell sg13g2_dllrq_1
 set scan_tie_high_cell sg13g2_tiehi
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_2
+set scan_mode_port scan_mode
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
