@@ -232,9 +232,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set out_net [odb::dbNet_create [block] "$scan_out_port\[$chain\]"]
   $out_bterm connect $out_net
-  set buffer [new_cell $scan_out_buffer "scan_out_buffer_$chain" $previous]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm X] connect $out_net
+  # Gate the chain's end with scan_mode, so in function the port is low as the RTL has it, and never carries
+  # the value of a flop that no reset clears.
+  set gate [new_cell $scan_out_gate "scan_out_gate_$chain" $previous]
+  [$gate findITerm A] connect $source
+  [$gate findITerm B] connect [port_net $scan_mode_port]
+  [$gate findITerm X] connect $out_net
 
   # SCAN PINS
   # The chain's ports slide along the west edge to the height of its first and last flop. The head of a
@@ -271,7 +274,7 @@ puts $report "flops $total"
 puts $report "lockups $lockups"
 close $report
 
-# The lockup latches, their ties and the scan output buffers join the supplies.
+# The lockup latches, their ties and the scan output gates join the supplies.
 global_connect
 
 save_stage 3_2_scan_stitch
