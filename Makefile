@@ -27,6 +27,7 @@ export TOP FLOW_THREADS RTL_FILES SDC_DIR SDC_HELPER_DIR PLATFORM_DIR TECH_LEF S
 export BUILD_DIR = $(BUILD)
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE
 all: place
