@@ -138,7 +138,9 @@ module pna_apb #(
 
   // DECODE
   wire [9:0]  word_address = apb_paddr[11:2];
-  wire        setup = apb_psel & ~apb_penable;
+  // A transfer starts on any selected cycle that no response is pending for, so an access whose setup
+  // phase fell while the slave was still held in reset is answered one cycle late rather than never.
+  wire        setup = apb_psel & ~access_wait & ~apb_pready;
   wire        is_core = (word_address[9:7] != 3'd0) ||
                         (word_address[9:4] == 6'd1) ||
                         (word_address == ADDRESS_CONTROL);
