@@ -19,7 +19,13 @@ module pna_reset_sync (
     end
   end
 
-  // test mode takes the reset pin directly
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  // Test mode takes the reset pin directly. The bypass is a kit mux, so synthesis can't add a consensus
+  // term that would let the raw reset reach the flops around the synchronizer.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second_stage),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
