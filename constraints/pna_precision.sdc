@@ -134,8 +134,5 @@ if {[llength $scan_flops]} {
   set_input_delay {*}$core_outside -max 4.0 [get_ports scan_in*]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 
-  # The chains carry nothing that the top reads in function, so scan_out is
-  # bounded by one core period and not checked for hold.
-  set_max_delay -ignore_clock_latency 10.0 -to [get_ports scan_out*]
-  set_false_path -hold -to [get_ports scan_out*]
+  # scan_out is an AND of each chain's end with scan_mode, so the case analysis holds it low here.
 }
