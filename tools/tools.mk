@@ -15,3 +15,7 @@ export EQUIVALENCE_BUDGET_S
 # LOG CHECKS
 # A constraint that names nothing is only a warning in the timer, so the logs are searched for it.
 CONSTRAINT_LOG_CHECK = tools/check_constraint_log
+
+# TIMER
+# The project's own checks take the timer's command line from here.
+TIMER = laypnr -threads $(FLOW_THREADS) -no_splash -exit
