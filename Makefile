@@ -29,7 +29,8 @@ export BUILD_DIR = $(BUILD)
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE \
+  cts grt route eco gds views picture-route clock-figures
 all: place
 
 # CONTENT STAMPS
@@ -71,6 +72,34 @@ $(STAMPS)/floorplan_check: $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$(BUILD)/3_2_scan_stitch.def $(BUILD)/2_2_scan_swap.def scripts/check_floorplan \
 	  flow/settings.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad.expected)
 
+$(STAMPS)/scan_clock: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/scan_clock.tcl $(PNR_COMMON),CLOCK_TREE DETAILED_PLACEMENT)
+$(STAMPS)/clock_tree: $(BUILD)/4_1_scan_clock.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/clock_nets.tcl $(PNR_COMMON),CLOCK_TREE DETAILED_PLACEMENT)
+$(STAMPS)/cts_repair: $(BUILD)/4_2_clock_tree.odb FORCE
+	$(call stamp,$< flow/cts_repair.tcl $(PNR_COMMON),TIMING_REPAIR DETAILED_PLACEMENT)
+$(STAMPS)/grt: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(PNR_COMMON),TIMING_REPAIR DETAILED_PLACEMENT GLOBAL_ROUTE)
+$(STAMPS)/route: $(BUILD)/grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(PNR_COMMON),GLOBAL_ROUTE DETAILED_ROUTE)
+$(STAMPS)/eco: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(PNR_COMMON),GLOBAL_ROUTE DETAILED_ROUTE TIMING_REPAIR ECO)
+# The routed database passes through the ECO stage only where its timing needs it. FINAL_STAGE names the
+# stage whose database becomes final.odb.
+FINAL_STAGE ?= route
+$(STAMPS)/final: $(BUILD)/$(FINAL_STAGE).odb FORCE
+	$(call stamp,$< flow/final.tcl flow/final_timing.tcl scripts/scale_spef $(PNR_COMMON),EXTRACTION,$(FINAL_STAGE))
+FINAL_FILES = $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef
+$(STAMPS)/gds: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py,,$(GDS_FILES))
+$(STAMPS)/views: $(BUILD)/final.odb FORCE
+	$(call stamp,$(FINAL_FILES) flow/views.tcl $(PNR_COMMON),VIEWS)
+$(STAMPS)/picture_route: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/picture.tcl)
+$(STAMPS)/clock_figures: $(BUILD)/final.odb FORCE
+	$(call stamp,$(FINAL_FILES) scripts/clock_figures scripts/clock_figures.tcl flow/clock_nets.tcl $(PNR_COMMON) \
+	  tests/cases/clock_limits_tight.txt tests/cases/clock_limits_tight.expected,CLOCK_TREE CLOCK_FIGURES)
+
 # SYNTHESIS
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(STAMPS)/synth
@@ -109,6 +138,88 @@ $(BUILD)/reports/place_timing.ok: $(STAMPS)/timing
 picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(STAMPS)/picture
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# CLOCK TREES AND REPAIR
+cts: $(BUILD)/cts.odb
+$(BUILD)/4_1_scan_clock.odb: $(STAMPS)/scan_clock
+	$(call pnr_stage,scan_clock)
+$(BUILD)/4_2_clock_tree.odb: $(STAMPS)/clock_tree
+	$(call pnr_stage,cts)
+$(BUILD)/cts.odb: $(STAMPS)/cts_repair
+	$(call pnr_stage,cts_repair)
+	cat $(BUILD)/reports/cts_timing.txt
+
+# ROUTING
+grt: $(BUILD)/grt.odb
+$(BUILD)/grt.odb: $(STAMPS)/grt
+	$(call pnr_stage,grt)
+	cat $(BUILD)/reports/grt_timing.txt
+
+route: $(BUILD)/route.odb $(BUILD)/final.odb
+$(BUILD)/route.odb: $(STAMPS)/route
+	$(call pnr_stage,route)
+	cat $(BUILD)/reports/route_summary.txt
+
+eco: $(BUILD)/eco.odb $(BUILD)/final.odb
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(call pnr_stage,eco)
+	cat $(BUILD)/reports/eco_timing.txt
+
+# Extraction has one set of rules, so the corners take their RC at the spread that sign-off gives these
+# rules around nominal.
+RC_SLOW = 1.12
+RC_FAST = 0.88
+$(BUILD)/final.odb: $(STAMPS)/final
+	FINAL_SOURCE=$(FINAL_STAGE) $(call pnr_stage,final)
+	scripts/scale_spef --factor $(RC_SLOW) $(BUILD)/final_nominal.spef $(BUILD)/final_slow.spef
+	scripts/scale_spef --factor $(RC_FAST) $(BUILD)/final_nominal.spef $(BUILD)/final_fast.spef
+	$(call pnr_stage,final_timing)
+	cat $(BUILD)/reports/final_timing.txt
+
+# GDS
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	  --lefs $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) --out $@ > $(BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	tail -2 $(BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's Liberty comes from a session with that corner alone.
+views: $(BUILD)/views/views.ok
+$(BUILD)/views/views.ok: $(STAMPS)/views
+	@mkdir -p $(BUILD)/views
+	for corner in slow fast; do \
+	  for mode in $(MODES); do \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(call pnr_stage,views) || exit 1; \
+	    mv $(BUILD)/logs/views.log $(BUILD)/logs/views_$${mode}_$$corner.log; \
+	  done; \
+	done
+	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/final_slow.spef $(BUILD)/views/$(TOP)_slow.spef
+	cp $(BUILD)/final_fast.spef $(BUILD)/views/$(TOP)_fast.spef
+	ls $(BUILD)/views
+	touch $@
+
+# ROUTED PICTURE
+PICTURE_WIDTH = 1000
+picture-route: $(BUILD)/route.png
+$(BUILD)/route.png: $(STAMPS)/picture_route
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl \
+	  > $(BUILD)/logs/picture_route.log 2>&1
+
+# CLOCK FIGURES
+# The tight limits must fail exactly as expected, and not for want of an input.
+CLOCK_FIGURES = scripts/clock_figures --timer "$(TIMER)" --build $(BUILD) --threads $(FLOW_THREADS)
+clock-figures: $(BUILD)/reports/clock_figures.ok
+$(BUILD)/reports/clock_figures.ok: $(STAMPS)/clock_figures
+	$(CLOCK_FIGURES) > $(BUILD)/reports/clock_figures.txt || { cat $(BUILD)/reports/clock_figures.txt; exit 1; }
+	cat $(BUILD)/reports/clock_figures.txt
+	$(CLOCK_FIGURES) --limits tests/cases/clock_limits_tight.txt > $(BUILD)/reports/clock_figures_tight.txt; \
+	  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/clock_figures_tight.txt | diff - tests/cases/clock_limits_tight.expected
+	touch $@
 
 # CI FLOW CHECKS
 # Through global placement and scan stitching: constraint and layout checks in every mode, equivalence of the

@@ -113,12 +113,15 @@ set east_column $throat_x1
 
 set north_y [expr {$core_y1 - max([macro_height DL0], [macro_height ACR])}]
 set south_top [expr {$core_y0 + max([macro_height WIN], [macro_height TW])}]
-set stack_height [expr {max([macro_height DL1], [macro_height ACI]) + max([macro_height REC0], [macro_height REC2])}]
+# The SRAMs' Metal4 supply pins run to their edges, so the back-to-back rows keep a channel between them.
+# Abutted, VDD of one row touches VSS of the other.
+set stack_height [expr {max([macro_height DL1], [macro_height ACI]) + max([macro_height REC0], [macro_height REC2]) \
+  + $stack_channel}]
 set free_height [expr {$north_y - $south_top - $stack_height}]
 set stack_top [expr {$north_y - $band_a_share * $free_height}]
 set stack_top [expr {$core_y0 + round(($stack_top - $core_y0) / $row_height) * $row_height}]
 set record_y [expr {$stack_top - $stack_height}]
-set mirror_y [expr {$record_y + max([macro_height REC0], [macro_height REC2])}]
+set mirror_y [expr {$record_y + max([macro_height REC0], [macro_height REC2]) + $stack_channel}]
 
 put_macro DL0 $west_column $north_y R0
 put_macro ACR $east_column $north_y R0

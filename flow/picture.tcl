@@ -5,6 +5,12 @@ read_lef $std_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-read_def $build_dir/place.def
 
-save_image -resolution 1.5 $build_dir/place.png
+# The placed layout is the default. The routed one is drawn smaller, so that the picture can be committed.
+if {[info exists ::env(PICTURE_DEF)]} {
+  read_def $::env(PICTURE_DEF)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} else {
+  read_def $build_dir/place.def
+  save_image -resolution 1.5 $build_dir/place.png
+}

@@ -29,6 +29,7 @@ set throat_width 100.0
 set corridor_width 135.0
 set macro_halo 40.0
 set channel_min 40.0
+set stack_channel 40.0          ;# between the record row and the DL1 and ACI row above it
 set mouth_depth 30.0            ;# soft blockage at each end of a channel
 set band_a_share 0.55           ;# band A's part of the height that the macro rows leave
 set clock_root_cells {u_clock_mux.* u_wb_test_mux.* u_nb_test_mux.* u_core_test_mux.*}
@@ -98,3 +99,46 @@ set scan_stripe_height 30.0     ;# height of the bands that the chains snake thr
 
 # DETAILED PLACEMENT
 set max_displacement 200
+
+# CLOCK TREE
+set cts_cluster_size 8          ;# the kit's fanout limit, leaves included
+set cts_max_skew 0.25           ;# flops of one clock, so that the SRAM lead fits under 0.6 ns
+set cts_root_buffer sg13g2_buf_16
+set cts_ndr half
+set core_root_cell u_core_test_mux.u_mux
+set small_clock_roots {u_wb_test_mux.u_mux u_nb_test_mux.u_mux}
+set scan_clock_port scan_clk
+set sram_lead_target 0.15       ;# SRAM clock pins behind this lead move up one level, which gives 0.1 to 0.15 more
+set sram_lead_max 0.3
+set sram_lead_rounds 3
+
+# TIMING REPAIR
+set setup_margin 0.3            ;# kept in hand at each repair ahead of detailed routing
+set hold_margin 0.1             ;# hold into the SRAMs at the fast corner needs it
+set repair_modes {wideband precision shift}
+
+# GLOBAL ROUTE
+set route_layers Metal2-Metal5  ;# Metal1 stays for the rails and the ways into pins
+set clock_route_layers Metal3-Metal5
+# Capacity taken off each layer. Metal2 carries the pin access of the dense rows and the trace corridor.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30           ;# percent below the ratios, as the router's later moves add metal
+
+# DETAILED ROUTE
+# Plain fill cells only, because the decap cells break rule M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1
+
+# EXTRACTION
+set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set netlist_skip_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# VIEWS
+set abstract_bloat 10
+
+# CLOCK FIGURES
+set core_clock_ports {wideband clk_wb precision clk_nb}
+
+# ECO
+set eco_setup_margin 0.1        ;# covers the corner spread of the extraction rules around nominal

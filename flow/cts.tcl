@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+
+load_scenes $build_dir/4_1_scan_clock.odb {wideband}
+
+# FUNCTIONAL TREES
+# One tree serves both functional modes, because the clk_core root sits behind the clock mux and the test
+# mux. The mux-side flops of clk_wb and clk_nb get their own small trees in the same call.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -root_buf $cts_root_buffer -apply_ndr $cts_ndr -no_tree_balance
+
+# A clock of a few flops can be left without a tree, so each mux side is checked.
+foreach root $small_clock_roots {
+  set net [[[block] findInst $root] findITerm X]
+  set net [$net getNet]
+  if {[llength [clock_sinks $net]] > 0 && [llength [tree_cells $net]] == 0} {
+    insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer -buffer_name [string map {. _} $root]_tree
+  }
+}
+
+# SRAM CLOCK LEAD
+# Each SRAM clock pin moves up its branch, above one buffer or two inverters at a time, while it leads the
+# mean flop arrival of clk_core by less than the target, and as long as the net above does not lead by more
+# than the limit. The read path from the macro gains the lead, and so does the hold at its inputs.
+estimate_parasitics -placement
+set core_root [[[block] findInst $core_root_cell] findITerm X]
+set core_net [$core_root getNet]
+set flop_sum 0.0
+set flop_count 0
+set sram_pins {}
+foreach iterm [clock_sinks $core_net] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    set flop_sum [expr {$flop_sum + [sink_arrival $iterm]}]
+    incr flop_count
+  }
+}
+set flop_mean [expr {$flop_sum / $flop_count}]
+set lead_report [open $report_dir/sram_clock_lead.txt w]
+puts $lead_report [format "flop_mean_arrival_ns %.3f flops %d" $flop_mean $flop_count]
+for {set round 0} {$round < $sram_lead_rounds} {incr round} {
+  set moved 0
+  foreach iterm $sram_pins {
+    set lead [expr {$flop_mean - [sink_arrival $iterm]}]
+    if {$lead >= $sram_lead_target} {
+      continue
+    }
+    set target [net_above $iterm]
+    if {$target eq "NULL"} {
+      continue
+    }
+    set driver [driver_iterm $target]
+    set above [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$flop_mean - [get_property $above arrival_max_rise] > $sram_lead_max} {
+      continue
+    }
+    move_load $iterm $target
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach iterm $sram_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts $lead_report [format "%s net %s fanout %d lead_ns %.3f" $name [[$iterm getNet] getName] \
+    [load_count [$iterm getNet]] [expr {$flop_mean - [sink_arrival $iterm]}]]
+}
+close $lead_report
+
+detailed_placement -max_displacement $max_displacement
+check_placement
+report_cts -out_file $report_dir/cts.txt
+
+save_stage 4_2_clock_tree
