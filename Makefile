@@ -259,3 +259,13 @@ $(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# SIGN-OFF
+# From a clean checkout: the layout to GDS and views, the project's own checks on the routed netlist, then
+# the sign-off command over every check.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT ?= build/signoff/pna
+.PHONY: signoff
+signoff: gds views clock-figures picture-route
+	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
+	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
