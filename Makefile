@@ -266,6 +266,13 @@ clean-flow:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/pna
 .PHONY: signoff
+# The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
+IR_STRAP_PITCH ?= 150
+IR_STRAP_OFFSET ?= 75
 signoff: gds views clock-figures picture-route
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
+	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(BUILD)/pna_power.toml
+	diff -q $(BUILD)/pna_power.toml signoff/pna_power.toml || \
+	  { echo "signoff/pna_power.toml is stale: copy $(BUILD)/pna_power.toml over it"; exit 1; }
 	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)

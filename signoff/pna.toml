@@ -1,4 +1,4 @@
-include = "signoff/pna.limits.toml"
+include = ["signoff/pna.limits.toml", "signoff/pna_power.toml"]
 design = "design.json"
 
 [files]
