@@ -275,4 +275,4 @@ signoff: gds views clock-figures picture-route
 	  --output $(BUILD)/pna_power.toml
 	diff -q $(BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "signoff/pna_power.toml is stale: copy $(BUILD)/pna_power.toml over it"; exit 1; }
-	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
