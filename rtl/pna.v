@@ -1,6 +1,6 @@
 // Intrapulse phase noise analyzer, flat top level.
 module pna #(
-  parameter MULTIPLIERS = 2
+  parameter MULTIPLIERS = 1
 ) (
   input  wire         clk_wb,
   input  wire         clk_nb,
