@@ -61,7 +61,8 @@ wrapper: ``pna_sram_1p_256x32``, ``pna_sram_1p_256x16``, ``pna_sram_1p_64x64``,
 ``pna_sram_2p_256x32``, ``pna_clock_gate``, ``pna_clock_mux``,
 ``pna_test_clock_mux``, ``pna_sync`` and ``pna_reset_sync``. The top parameter
 ``MULTIPLIERS`` (m) sets the number of cross-product multipliers, 1 to 4. It is
-2.
+1, the value that brings the placed size nearest the plan, since the engine and
+not the cross-spectrum pass sets the interval between spectra.
 
 Numeric definition
 ------------------
@@ -303,8 +304,9 @@ The engine drains its pipeline at the end of each stage, so a stage takes 512
 cycles plus the drain. The cross-spectrum pass of one record runs while the
 engine transforms the next one in the other buffer, so with pulses arriving
 faster than they can be processed the engine sets the interval between
-spectra. The target is 4,608 + 1,024 / m cycles, 5,120 at m = 2, which leaves 56
-cycles a stage for the drain and the hand-over. The testbench's workload run
+spectra. The target is 4,608 + 1,024 / m cycles, 5,632 at m = 1. The engine
+takes 4,665 cycles a record (nine stages of 512 cycles and a drain of 6), and the
+bench measures 4,667 between spectra. The testbench's workload run
 measures the interval as ``FIGURE spectrum_cycles`` and reads m as
 ``FIGURE multipliers``.
 
@@ -449,8 +451,17 @@ The macros total 661,636 um2.
 * The trace corridor, about 135 um wide along the east edge, holds no macro.
   Stage 1 sits at the south pins and stage 2 at the north pins.
 * Channels between macros are at least 40 um, with soft blockages at their
-  mouths. The widest row (four record macros, 1,667 um, plus the throat and the
+  mouths. The record row and the DL1 and ACI row above it stand 40 um apart,
+  because the SRAMs' Metal4 supply pins reach their edges and abutting rows
+  would join VDD of one macro to VSS of the other.
+* The widest row (four record macros, 1,667 um, plus the throat and the
   corridor) must fit the core width with at least 50 um to spare.
+
+The first synthesis sets the sizes. With 925,373 um2 of standard cells (scan
+flops included) and 661,637 um2 of macros, 52% gives a core of 3.06 mm2, drawn
+as 2209.92 x 1383.48 um (1.60 : 1) inside a die of 2232.78 x 1406.16 um. The
+measured utilization is 51.9%. The record row with its throat and corridor
+needs 1,901.56 um, which leaves 308 um of the core width to spare.
 
 Power grid
 ----------
