@@ -110,28 +110,35 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set chains($chain) $members
 }
 
-# The last flop of a chain is never a synchronizer's first stage: it trades places with the nearest earlier
-# flop of the same domain that is not one.
+# Neither the last flop of a chain nor the last flop ahead of a lockup latch is a synchronizer's first
+# stage, so a first stage never drives anything but its second stage and a scan flop's SCD pin. Such a flop
+# trades places with the nearest earlier rising-edge flop of its domain that is not one.
 proc domain_of {inst} {
   return [lindex [clock_root [$inst findITerm CLK]] 0]
 }
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members $chains($chain)
   set last [expr {[llength $members] - 1}]
-  if {![string match $sync_first_stage_pattern [[lindex $members $last] getName]]} {
-    continue
-  }
-  set domain [domain_of [lindex $members $last]]
-  for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-    set candidate [lindex $members $i]
-    if {![string match $sync_first_stage_pattern [$candidate getName]] && [domain_of $candidate] eq $domain} {
-      lset members $i [lindex $members $last]
-      lset members $last $candidate
-      break
+  for {set end 0} {$end <= $last} {incr end} {
+    set domain [domain_of [lindex $members $end]]
+    if {$end < $last && [domain_of [lindex $members [expr {$end + 1}]]] eq $domain} {
+      continue
     }
-  }
-  if {$i < 0} {
-    error "chain $chain can only end on a synchronizer's first stage"
+    if {![string match $sync_first_stage_pattern [[lindex $members $end] getName]]} {
+      continue
+    }
+    for {set i [expr {$end - 1}]} {$i >= 0 && [domain_of [lindex $members $i]] eq $domain} {incr i -1} {
+      set candidate [lindex $members $i]
+      set falling [expr {[lindex [clock_root [$candidate findITerm CLK]] 1] % 2}]
+      if {!$falling && ![string match $sync_first_stage_pattern [$candidate getName]]} {
+        lset members $i [lindex $members $end]
+        lset members $end $candidate
+        break
+      }
+    }
+    if {$i < 0 || [domain_of [lindex $members $i]] ne $domain} {
+      error "chain $chain can only leave domain $domain on a synchronizer's first stage"
+    }
   }
   set chains($chain) $members
 }

@@ -90,18 +90,17 @@ scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 reason = "held in clk_core from the acknowledge until the request falls, and taken in pclk behind the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["smp_data", "smp_valid", "smp_gate", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb", "trc_in"]
-modes = ["shift"]
-reason = "every flop takes its scan data input in shift, so no functional input is captured"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; scan_out is low in function, as the RTL ties it"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are word-aligned, and a transfer starts on any selected cycle with no response pending, so the access phase needs no enable"
 
 [[allow]]
 what = "latch"
