@@ -341,8 +341,9 @@ source at a time, and asks for the new one only after the old one is seen off in
 pclk and 4 more pclk cycles have passed, so back-to-back select writes can never
 enable both. The select is a pclk
 register that only ``rst_n`` clears. APB writes to it are refused unless the
-sequencer is idle. A core in reset counts as idle, so the select can be written
-while clk_core is stopped.
+sequencer is idle, and a start that is still outstanding (acknowledged or timed
+out) counts as a run. A core in reset counts as idle, so the select can be
+written while clk_core is stopped.
 
 A source that stops high holds its gate open. After ``rst_n`` has been low for 4
 pclk cycles, a pclk flop forces each gated source low through an AND gate behind
