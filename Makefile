@@ -260,6 +260,16 @@ $(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
 clean-flow:
 	rm -rf $(BUILD)
 
+# RESET RULE
+# No asynchronous clear reaches an SRAM input or a clock-gate enable; the case breaks one and must fail.
+.PHONY: check-sram-controls
+check-sram-controls: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/ci
+	scripts/check_sram_controls $(BUILD)/synth.v
+	tests/cases/sram_control_async_reset.py $(BUILD)/synth.v $(BUILD)/ci/sram_control_bad.v
+	! scripts/check_sram_controls $(BUILD)/ci/sram_control_bad.v > $(BUILD)/ci/sram_control_bad.txt
+	grep -q 'A_WEN: asynchronous clear' $(BUILD)/ci/sram_control_bad.txt
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS and views, the project's own checks on the routed netlist, then
 # the sign-off command over every check.
@@ -269,7 +279,7 @@ SIGNOFF_OUT ?= build/signoff/pna
 # The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
-signoff: gds views clock-figures picture-route
+signoff: gds views clock-figures picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml

@@ -58,9 +58,9 @@ R2-3 serious  A source stopped high holds its gate latch     A pclk flop forces 
               open, so rst_n could not move the mux, and     4 pclk cycles of rst_n. The select can be      and low)
               with clk_wb dead from power-up the select      written while the core is in reset.
               could not be written.
-R2-4 serious  An asynchronous reset assertion could cut an   No asynchronous clear reaches an SRAM control  table_reset; structure of
-              SRAM write or a gated clock pulse short.       or a clock-gate enable; presetn enters clk_core the SRAM control flops in
-                                                             through a plain synchronizer.                  the netlist
+R2-4 serious  An asynchronous reset assertion could cut an   No asynchronous clear reaches an SRAM input    table_reset;
+              SRAM write or a gated clock pulse short.       or a clock-gate enable, and presetn never      make check-sram-controls
+                                                             drops a request that the core may serve.       on the netlist
 R2-5 serious  Readout was scaled by pclk registers that      The core scales by the run's own copied fit    precision, conflicts
               presetn or the next run's settings had         length and its own pulse count.
               changed.
