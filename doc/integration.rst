@@ -55,6 +55,10 @@ Power
 -----
 
 The block has one supply, VDD and VSS. Its power pins are vertical TopMetal1
-straps. TopMetal2 is free for the top, whose horizontal TopMetal2 straps join
-ours where they cross. The static drop within the block is judged with the
-supply applied at those crossings.
+straps, 2.2 um wide at a pitch of 75.6 um. TopMetal2 is free for the top. We
+assume the top's horizontal TopMetal2 straps at a pitch of 150 um for each net,
+VDD first at 75 um above the die's lower edge and VSS half a pitch above it, and
+joined to ours where they cross. The static drop within the block is judged
+with the supply applied at those crossings (266 points on VDD, 265 on VSS), and reads 0.44%
+(5.2 mV) on the workload run. The top's own drop adds to this, so the 3% limit
+is shared between the levels.

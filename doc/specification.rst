@@ -10,7 +10,9 @@ over up to 1,024 pulses. The noise of each receiver is uncorrelated with the
 other's, so it averages out of the cross-spectrum and the source's own phase
 noise remains.
 
-The block is built flat in IHP SG13G2 as one level, top module ``pna``. The core
+The block is built flat in IHP SG13G2 as one level, top module ``pna``. The RTL
+is frozen at commit 9d61362; a later change needs a reason from a report, a
+review or a failing test. The core
 clock runs at 137.5 MHz in wideband mode and 100 MHz in precision mode. Ports,
 registers and access rules are in the interface description (*Pickering PNA
 interface*). Every figure below that the customer's requirements do not fix is
@@ -40,21 +42,21 @@ Per channel, one sample per core cycle enters on the west edge:
 Units
 -----
 
-===================  ============================  =========  ==============
-Unit                 Module                        Clock      Memories
-===================  ============================  =========  ==============
-Sample input, CORDIC ``pna_cordic`` (one/channel)  clk_core
-Unwrappers           ``pna_unwrap`` (three/chan.)  clk_core
-Delay line           ``pna_delay_line``            clk_core   DL0, DL1
-Moments, residual    ``pna_fit`` (one/channel)     gated
-Window, writer       ``pna_window``                clk_core   WIN
-Record ownership     ``pna_record``                clk_core   REC0 to REC3
-Butterfly engine     ``pna_fft``                   gated      TW
-Cross-spectrum       ``pna_cross``                 gated      ACR, ACI
-Pulse sequencer      ``pna_sequencer``             clk_core
-APB and registers    ``pna_apb``                   pclk
-Trace pass-through   ``pna_trace``                 clk_sys
-===================  ============================  =========  ==============
+==================  ============================  ========  ============
+Unit                Module                        Clock     Memories
+==================  ============================  ========  ============
+Samples, CORDIC     ``pna_cordic`` (one/channel)  clk_core
+Unwrappers          ``pna_unwrap`` (three/chan.)  clk_core
+Delay line          ``pna_delay_line``            clk_core  DL0, DL1
+Moments, residual   ``pna_fit`` (one/channel)     gated
+Window, writer      ``pna_window``                clk_core  WIN
+Record ownership    ``pna_record``                clk_core  REC0 to REC3
+Butterfly engine    ``pna_fft``                   gated     TW
+Cross-spectrum      ``pna_cross``                 gated     ACR, ACI
+Pulse sequencer     ``pna_sequencer``             clk_core
+APB and registers   ``pna_apb``                   pclk
+Trace pass-through  ``pna_trace``                 clk_sys
+==================  ============================  ========  ============
 
 Every SRAM, clock gate, clock mux and synchronizer is instantiated through a
 wrapper: ``pna_sram_1p_256x32``, ``pna_sram_1p_256x16``, ``pna_sram_1p_64x64``,
@@ -98,7 +100,7 @@ For each channel, from ``i`` and ``q``:
 * Output phase p = ((z + 8) >> 4) modulo 2^16, LSB 2^-16 turn.
 
 The table is A = 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652,
-326, 163, 81, 41, 20, 10, 5. The gain of 1.647 keeps |x| and |y| below 2^17, so
+326, 163, 81, 41, 20, 10, 5. The gain of 1.647 keeps the magnitudes of x and y below 2^17, so
 19 bits never overflow. A zero sample gives p = 0 or a small value that the
 model defines like any other.
 
@@ -132,7 +134,7 @@ a = m0 S0 + m1 S1 + m2 S2, where (m0, m1, m2) is the first row of the inverse of
 the 3 x 3 matrix of sums of k^(i+j) over the window. The window is asymmetric,
 so m1 is not zero. The residual at the center, where d_0 = 0, is -a. In fixed
 point each coefficient is K_j = round(m_j 2^F_j), with F_j chosen so that
-2^16 <= |K_j| < 2^17:
+2^16 <= abs(K_j) < 2^17:
 
 ===  ========  ======  ==========  ======  ==========  ======
 N    K0        F0      K1          F1      K2          F2
@@ -224,7 +226,7 @@ Readout
 A spectrum read of bin k returns, for the real or the imaginary part,
 
 * y = acc * 2^(15 - L), computed exactly (41 bits),
-* value = sign(y) * floor((2 |y| + P) / (2 P)), rounded half away from zero,
+* value = sign(y) * floor((2 abs(y) + P) / (2 P)), rounded half away from zero,
 
 where L and P are the run's own: its copied fit length, and the number of
 pulses accumulated so far. With P = 0 the value is 0. The result is the mean per
@@ -458,11 +460,12 @@ The macros total 661,636 um2.
 * The widest row (four record macros, 1,667 um, plus the throat and the
   corridor) must fit the core width with at least 50 um to spare.
 
-The first synthesis sets the sizes. With 925,373 um2 of standard cells (scan
-flops included) and 661,637 um2 of macros, 52% gives a core of 3.06 mm2, drawn
-as 2209.92 x 1383.48 um (1.60 : 1) inside a die of 2232.78 x 1406.16 um. The
-measured utilization is 51.9%. The record row with its throat and corridor
-needs 1,901.56 um, which leaves 308 um of the core width to spare.
+The synthesis of the frozen RTL sets the sizes. With 888,655 um2 of standard
+cells (scan flops included) and 661,637 um2 of macros, 52% gives a core of
+2.99 mm2, drawn as 2184.48 x 1368.36 um (1.60 : 1) inside a die of
+2207.16 x 1391.04 um, 3,070,248 um2. The measured utilization is 51.9%. The
+record row with its throat and corridor needs 1,901.56 um, which leaves 283 um of
+the core width to spare.
 
 Power grid
 ----------

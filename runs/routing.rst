@@ -4,7 +4,8 @@ First routed layouts
 Runs route-1 (commit 697e333, constraints of that commit) and route-2 (commit
 2325d01, from a clean checkout) took the placed block through clock trees,
 repair at both corners in all three modes, global and detailed route, fill, GDS
-and views.
+and views, with m = 2. Run route-3 (commit 7947520, from a clean checkout) is
+the first with m = 1 and is the one that the README's figures come from.
 
 Supply shorts at the stacked macro rows
 ---------------------------------------
@@ -63,6 +64,32 @@ precision  slow    0.299           2.391                0.022          1.131
 precision  fast    0.126           0.984                0.024          0.496
 =========  ======  ==============  ===================  =============  ==================
 
-Still open: hold at the fast corner has 31 ps of margin, and the congestion at
-the east end of the record row should be relieved before the row or corridor
-change.
+m = 1
+-----
+
+With one multiplier the standard cells shrink from 925,373 to 888,655 um2, the
+core from 2209.92 x 1383.48 to 2184.48 x 1368.36 um, and placed instances from
+63,633 to 61,177. At placement, before the trees, wideband reads -0.258 ns
+(TNS -0.618 ns) on the fit's V2 product of channel 0, within the 0.36 ns that
+this stage allows, precision +2.317 ns and shift +2.391 ns. Routed and
+extracted, the flow's own timing reads:
+
+===============  ===========  =============
+Scene            WNS (ns)     Worst hold
+===============  ===========  =============
+wideband slow    0.425        0.192
+wideband fast    2.189        0.067
+precision slow   1.675        0.192
+precision fast   2.906        0.067
+shift slow       2.092        0.186
+shift fast       2.502        0.041
+===============  ===========  =============
+
+Global route ends 1 track over the adjusted capacity on one edge, against 906
+at m = 2, with the tightest area at the east edge (106%). Detailed route leaves
+no marker, antenna violation or wiring fault. Clock figures (slow, fast):
+clk_core skew 0.287 and 0.156 ns, insertion 2.478 and 1.033 ns; clk_sys skew
+0.080 and 0.035 ns, insertion 0.914 and 0.383 ns.
+
+Still open: hold in shift at the fast corner has 41 ps of margin, and the east
+edge beside the trace corridor is the tightest routing area.

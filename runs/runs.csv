@@ -2,3 +2,6 @@ run,commit,stage,wns_wideband_ns,tns_ns,worst_hold_ns,overflow_tracks,router_drc
 place-1,aa2de5b,global placement,-2.987,-3.618,,,,3054724,placement.rst
 route-1,697e333,detailed route,0.379,0.000,0.048,906,0,3057380,routing.rst
 route-2,2325d01,detailed route,0.511,0.000,0.031,906,0,3057380,routing.rst
+place-3,7947520,global placement,-0.258,-0.618,,,,2989155,routing.rst
+route-3,7947520,detailed route,0.425,0.000,0.041,1,0,2989155,routing.rst
+signoff-1,bc7a450,sign-off,0.456,0.000,0.063,1,0,2989155,signoff.rst
