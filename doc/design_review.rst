@@ -35,14 +35,14 @@ DR-7   serious   presetn in a table write cleared the held       Held address an
 DR-8   serious   The record row and the corridor needed          REC pairs abut, the corridor is 135 um, and     floorplan check in CI,
                  1,997 um in a 2,001 um core, so the macros      the widest row fits with 50 um to spare.        first placement
                  were illegal below 633,900 um2 of cells.
-DR-9   minor     Unit estimates counted synthesized cells        m is set from the measured placed count.        synthesis and placement
+DR-9   minor     Unit estimates counted synthesized cells        m is set from the measured count (m = 1).       synthesis and placement
                  only, not trees, fanout repair and hold cells.                                                  runs in runs/
 DR-10  minor     S2 needs 48 bits (a V-shaped phase at N = 512   S2 and its update are 48 bits.                  vshape
                  gives 70,368,752,549,888).
 DR-11  minor     Re-centering made the S2 update a four-operand  The update is arranged as two-operand           placed timing of the
                  add in the loop.                                accumulates of feed-forward terms.              moment loop
-DR-12  minor     Bins k and 512 - k share a bank for 170 of 255  Pass length stated for each m (1,024 cycles   workload (spectrum
-                 pairs, so at m = 4 a pass takes 426 cycles.     at m = 1).                                         interval)
+DR-12  minor     Bins k and 512 - k share a bank for 170 of 255  Pass length stated for each m (1,024 cycles     workload (spectrum
+                 pairs, so at m = 4 a pass takes 426 cycles.     at m = 1).                                      interval)
 DR-13  minor     After shift both mux enables can be on, and     rst_n is held low while scan_mode falls, and    scan shift simulation
                  scan_mode falling with rst_n high gives a       a scan_clk capture pulse under rst_n clears     (make sim-scan)
                  64 ps low phase.                                the synchronously reset enables.
