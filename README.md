@@ -69,7 +69,7 @@ Open:
 
 ## Running it
 
-The test command, which CI runs on every landing (about 10 minutes on 8
+The test command, which CI runs on every landing (about 5 minutes on 8
 threads), is
 
     bash .ci/run
