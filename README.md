@@ -64,8 +64,9 @@ Open:
 * Four mutants survive; the test plan (tb/README.rst) gives for each why no port
   shows it. A moment register one bit short of 48 is not visible at the ports
   either, because every trajectory that reaches 2^46 saturates the residual.
-* The hand-off views are built by `make views` but not yet compared with
-  committed copies.
+* The hand-off views (`make views`: LEF, Liberty for each mode and corner,
+  netlist, SPEF, SDC) are built from the routed database, but no check reads
+  them yet, so timing at the top against them has not been run.
 
 ## Running it
 
