@@ -108,10 +108,17 @@ Spectrum read during a cross-spectrum pass     PREADY stays low until the pass
                                                the sum over whole pulses
 Spectrum read between passes of a run          Allowed; scaled by the pulses
                                                accumulated so far
-Window or twiddle access while a run is        PSLVERR; the table is unchanged
-active
+Window or twiddle read or write while a run    PSLVERR; the table is unchanged
+is active
 CONTROL.start while a run is active            PSLVERR; the run goes on
 CONTROL.abort while idle                       No effect, no error
+CONTROL.abort during a run                     No new record is admitted; a
+                                               record being written is
+                                               discarded and not counted as a
+                                               drop; records in the engine or
+                                               cross-spectrum unit are counted
+CONTROL with start and abort together          Starts a run while idle; during
+                                               a run PSLVERR and no abort
 CLOCK_SELECT write while a run is active       PSLVERR; the select is unchanged
 Register write between runs, then a read of    The read is scaled by the
 the spectrum                                   finished run's own settings
