@@ -74,3 +74,19 @@ sim-cases:
 
 # These targets leave the makefile's own default goal as it was.
 .DEFAULT_GOAL := $(sim_default_goal)
+
+# TESTBENCH IN THE SIMULATOR
+# The runs of design.json, four-state, on the RTL with the kit's cell and SRAM models. A run passes only on
+# exit 0 with BENCH PASS as its last line.
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
+  -f tests/netlist/cells.f --top pna_tb $(sort $(wildcard rtl/*.v)) tb/pna_tb.sv
+
+.PHONY: sim-bench
+sim-bench:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_SIM) +test=$$run +period_ns=7.272 > $(SIM_DIR)/bench_$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/bench_$$run.log)" = "BENCH PASS" ]; then \
+	    echo "PASS bench $$run"; else echo "FAIL bench $$run (exit $$status)"; failed=1; fi; \
+	done; exit $$failed
