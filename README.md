@@ -78,13 +78,15 @@ threads), is
 It runs the model's self-tests, the sign-off command's lock, design, bench,
 coverage and mutant checks, the flow to global placement with its constraint,
 macro and supply checks, equivalence of the placed netlist with the RTL and the
-floorplan check, the three netlist simulations with their failing cases, and
-early sign-off on the placed layout.
+floorplan check, the reset rule check, the three netlist simulations with
+their failing cases, the testbench's runs in the four-state simulator, and early
+sign-off on the placed layout.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs
 the project's own checks on the routed netlist and then the sign-off command
 over every check (about an hour). Other targets: `make synth`, `place`, `cts`,
-`route`, `gds`, `views`, `picture-route`, `clock-figures`, `sim-netlist`.
+`route`, `gds`, `views`, `picture-route`, `clock-figures`, `sim-netlist`,
+`sim-bench`, `check-sram-controls`.
 Build results go to `build/`.
 
 Required tools: the installed sign-off command `signoff`, Python 3, GNU make,
