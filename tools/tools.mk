@@ -4,6 +4,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # PLACE AND ROUTE
 PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 pnr_stage = $(PNR) -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null
+# The router's own commands and options, as procedures that the stages call
+export PNR_PROCS = tools/pnr.tcl
 
 # EQUIVALENCE
 # Only exit 0 is a proof. The budget bounds the wall time of the search.
@@ -19,3 +21,7 @@ CONSTRAINT_LOG_CHECK = tools/check_constraint_log
 # TIMER
 # The project's own checks take the timer's command line from here.
 TIMER = laypnr -threads $(FLOW_THREADS) -no_splash -exit
+
+# COMMAND CHECK
+# Every command and option of the layout scripts must be in OpenROAD's own help, or stand in the tool layer.
+COMMAND_CHECK = tools/compare_commands --timer "openroad -no_splash -exit" --layer $(PNR_PROCS)
