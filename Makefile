@@ -30,7 +30,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE \
-  cts grt route eco gds views picture-route clock-figures
+  cts grt route eco gds views picture-route clock-figures hold-report
 all: place
 
 # CONTENT STAMPS
@@ -44,7 +44,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 STAMPS := $(BUILD)/stamps
-PNR_COMMON := flow/load.tcl $(SDC_FILES)
+PNR_COMMON = flow/load.tcl $(PNR_PROCS) $(SDC_FILES)
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
@@ -96,6 +96,8 @@ $(STAMPS)/views: $(BUILD)/final.odb FORCE
 	$(call stamp,$(FINAL_FILES) flow/views.tcl $(PNR_COMMON),VIEWS)
 $(STAMPS)/picture_route: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def flow/picture.tcl)
+$(STAMPS)/hold_report: $(BUILD)/final.odb FORCE
+	$(call stamp,$(FINAL_FILES) flow/report_hold.tcl $(PNR_COMMON))
 $(STAMPS)/clock_figures: $(BUILD)/final.odb FORCE
 	$(call stamp,$(FINAL_FILES) scripts/clock_figures scripts/clock_figures.tcl flow/clock_nets.tcl $(PNR_COMMON) \
 	  tests/cases/clock_limits_tight.txt tests/cases/clock_limits_tight.expected,CLOCK_TREE CLOCK_FIGURES)
@@ -210,6 +212,18 @@ $(BUILD)/route.png: $(STAMPS)/picture_route
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(FLOW_THREADS) flow/picture.tcl \
 	  > $(BUILD)/logs/picture_route.log 2>&1
 
+# HOLD PATHS
+# The worst hold endpoints of each mode at the fast corner by class, and where the hold buffers went.
+hold-report: $(BUILD)/reports/hold_report.ok
+$(BUILD)/reports/hold_report.ok: $(STAMPS)/hold_report
+	for mode in $(MODES); do \
+	  HOLD_MODE=$$mode $(call pnr_stage,report_hold) || exit 1; \
+	  mv $(BUILD)/logs/report_hold.log $(BUILD)/logs/report_hold_$$mode.log; \
+	  grep '^summary' $(BUILD)/reports/hold_paths_$$mode.txt; \
+	done
+	grep '^summary' $(BUILD)/reports/hold_buffers.txt
+	touch $@
+
 # CLOCK FIGURES
 # The tight limits must fail exactly as expected, and not for want of an input.
 CLOCK_FIGURES = scripts/clock_figures --timer "$(TIMER)" --build $(BUILD) --threads $(FLOW_THREADS)
@@ -259,6 +273,16 @@ $(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# COMMANDS
+# The layout scripts against OpenROAD's help; the case uses the router's own command and option.
+.PHONY: check-commands
+check-commands:
+	@mkdir -p $(BUILD)/ci
+	$(COMMAND_CHECK) flow/*.tcl scripts/*.tcl > $(BUILD)/ci/commands.txt || { grep -v '^PASS' $(BUILD)/ci/commands.txt; exit 1; }
+	tail -1 $(BUILD)/ci/commands.txt
+	$(COMMAND_CHECK) tests/cases/commands_bad.tcl > $(BUILD)/ci/commands_bad.txt; \
+	  test $$? -eq 1 && grep '^FAIL' $(BUILD)/ci/commands_bad.txt | cut -d' ' -f1-4 | diff - tests/cases/commands_bad.expected
 
 # RESET RULE
 # No asynchronous clear reaches an SRAM input or a clock-gate enable; the case breaks one and must fail.

@@ -6,8 +6,8 @@ load_scenes $build_dir/4_1_scan_clock.odb {wideband}
 # FUNCTIONAL TREES
 # One tree serves both functional modes, because the clk_core root sits behind the clock mux and the test
 # mux. The mux-side flops of clk_wb and clk_nb get their own small trees in the same call.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -root_buf $cts_root_buffer -apply_ndr $cts_ndr -no_tree_balance
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer -apply_ndr $cts_ndr \
+  {*}[clock_tree_options $cts_max_skew]
 
 # A clock of a few flops can be left without a tree, so each mux side is checked.
 foreach root $small_clock_roots {

@@ -7,8 +7,7 @@ set_routing_layers -signal $route_layers -clock $clock_route_layers
 # ECO ON THE ROUTED DATABASE
 # The fill cells make way for new cells and come back once the changed nets are routed again.
 remove_fillers
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules] -route_args [list -or_seed $route_seed]
+repair_routed $eco_setup_margin $hold_margin $rcx_rules $route_seed
 filler_placement $fill_cells
 global_connect
 check_placement

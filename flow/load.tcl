@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(PNR_PROCS)
 
 set_thread_count $::env(FLOW_THREADS)
 file mkdir $report_dir

@@ -13,7 +13,7 @@ check_placement
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed $route_seed -verbose 1
 set antennas [check_antennas -report_file $report_dir/route_antennas.txt]
-set wiring [check_wiring]
+set wiring [wiring_fault_count]
 
 # SUMMARY
 set markers 0

@@ -200,6 +200,38 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# The nearest height on the west edge that is two tracks clear of every other pin there, so that a scan pin
+# never lands on a pin that the pin placer put at the floorplan.
+proc free_west_y {name y} {
+  set edge [[[block] getDieArea] xMin]
+  set taken {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getName] eq $name} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] == $edge} {
+      lappend taken [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set clearance [expr {2 * $::track_pitch_y}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$y + $step * $::track_pitch_y}] [expr {$y - $step * $::track_pitch_y}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free place on the west edge near $y for $name"
+}
+
 set report [open $report_dir/scan_chains.txt w]
 set lockups 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -252,10 +284,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set die [[block] getDieArea]
   lassign [[lindex $chains($chain) 0] getLocation] x y
   place_pin -pin_name "$scan_in_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
-    -location [list [um [$die xMin]] [um $y]] -force_to_die_boundary
+    -location [list [um [$die xMin]] [free_west_y "$scan_in_port\[$chain\]" [um $y]]] -force_to_die_boundary
   lassign [$previous getLocation] x y
   place_pin -pin_name "$scan_out_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
-    -location [list [um [$die xMin]] [um $y]] -force_to_die_boundary
+    -location [list [um [$die xMin]] [free_west_y "$scan_out_port\[$chain\]" [um $y]]] -force_to_die_boundary
 
   incr lockups $chain_lockups
   puts $report "chain $chain length [llength $chains($chain)] lockups $chain_lockups first [[lindex $chains($chain) 0] getName] last [$previous getName]"
