@@ -74,12 +74,13 @@ if {$core_width < $record_row + $row_spare_min} {
 }
 set site_count [expr {int(ceil($core_width / $site_width))}]
 set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
-# The rows start on the site grid counted from the origin, so the core's corner is rounded up to a whole site
-# and the die keeps the margin around it.
+# The die starts at the origin, so that the abstract and the GDS cell have the die's size. The rows start on
+# the site grid counted from there, so the west margin is rounded up to a whole site and the east margin is
+# the smaller by the difference.
 set core_x0 [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
 set core_x1 [expr {$core_x0 + $site_count * $site_width}]
 set core_y1 [expr {$core_margin + $row_count * $row_height}]
-set die_box [list [expr {$core_x0 - $core_margin}] 0 [expr {$core_x1 + $core_margin}] [expr {$core_y1 + $core_margin}]]
+set die_box [list 0 0 [expr {$site_count * $site_width + 2 * $core_margin}] [expr {$core_y1 + $core_margin}]]
 initialize_floorplan -site $site -die_area $die_box -core_area [list $core_x0 $core_margin $core_x1 $core_y1]
 source [file join [file dirname [info script]] tracks.tcl]
 
