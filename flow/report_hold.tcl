@@ -92,6 +92,19 @@ foreach {group pattern} {smp {smp_*} apb {apb_*} trc {trc_in*} scan {scan_in* sc
   puts $out [format "summary %-8s input_%-12s %8.3f %s -> %s" $mode $group [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }
+set detail [open $report_dir/hold_detail_$mode.txt w]
+close $detail
+foreach pattern {smp_* trc_in*} {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports]} {
+    report_checks -path_delay min -from $ports -format full_clock_expanded >> $report_dir/hold_detail_$mode.txt
+  }
+}
+set sram_pins {}
+foreach inst [macro_insts] {
+  lappend sram_pins {*}[get_pins -quiet [$inst getName]/*]
+}
+report_checks -path_delay min -to $sram_pins -format full_clock_expanded >> $report_dir/hold_detail_$mode.txt
 foreach inst [macro_insts] {
   set pins [get_pins -quiet [$inst getName]/*]
   set paths [find_timing_paths -to $pins -path_delay min -sort_by_slack]
@@ -156,6 +169,36 @@ if {$mode eq [lindex $repair_modes 0]} {
       }
     }
     set class [lindex [lsort -unique $classes] 0]
+
+    # upstream through port and hold buffers to a port, if the path starts at one
+    set current $inst
+    for {set step 0} {$step < 50} {incr step} {
+      set input NULL
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set bterms [$input getBTerms]
+      if {[llength $bterms] > 0} {
+        set port [[lindex $bterms 0] getName]
+        set class "input_[lindex [split $port _\[] 0]"
+        break
+      }
+      set driver NULL
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(hold|input)[0-9]+$} [$driver getName]]} {
+        break
+      }
+      set current $driver
+    }
     dict incr by_class $class
     puts $buffers [format "%-16s %-18s %-14s %9.2f %9.2f" $name [[$inst getMaster] getName] $class [um $x] [um $y]]
   }
