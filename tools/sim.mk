@@ -90,3 +90,88 @@ sim-bench:
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/bench_$$run.log)" = "BENCH PASS" ]; then \
 	    echo "PASS bench $$run"; else echo "FAIL bench $$run (exit $$status)"; failed=1; fi; \
 	done; exit $$failed
+
+# RESET RUNS FROM RANDOM STARTS
+# The reset runs with the clk_core probe (CORE_CLOCK_PROBE), from random register states: the design in two
+# states with a random start in the simulator, and random initial values in Verilator.
+RESET_RUNS = table_reset resets clock_stop
+RESET_SEEDS ?= 3 17 101
+RESET_DIR ?= $(BUILD)/reset_runs
+RESET_VERILATOR = $(RESET_DIR)/verilator/Vpna_tb
+SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+reset_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
+  -f tests/netlist/cells.f +define+CORE_CLOCK_PROBE --top pna_tb $(1) tb/pna_tb.sv
+
+# A reset run passes on exit 0 with the probe's phase line and BENCH PASS as its last line. Verilator's own
+# closing lines start with "- " and are skipped. Prints pass or the reason.
+# $(call judge_reset_log,LOG,EXIT)
+judge_reset_log = if [ $(2) -ne 0 ]; then echo "exit $(2)"; \
+  elif ! grep -q '^clk_core phases: ' $(1); then echo "no clk_core phase line"; \
+  elif [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "last line: $$(grep -v '^- ' $(1) | tail -1)"; \
+  else echo pass; fi
+
+$(RESET_VERILATOR): $(RTL_FILES) tb/pna_tb.sv $(wildcard tb/cells/*.v)
+	@mkdir -p $(dir $@)
+	@echo "building the bench with the clk_core probe in Verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DCORE_CLOCK_PROBE \
+	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --top-module pna_tb --Mdir $(dir $@) \
+	  $(RTL_FILES) $(SRAM_MODELS) $(wildcard tb/cells/*.v) tb/pna_tb.sv > $(RESET_DIR)/verilator_build.log 2>&1 \
+	  || { tail -20 $(RESET_DIR)/verilator_build.log; echo "FAIL the bench does not build"; exit 1; }
+
+.PHONY: sim-reset-seeds sim-reset-cases
+sim-reset-seeds: $(RESET_VERILATOR)
+	@failed=0; for seed in $(RESET_SEEDS); do for run in $(RESET_RUNS); do for simulator in poppy verilator; do \
+	  log=$(RESET_DIR)/$${simulator}_$${run}_$$seed.log; start=$$(date +%s%N); status=0; \
+	  if [ $$simulator = poppy ]; then \
+	    $(call reset_sim,$(RTL_FILES)) --seed $$seed --two-state=random:$$seed --two-state-module pna \
+	      +test=$$run +period_ns=7.272 > $$log 2>&1 || status=$$?; \
+	  else \
+	    $(RESET_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run +period_ns=7.272 \
+	      > $$log 2>&1 || status=$$?; \
+	  fi; \
+	  verdict=$$($(call judge_reset_log,$$log,$$status)); \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ "$$verdict" = pass ]; then \
+	    echo "PASS $$simulator $$run seed $$seed ($$milliseconds ms)"; \
+	  else \
+	    echo "FAIL $$simulator $$run seed $$seed: $$verdict ($$milliseconds ms), log in $$log"; \
+	    grep -m1 '^BENCH FAIL' $$log; failed=1; \
+	  fi; \
+	done; done; done; exit $$failed
+
+# RTL of a bad input: the case's changed files in place of their originals, chosen when the recipe runs
+case_rtl = $$(for file in $(RTL_FILES); do copy=$(RESET_DIR)/cases/$(1)/$$(basename $$file); \
+  if [ -f $$copy ]; then echo $$copy; else echo $$file; fi; done)
+
+# A bad input must fail, with every line of its expected file in the log.
+# $(call expect_reset_failure,CASE,RUN)
+define expect_reset_failure
+@rm -rf $(RESET_DIR)/cases/$(1) && mkdir -p $(RESET_DIR)/cases
+tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
+@status=0; \
+  $(call reset_sim,$(call case_rtl,$(1))) +test=$(2) +period_ns=7.272 > $(RESET_DIR)/cases/$(1).log 2>&1 || status=$$?; \
+  grep -m2 '^BENCH FAIL' $(RESET_DIR)/cases/$(1).log; \
+  if [ "$$($(call judge_reset_log,$(RESET_DIR)/cases/$(1).log,$$status))" = pass ]; then \
+    echo "FAIL $(1): the bad input passed"; exit 1; fi; \
+  while read -r expected; do \
+    grep -Eq "$$expected" $(RESET_DIR)/cases/$(1).log || { echo "FAIL $(1): no line matches '$$expected'"; exit 1; }; \
+  done < tests/cases/$(1).expected; \
+  echo "PASS $(1): $(2) fails as expected"
+endef
+
+sim-reset-cases:
+	$(call expect_reset_failure,rtl_enable_async_reset,resets)
+	$(call expect_reset_failure,rtl_select_written_kept,resets)
+	$(call expect_reset_failure,rtl_done_previous_low,resets)
+	$(call expect_reset_failure,rtl_start_live_settings,table_reset)
+	$(call expect_reset_failure,rtl_start_outstanding_kept,table_reset)
+	@verdict=$$($(call judge_reset_log,tests/cases/reset_run_no_probe.log,0)); \
+	  if [ "$$verdict" = pass ]; then echo "FAIL reset_run_no_probe: a log without the phase line passed"; exit 1; fi; \
+	  echo "$$verdict" | grep -Eq "$$(cat tests/cases/reset_run_no_probe.expected)" \
+	    || { echo "FAIL reset_run_no_probe: '$$verdict' does not match the expected reason"; exit 1; }; \
+	  echo "PASS reset_run_no_probe: $$verdict"
+
+.DEFAULT_GOAL := $(sim_default_goal)
