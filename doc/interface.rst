@@ -136,4 +136,22 @@ Core access with clk_core stopped              PSLVERR after 1,024 pclk
 presetn during a core access                   The access writes the whole word
                                                or nothing
 rst_n during a core access                     The same
+presetn during CONTROL.start                   No run if presetn falls in the
+                                               setup phase or the first access
+                                               cycle; later the run starts on
+                                               the settings of the write
+rst_n during CONTROL.start                     No run; CLOCK_SELECT and a new
+                                               start are accepted once the core
+                                               is out of reset
+CLOCK_SELECT write that rst_n meets            Kept if its setup phase ends
+                                               while rst_n is low, else cleared
+                                               to clk_wb
+CLOCK_SELECT write that presetn meets          Lost if presetn falls in its
+                                               setup phase, else the switch
+                                               completes
+STATUS while rst_n is low                      Both sources off, switch pending
+                                               and core in reset; clk_core then
+                                               starts on CLOCK_SELECT
+Core access in the first cycle after rst_n     PSLVERR at once, since clk_core
+                                               has not restarted yet
 =============================================  ================================

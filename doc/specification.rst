@@ -403,6 +403,26 @@ PSLVERR and clears the request. The held address and data of a table access are
 never reset and change only while no request is up, so an access cut by either
 reset writes the whole word or nothing.
 
+Where a reset meets a clock switch or a start, the cycle in which it falls
+decides the outcome:
+
+* A CLOCK_SELECT write takes effect at the end of its setup phase. ``rst_n``
+  clears the select unless the write lands while ``rst_n`` is low, because that
+  is how the host moves off a stopped source. While ``rst_n`` is low, STATUS
+  shows both sources off, a switch pending and the core in reset. clk_core
+  then starts on the select as the reset left it.
+* ``presetn`` leaves the clock mux alone. A select write that it meets in the
+  setup phase is lost, and a later one completes its switch.
+* A start is handed to the core at the end of its first access cycle, when the
+  request is raised. ``presetn`` before that drops the start whole, and from
+  then on the run starts on the settings of the write, because ``presetn``
+  never withdraws a raised request and the held data are never reset.
+* ``rst_n`` at any point of a start leaves the core idle with no run, and
+  CLOCK_SELECT and a new start are accepted once the core is out of reset.
+* clk_core restarts only after the mux has enabled its source, and the core
+  reset releases two clk_core edges later, so a core access in the first pclk
+  cycle after ``rst_n`` rises still ends at once with PSLVERR.
+
 Crossings:
 
 * pclk to clk_core: the start command with the run's settings, status reads and
