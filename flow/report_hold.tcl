@@ -157,15 +157,21 @@ if {$mode eq [lindex $repair_modes 0]} {
       }
     }
     set classes {}
+    set sram top
     foreach sink $sinks {
       if {$sink eq "port"} {
         lappend classes output_port
       } elseif {[[[$sink getInst] getMaster] isBlock]} {
         lappend classes sram_pin
+        set sram [lindex [split [[$sink getInst] getName] .] end-1]
       } elseif {[string match "scan_lockup_*" [[$sink getInst] getName]]} {
         lappend classes lockup_latch
       } else {
         lappend classes register_or_logic
+        set sram [join [lrange [split [[$sink getInst] getName] .] 0 end-1] .]
+        if {$sram eq ""} {
+          set sram top
+        }
       }
     }
     set class [lindex [lsort -unique $classes] 0]
@@ -200,7 +206,9 @@ if {$mode eq [lindex $repair_modes 0]} {
       set current $driver
     }
     dict incr by_class $class
-    puts $buffers [format "%-16s %-18s %-14s %9.2f %9.2f" $name [[$inst getMaster] getName] $class [um $x] [um $y]]
+    dict incr by_class "$class $sram"
+    puts $buffers [format "%-16s %-18s %-14s %-7s %9.2f %9.2f" $name [[$inst getMaster] getName] $class $sram \
+      [um $x] [um $y]]
   }
   foreach class [lsort [dict keys $by_class]] {
     puts $buffers [format "summary hold_buffers %-18s %5d" $class [dict get $by_class $class]]
