@@ -86,7 +86,7 @@ $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(PNR_COMMON),GLOBAL_ROUTE DETAILED_ROUTE TIMING_REPAIR ECO)
 # The routed database passes through the ECO stage only where its timing needs it. FINAL_STAGE names the
 # stage whose database becomes final.odb.
-FINAL_STAGE ?= route
+FINAL_STAGE ?= eco
 $(STAMPS)/final: $(BUILD)/$(FINAL_STAGE).odb FORCE
 	$(call stamp,$< flow/final.tcl flow/final_timing.tcl scripts/scale_spef $(PNR_COMMON),EXTRACTION,$(FINAL_STAGE))
 FINAL_FILES = $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef

@@ -81,7 +81,8 @@ puts $out [format "summary %-8s %-18s %8.3f" $mode worst_hold [expr {[sta::worst
 # INPUT GROUPS AND SRAMS
 # The worst hold path from each group of input ports, and into each SRAM, whether or not it is among the above.
 puts $out ""
-foreach {group pattern} {smp {smp_*} apb {apb_*} trc {trc_in*} scan {scan_in* scan_en}} {
+set input_groups {smp smp_* apb apb_* trc trc_in* scan {scan_in* scan_en}}
+foreach {group pattern} $input_groups {
   set ports [get_ports -quiet $pattern]
   set paths [expr {[llength $ports] ? [find_timing_paths -from $ports -path_delay min -sort_by_slack] : {}}]
   if {[llength $paths] == 0} {

@@ -141,4 +141,4 @@ set abstract_bloat 10
 set core_clock_ports {wideband clk_wb precision clk_nb}
 
 # ECO
-set eco_setup_margin 0.1        ;# covers the corner spread of the extraction rules around nominal
+set eco_setup_margin 0.7        ;# the 0.3 ns kept ahead of routing, and 0.36 ns that the slow corner's RC takes off
