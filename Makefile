@@ -93,7 +93,7 @@ FINAL_FILES = $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_fast.sp
 $(STAMPS)/gds: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def flow/gds.py,,$(GDS_FILES))
 $(STAMPS)/views: $(BUILD)/final.odb FORCE
-	$(call stamp,$(FINAL_FILES) flow/views.tcl $(PNR_COMMON),VIEWS)
+	$(call stamp,$(FINAL_FILES) flow/views.tcl flow/views_sdc.tcl $(PNR_COMMON),VIEWS)
 $(STAMPS)/picture_route: $(BUILD)/final.odb FORCE
 	$(call stamp,$(BUILD)/final.def flow/picture.tcl)
 $(STAMPS)/hold_report: $(BUILD)/final.odb FORCE
@@ -197,6 +197,10 @@ $(BUILD)/views/views.ok: $(STAMPS)/views
 	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(call pnr_stage,views) || exit 1; \
 	    mv $(BUILD)/logs/views.log $(BUILD)/logs/views_$${mode}_$$corner.log; \
 	  done; \
+	done
+	for mode in $(MODES); do \
+	  VIEW_MODE=$$mode $(call pnr_stage,views_sdc) || exit 1; \
+	  mv $(BUILD)/logs/views_sdc.log $(BUILD)/logs/views_sdc_$$mode.log; \
 	done
 	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
 	cp $(BUILD)/final_slow.spef $(BUILD)/views/$(TOP)_slow.spef
@@ -303,10 +307,53 @@ SIGNOFF_OUT ?= build/signoff/pna
 # The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
-signoff: gds views clock-figures picture-route check-sram-controls
+signoff: gds views check-views clock-figures hold-report picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml
 	diff -q $(BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "signoff/pna_power.toml is stale: copy $(BUILD)/pna_power.toml over it"; exit 1; }
 	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# VIEW CHECK
+# The hand-off views against the routed layout and flat timing, then bad copies of the views. A copy must add
+# exactly the failures that its case lists to those of the real views, and not for want of an input.
+VIEW_THREADS ?= 4
+VIEW_CHECK_OUT ?= $(BUILD)/view_check
+VIEW_CHECK = $(PYTHON_EXE) scripts/check_views --build $(BUILD) --timer "$(TIMER)" --warnings tools/timer_warnings \
+  --constraints $(SDC_DIR) --threads $(VIEW_THREADS)
+VIEW_CASES = $(VIEW_CHECK_OUT)/cases
+view_failures = grep '^FAIL' $(1) | cut -d: -f1 | sort -u
+# Case name, the command that writes the bad copy, and what the check reads in place of the real view
+define view_case
+$(2) > /dev/null || status=1; \
+$(VIEW_CHECK) --out $(VIEW_CASES)/$(1) $(3) > $(VIEW_CASES)/$(1).txt; \
+test $$? -eq 1 && $(call view_failures,$(VIEW_CASES)/$(1).txt) | comm -13 $(VIEW_CASES)/real.txt - \
+  | diff - tests/cases/views_$(1).expected && echo "PASS case views_$(1)" \
+  || { echo "FAIL case views_$(1)"; status=1; };
+endef
+.PHONY: check-views
+check-views: FLOW_THREADS = $(VIEW_THREADS)
+check-views:
+	@mkdir -p $(VIEW_CASES)
+	@status=0; \
+	$(VIEW_CHECK) --out $(VIEW_CHECK_OUT) > $(VIEW_CHECK_OUT)/check_views.txt || status=1; \
+	grep -v '^PASS' $(VIEW_CHECK_OUT)/check_views.txt; \
+	$(call view_failures,$(VIEW_CHECK_OUT)/check_views.txt) > $(VIEW_CASES)/real.txt; \
+	$(call view_case,pin_moved,tests/cases/views_pin_moved.py $(BUILD)/views/$(TOP).lef $(VIEW_CASES)/$(TOP).lef,\
+	  --only lef --replace $(TOP).lef=$(VIEW_CASES)/$(TOP).lef) \
+	$(call view_case,supply_layer,tests/cases/views_supply_layer.py $(BUILD)/views/$(TOP).lef \
+	  $(VIEW_CASES)/$(TOP)_supply.lef,--only lef --replace $(TOP).lef=$(VIEW_CASES)/$(TOP)_supply.lef) \
+	$(call view_case,gds_broken,$(PYTHON_EXE) tests/cases/views_gds_broken.py $(BUILD)/final.gds \
+	  $(VIEW_CASES)/final.gds,--only gds --replace final.gds=$(VIEW_CASES)/final.gds) \
+	$(call view_case,arc_removed,tests/cases/views_arc_removed.py $(BUILD)/views/$(TOP)_wideband_slow.lib \
+	  $(VIEW_CASES)/$(TOP)_wideband_slow.lib,--only liberty --mode wideband --corner slow \
+	  --replace $(TOP)_wideband_slow.lib=$(VIEW_CASES)/$(TOP)_wideband_slow.lib) \
+	$(call view_case,model_ports,tests/cases/views_model_ports.py $(BUILD)/views/$(TOP)_wideband_slow.lib \
+	  $(VIEW_CASES)/$(TOP)_ports.lib,--only liberty --mode wideband --corner slow \
+	  --replace $(TOP)_wideband_slow.lib=$(VIEW_CASES)/$(TOP)_ports.lib) \
+	$(call view_case,clock_renamed,tests/cases/views_clock_renamed.py $(BUILD)/views/$(TOP)_wideband.sdc \
+	  $(VIEW_CASES)/$(TOP)_wideband.sdc,--only sdc --mode wideband \
+	  --replace $(TOP)_wideband.sdc=$(VIEW_CASES)/$(TOP)_wideband.sdc) \
+	tail -1 $(VIEW_CHECK_OUT)/check_views.txt; \
+	exit $$status

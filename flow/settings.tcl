@@ -134,9 +134,6 @@ set route_seed 1
 set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set netlist_skip_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# VIEWS
-set abstract_bloat 10
-
 # CLOCK FIGURES
 set core_clock_ports {wideband clk_wb precision clk_nb}
 

@@ -40,11 +40,9 @@ read_spef $build_dir/final_$corner.spef
 # TIMING MODEL
 write_timing_model -library_name ${top}_${mode}_$corner $view_dir/${top}_${mode}_$corner.lib
 
-# The constraints and the abstract are written once, from the slow session of each mode.
-if {$corner eq "slow"} {
-  write_sdc $view_dir/${top}_$mode.sdc
-  if {$mode eq [lindex $repair_modes 0]} {
-    write_abstract_lef -bloat_factor $abstract_bloat $view_dir/$top.lef
-  }
+# The abstract is written once. Every layer that the block uses is blocked over the whole die but for the
+# pins, so the top routes only on TopMetal2 above it.
+if {$corner eq "slow" && $mode eq [lindex $repair_modes 0]} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
 }
 file delete $stripped
