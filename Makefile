@@ -357,3 +357,30 @@ check-views:
 	  --replace $(TOP)_wideband.sdc=$(VIEW_CASES)/$(TOP)_wideband.sdc) \
 	tail -1 $(VIEW_CHECK_OUT)/check_views.txt; \
 	exit $$status
+
+# HAND-OFF
+# The views of the routed database as chip integration receives them, with a manifest of their sums. The
+# run names the sign-off run that judged this database.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN ?= unrecorded
+HANDOFF_FILES = $(BUILD)/final.gds:gds:-:- $(BUILD)/views/$(TOP).lef:lef:-:- $(BUILD)/views/$(TOP).v:netlist:-:- \
+  $(foreach corner,slow fast,$(BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
+  $(foreach mode,$(MODES),$(BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
+    $(foreach corner,slow fast,$(BUILD)/views/$(TOP)_$(mode)_$(corner).lib:liberty:$(mode):$(corner))) \
+  doc/integration.rst:notes:-:-
+.PHONY: handoff
+handoff: gds views check-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	@commit=$$(git rev-parse --short=12 HEAD); \
+	  if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit-modified"; fi; \
+	  printf 'file\tkind\tmode\tcorner\tsha256\tcommit\trun\n' > $(HANDOFF_DIR)/MANIFEST.tsv; \
+	  for entry in $(HANDOFF_FILES); do \
+	    set -- $$(echo $$entry | tr ':' ' '); source=$$1; kind=$$2; mode=$$3; corner=$$4; \
+	    test -f $$source || { echo "FAIL handoff: no $$source"; exit 1; }; \
+	    name=$$(basename $$source); if [ $$kind = gds ]; then name=$(TOP).gds; fi; \
+	    cp $$source $(HANDOFF_DIR)/$$name; \
+	    printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$name $$kind $$mode $$corner \
+	      $$(sha256sum $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $$commit $(HANDOFF_RUN) >> $(HANDOFF_DIR)/MANIFEST.tsv; \
+	  done
+	cut -f1-4 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
