@@ -1,64 +1,235 @@
 Integration notes
 =================
 
-The block ``pna`` is delivered as one hard macro with its GDS, LEF, a Liberty
-timing model for each mode and corner, the netlist, SPEF and the constraints of
-each mode. This note lists what the top must provide.
+The block ``pna`` is delivered as one hard macro, 2207.16 x 1391.04 um with
+its lower-left corner at the origin. ``make handoff`` collects the hand-off
+from the routed database of the sign-off run: the GDS, the LEF abstract, a
+Liberty timing model for each mode and corner, the routed netlist, the SPEF of
+each corner, the constraints of each mode, these notes and a manifest of their
+SHA-256 sums. Figures below come from run signoff-4 (commit a57d8a9) unless
+another run is named.
 
-Pins and edges
---------------
+Views
+-----
 
-=======  ==================================================================
-Edge     Pins
-=======  ==================================================================
-West     smp_data[63:0], smp_valid, smp_gate, clk_wb, clk_nb, rst_n,
-         scan_clk, scan_mode, scan_en, scan_in[7:0], scan_out[7:0]
-East     pclk, presetn, apb_* (APB with strobes), irq
-South    trc_in[135:0], clk_sys, sys_rst_n
-North    trc_out[135:0], in the same order as trc_in
-=======  ==================================================================
+=============================  ===========  =================================
+File                           Mode         Use
+=============================  ===========  =================================
+pna.gds                        all          layout, top cell ``pna``, with
+                                            the ten SRAM macros referenced
+pna.lef                        all          abstract for placement and
+                                            routing
+pna_wideband_{slow,fast}.lib   wideband     timing model, clk_core from
+                                            clk_wb
+pna_precision_{slow,fast}.lib  precision    timing model, clk_core from
+                                            clk_nb
+pna_shift_{slow,fast}.lib      shift        timing model, scan_clk on every
+                                            flop
+pna_MODE.sdc                   each mode    the block's own constraints as
+                                            the sign-off timing reads them
+pna.v, pna_{slow,fast}.spef    all          flat timing of the top with the
+                                            block's netlist
+=============================  ===========  =================================
 
-The trace pins lie in a corridor along the east edge, so the top can route the
-bus straight from the acquisition block to its consumer. Signal pins are on
-Metal2 to Metal5.
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. Each
+Liberty model was written in a session with its corner alone, from the mode's
+constraints without driving cells, so that no arc holds the slow corner's
+delays at the fast corner or the block's own input drivers. ``make
+check-views`` compares every view with the layout and with flat timing of the
+routed netlist. Its port slacks agree with flat timing within 10 ps at the
+inputs, and at the outputs within 10 ps plus the early-to-late spread of the
+reference register (the release notes derive the tolerance).
 
-Clocks and modes
-----------------
+Pins
+----
 
-* clk_wb comes from the downconverter at 137.5 MHz and clk_nb from the
-  reference-locked precision ADC clock at 100 MHz. The block's clock mux selects
-  one of them as clk_core under the CLOCK_SELECT register. The sample ports are
-  timed on clk_core, so the downconverter must launch them on the selected
-  clock.
-* clk_core insertion from the block pin through the muxes is at most 3.0 ns and
-  the skew at most 0.6 ns. clk_sys insertion is at most 2.7 ns with at most
-  0.5 ns of skew.
-* Port budgets count from the mean clock arrival at the block's registers. The
-  sample inputs arrive at 45% of the mode's period (3.27 ns or 4.5 ns), at least
-  0.3 ns after the edge. APB ports have 8 ns on each side, trace inputs 4.0 ns and
-  trace outputs 4.4 ns.
-* Modes: wideband, precision and shift. In the two functional modes scan_mode
-  and scan_en must be held low. In shift mode both are high and scan_clk at
-  25 MHz clocks every flop.
-* rst_n must be low while scan_mode falls, so the clock mux restarts from a
-  cleared state.
+Signal pins are on the die edge, on Metal3 on the east and west edges and on
+Metal2 on the north and south edges. The table is written by
+``scripts/pin_table`` from the routed DEF. Positions run along the edge from
+the die's lower-left corner (y on the east and west edges, x on the north and
+south edges).
+
+================  =========  =====  ======  ==================  ============
+Pin               Direction  Edge   Layer   Position (um)       Order
+================  =========  =====  ======  ==================  ============
+apb_paddr[11:0]   input      east   Metal3  2.10 to 232.26      by placement
+apb_penable       input      east   Metal3  3.78
+apb_prdata[31:0]  output     east   Metal3  175.14 to 227.22    by placement
+apb_pready        output     east   Metal3  237.30
+apb_psel          input      east   Metal3  238.14
+apb_pslverr       output     east   Metal3  233.94
+apb_pstrb[3:0]    input      east   Metal3  131.46 to 191.94    bit 0 last
+apb_pwdata[31:0]  input      east   Metal3  145.74 to 199.50    by placement
+apb_pwrite        input      east   Metal3  225.54
+clk_nb            input      west   Metal3  665.70
+clk_sys           input      south  Metal2  2055.84
+clk_wb            input      west   Metal3  666.54
+irq               output     east   Metal3  226.38
+pclk              input      east   Metal3  293.58
+presetn           input      east   Metal3  287.70
+rst_n             input      west   Metal3  277.62
+scan_clk          input      west   Metal3  667.38
+scan_en           input      west   Metal3  8.82
+scan_in[7:0]      input      west   Metal3  266.70 to 1139.04   by placement
+scan_mode         input      west   Metal3  430.50
+scan_out[7:0]     output     west   Metal3  135.66 to 1356.18   bit 0 first
+smp_data[63:0]    input      west   Metal3  801.78 to 1227.66   by placement
+smp_gate          input      west   Metal3  445.62
+smp_valid         input      west   Metal3  437.22
+sys_rst_n         input      south  Metal2  2052.96
+trc_in[135:0]     input      south  Metal2  2063.52 to 2193.12  bit 0 first
+trc_out[135:0]    output     north  Metal2  2063.52 to 2193.12  bit 0 first
+================  =========  =====  ======  ==================  ============
+
+The trace bus runs straight through the corridor at the east end of the die:
+``trc_in[k]`` on the south edge and ``trc_out[k]`` on the north edge share the
+same x, bit 0 westmost, at a pitch of 0.96 um. The top can route the bus
+from the acquisition block to its consumer without crossing it. The APB pins
+and scan pins are ordered by the placement of the registers behind them, so the
+top should take their places from the LEF.
+
+Clocks
+------
+
+clk_core is made inside the block. clk_wb and clk_nb each pass an AND gate
+behind an enable flop of the glitch-free clock mux, the two gated sources are
+ORed, and a test mux puts scan_clk in their place under scan_mode. clk_sys and
+pclk each pass only a test mux ahead of their trees. The block's trees were
+built in the layout, so the top balances against the latencies below and
+builds nothing inside.
+
+Insertion delay (latest register) and skew from the clock pins, in ns, from
+the routed layout (``make clock-figures``):
+
+==========  =========  ============  ==========  ============  ==========
+Clock       Mode       Slow insert.  Slow skew   Fast insert.  Fast skew
+==========  =========  ============  ==========  ============  ==========
+clk_core    wideband   2.434         0.307       1.007         0.145
+clk_core    precision  2.249         0.307       0.929         0.145
+clk_sys     both       1.247         0.045       0.516         0.016
+==========  =========  ============  ==========  ============  ==========
+
+The SRAM clock pins lead the mean register arrival of clk_core by 0.14 to
+0.22 ns, which gives the read paths the lead and the SRAM inputs hold margin.
+
+Port budgets count from the mean clock arrival at the block's registers. A top
+that writes its own constraints for the block's ports should take these
+arrivals as the clock latency of each clock at the block, in ns (sign-off's
+own extraction and timing). The registers at each port group lie within
+0.07 ns of these figures for clk_core, 0.02 ns for pclk and clk_sys and 0.39 ns
+for scan_clk at the slow corner (sign-off's port skew):
+
+==========  =========  =======  =======
+Clock       Mode       Slow     Fast
+==========  =========  =======  =======
+clk_core    wideband   2.300    0.989
+clk_core    precision  2.124    0.914
+pclk        both       0.961    0.433
+clk_sys     both       1.181    0.524
+scan_clk    shift      2.090    0.898
+==========  =========  =======  =======
+
+The budgets are:
+
+* smp_data, smp_valid and smp_gate arrive at most 45% of the core period after
+  the clk_core edge (3.272 ns in wideband, 4.5 ns in precision), and at least
+  0.3 ns after it. The downconverter must launch them on the clock that
+  CLOCK_SELECT has chosen.
+* APB inputs arrive at most 8 ns after the pclk edge, and the outputs are
+  valid 8 ns after it (50 MHz).
+* trc_in arrives at most 4.0 ns after the clk_sys edge, and trc_out leaves
+  within 8.0 - 4.4 ns of it.
+* In shift mode scan_in has 2.909 ns and the functional ports are bounded at
+  40 ns without clock latency.
+
+The hold slack that the block keeps at its inputs at the fast corner is at
+least 0.297 ns for the sample inputs, 0.144 ns for APB and 0.114 ns for the
+trace inputs (``make hold-report``). No hold buffer sits on a sample or APB
+input path, so the sample inputs hold by their minimum budget of 0.3 ns alone.
+
+Clock select
+------------
+
+Normal switching: wait until STATUS shows the block idle, write CLOCK_SELECT,
+and poll STATUS until the switch pending bit is clear and only the new source's
+bit is set. A switch takes about 12 pclk cycles. Writes to CLOCK_SELECT while a
+run is active are refused with PSLVERR. No clk_core phase is shorter than the
+shorter phase of the two sources: the switch simulation on the routed netlist
+gave a shortest phase of 3.640 ns over 200 switches.
+
+A stopped source: if the selected source has stopped, the mux cannot see it
+turn off. Hold rst_n low for at least 200 ns with pclk running. After 4 pclk
+cycles the block forces the stopped source off. Write CLOCK_SELECT while rst_n
+is still low (APB writes to it are accepted while the core is in reset), then
+release rst_n. The core starts on the selected source. A write that lands
+while rst_n is low is kept; one that lands before rst_n falls is cleared to
+clk_wb.
 
 Resets
 ------
 
-rst_n, presetn and sys_rst_n are asynchronous, active low, and independent.
-Their minimum lengths are 200 ns, 80 ns and 24 ns. A block whose selected
-source has stopped is moved to the other source by holding rst_n low, writing
-CLOCK_SELECT, and releasing rst_n.
+==========  ==========================  ==============  =====================
+Reset       Clears                      Minimum length  Clock that must run
+==========  ==========================  ==============  =====================
+rst_n       datapath, sequencer, clock  200 ns          pclk
+            mux and select
+presetn     APB registers               80 ns           pclk
+sys_rst_n   trace pass-through          24 ns           clk_sys
+==========  ==========================  ==============  =====================
+
+The resets are asynchronous, active low and independent, and each releases
+through a synchronizer in the domains that it clears, so they may rise in any
+order. At power-up all three are held low together until pclk and clk_sys
+run. A core access in the first pclk cycles after rst_n rises ends with
+PSLVERR until clk_core has restarted. The specification gives the outcome of a
+reset in each cycle of a clock switch and of a start (section Resets and
+crossings).
+
+Scan
+----
+
+Shift mode holds scan_mode and scan_en high and clocks every flop from
+scan_clk (25 MHz). There are eight chains from ``scan_in[k]`` to
+``scan_out[k]``:
+
+=====  ======  =======
+Chain  Flops   Lockups
+=====  ======  =======
+0      832     3
+1      832     1
+2      832     0
+3      832     0
+4      831     0
+5      831     0
+6      831     0
+7      831     0
+=====  ======  =======
+
+Four lockup latches (sg13g2_dllrq_1) join the clock domains within chains 0
+and 1. Chains 0 and 1 begin with a falling-edge flop, so their scan_in is
+taken on the falling edge of scan_clk. Each scan_out is ANDed with scan_mode,
+so it is low in function. rst_n must be low while scan_mode falls, so that the
+clock mux restarts from a cleared state. The scan shift simulation on the
+routed netlist shifts every chain by its length and checks clk_core after the
+exit.
 
 Power
 -----
 
 The block has one supply, VDD and VSS. Its power pins are vertical TopMetal1
-straps, 2.2 um wide at a pitch of 75.6 um. TopMetal2 is free for the top. We
-assume the top's horizontal TopMetal2 straps at a pitch of 150 um for each net,
-VDD first at 75 um above the die's lower edge and VSS half a pitch above it, and
-joined to ours where they cross. The static drop within the block is judged
-with the supply applied at those crossings (266 points on VDD, 265 on VSS), and reads 0.44%
-(5.2 mV) on the workload run. The top's own drop adds to this, so the 3% limit
-is shared between the levels.
+straps, 33 for each net, 2.2 um wide at a pitch of 75.6 um. The SRAMs are fed
+by Metal5 straps over them, joined to TopMetal1. TopMetal2 is free for the
+top. We assume the top's horizontal TopMetal2 straps at a pitch of 150 um for
+each net, VDD first at 75 um above the die's lower edge and VSS half a pitch
+above it, and joined to ours where they cross. The static drop within the
+block is judged with the supply applied at those crossings and reads
+0.49% (5.9 mV) on the workload run, at 80.9 mW. The requirements allow 3% for
+the rail, so at least 2.51% remains for the top's own grid and package.
+
+Routing over the block
+----------------------
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die but for
+pin access. The top may route signals on TopMetal2 over the block, beside its
+own supply straps. The block's clock and reset inputs expect the drive of a
+sg13g2_buf_4 and sg13g2_buf_2 at the pin (the constraints' driving cells).

@@ -487,6 +487,12 @@ cells (scan flops included) and 661,637 um2 of macros, 52% gives a core of
 record row with its throat and corridor needs 1,901.56 um, which leaves 283 um of
 the core width to spare.
 
+This outline is frozen with the RTL: the die is at most 3,070,300 um2, as the
+limits hold it. The die's lower-left corner is at the origin, so the abstract
+and the GDS cell have the die's size. The rows start on the site grid counted
+from there, which puts the core 11.52 um from the west edge and 11.16 um from
+the east edge, and 11.34 um (three rows) from the north and south edges.
+
 Power grid
 ----------
 

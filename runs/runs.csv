@@ -5,3 +5,9 @@ route-2,2325d01,detailed route,0.511,0.000,0.031,906,0,3057380,routing.rst
 place-3,7947520,global placement,-0.258,-0.618,,,,2989155,routing.rst
 route-3,7947520,detailed route,0.425,0.000,0.041,1,0,2989155,routing.rst
 signoff-1,bc7a450,sign-off,0.456,0.000,0.063,1,0,2989155,signoff.rst
+route-4,115e64b,detailed route,0.425,0.000,0.041,1,0,2989155,closure.rst
+signoff-2,115e64b,sign-off,0.456,0.000,0.063,1,0,2989155,closure.rst
+route-5,1013894,detailed route,0.263,0.000,0.023,2,0,2989155,closure.rst
+signoff-3,bac39c6,sign-off (record failed),0.291,0.000,0.049,2,0,2989155,closure.rst
+eco-1,c76db4d,routed ECO,0.442,0.000,0.114,2,0,2989155,closure.rst
+signoff-4,a57d8a9,sign-off,0.445,0.000,0.113,2,0,2989155,signoff.rst

@@ -1,6 +1,102 @@
 Sign-off
 ========
 
+Run signoff-4 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit a57d8a9: the flow to GDS with the routed ECO, the hand-off views and
+their check, the project's checks on the routed netlist, and the sign-off
+command over every check with the outline goal in force, recorded in
+runs/signoff.csv. The layout differs from that of signoff-1 by the die at the
+origin and the routed ECO (runs/closure.rst).
+
+Result of signoff-4
+-------------------
+
+The project's checks before the command::
+
+    views: 133 passed, 0 failed
+    PASS case views_pin_moved (and the five other bad copies)
+    PASS every clock figure within its limit
+    87 SRAM inputs and gate enables checked, 0 reached by an asynchronous clear
+    PASS sim-scan: 8 chains shifted by their lengths, clk_core phases at least 3.6 ns after scan exit
+    PASS sim-clock-switch: 200 switches, clk_core phases at least 3.6 ns
+    PASS sim-xcheck: apb_pready, apb_pslverr, irq, apb_prdata, trc_out and scan_out known after the resets
+
+The shortest clk_core phase was 3.640 ns over 200 switches and after the scan
+exit. The command's summary::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  placement    3 of 3 items passed, 47 s
+    PASS  bench        19 of 19 items passed, 50 s
+    PASS  antenna      1 of 1 items passed, 53 s
+    PASS  grid         7 of 7 items passed, 57 s
+    PASS  crossings    11 of 11 items passed, 85 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  parasitics   3 of 3 items passed, 169 s
+    PASS  electrical   28 of 28 items passed, 170 s
+    PASS  slack        69 of 69 items passed, 172 s
+    PASS  corners      15 of 15 items passed, 172 s
+    PASS  macros       19 of 19 items passed, 212 s
+    PASS  routing      6 of 6 items passed, 333 s
+    PASS  rtl          7 of 7 items passed, 363 s
+    PASS  power        6 of 6 items passed, 389 s
+    PASS  constrained  26 of 26 items passed, 405 s
+    PASS  clocks       27 of 27 items passed, 405 s
+    PASS  sdc          33 of 33 items passed, 406 s
+    PASS  exceptions   3 of 3 items passed, 406 s
+    PASS  gatesim      24 of 24 items passed, 511 s
+    PASS  ir           2 of 2 items passed, 544 s
+    PASS  lvs          13 of 13 items passed, 558 s
+    PASS  drc          3 of 3 items passed, 607 s
+    PASS  mutants      2 of 2 items passed, 613 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pna: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against signoff-1, from sign-off's own extraction and timing:
+
+=================================  =============  =============  ========
+Figure                             signoff-1      signoff-4      Change
+=================================  =============  =============  ========
+Setup, wideband slow (ns)          0.456          0.445          -0.011
+Setup, precision slow (ns)         1.696          2.045          +0.349
+Setup, shift slow (ns)             2.019          2.189          +0.170
+Setup, wideband fast (ns)          2.189          2.287          +0.098
+Hold, functional fast (ns)         0.063          0.113          +0.050
+Hold, shift fast (ns)              0.080          0.123          +0.043
+Hold, functional slow (ns)         0.179          0.314          +0.135
+Placed instances                   63,106         63,756         +1.0%
+Wire length (um)                   2,882,111      2,904,941      +0.8%
+Cell area (um2)                    955,777        962,394        +0.7%
+Die area (um2)                     3,070,248      3,070,248      0
+Power, workload run (mW)           80.4           80.9           +0.6%
+Static IR drop                     0.44%          0.49%          +0.06
+                                   (5.2 mV)       (5.9 mV)
+DRC, LVS, antenna, router          0, clean,      0, clean,
+                                   0, 0           0, 0
+Coverage, lines and branches       99.0%, 97.0%   99.0%, 97.0%
+Mutants, all and control           29/30, 17/20   29/30, 17/20
+=================================  =============  =============  ========
+
+TNS is 0 in every mode and corner. The worst setup path still runs from the
+rec0 read flops into the cross-spectrum lanes (read_data[9] to
+g_lane[0].a_re[15], 0.445 ns), and the worst hold path is the window writer
+into rec1 A_DIN[23] at 0.113 ns, with trc_in[62] at 0.115 ns (runs/hold.rst). The setup
+slack is within the record's 2% of the period (0.145 ns) of signoff-1, which
+signoff-3 was not. The 650 more instances are hold buffers of the routed ECO.
+The kit's extra DRC rules were left out ([decks] extra_rules = false), as for
+signoff-1.
+
+Earlier runs
+------------
+
 Run signoff-1 is ``make signoff`` from a clean checkout of commit bc7a450 (m =
 1): the flow to GDS and views, the project's checks on the routed netlist, and
 the sign-off command over every check, recorded in runs/signoff.csv. An earlier
@@ -8,7 +104,7 @@ whole run on commit 2325d01 (m = 2) failed two checks, which the next section
 covers.
 
 Failures of the run at m = 2
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -28,8 +124,8 @@ Failures of the run at m = 2
 
 Every other check passed, DRC with the kit's extra rules included (1,707 s).
 
-Result at m = 1
----------------
+Result of signoff-1
+~~~~~~~~~~~~~~~~~~~
 
 The project's checks before the command::
 

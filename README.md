@@ -19,36 +19,45 @@ in [doc/constraints.rst](doc/constraints.rst), the review of the plan in
 
 ## Targets and results
 
-Figures come from the sign-off run signoff-1, a `make signoff` from a clean
-checkout of commit bc7a450, unless the run column names another. The records
-are in runs/.
+Figures come from the sign-off run signoff-4, a `make signoff` (recorded) from
+a clean checkout of commit a57d8a9, unless the run column names another. The
+records are in runs/.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 137.5 MHz (7.272 ns) in wideband, 100 MHz in precision | met | signoff-1 |
-| Setup, every mode, slow and fast corner, 5% OCV | slack >= 0 | +0.456 ns (wideband, slow) | signoff-1 |
-| Hold, every mode and corner | slack >= 0 | +0.063 ns (functional, fast) | signoff-1 |
-| clk_core skew, both functional modes | <= 0.6 ns | 0.287 ns slow, 0.156 ns fast | route-3 (clock figures) |
-| clk_core insertion from the pin | <= 3.0 ns | 2.478 ns slow | route-3 |
-| clk_sys skew | <= 0.5 ns | 0.080 ns | route-3 |
-| clk_sys insertion | <= 2.7 ns | 0.914 ns | route-3 |
-| Static IR drop per rail | <= 3% | 0.44% (5.2 mV) | signoff-1 |
-| Starting utilization | 52% | 51.9% | route-3 |
-| Outline | about 1.6 : 1 | 2184.48 x 1368.36 um core (1.60 : 1), die 2207.16 x 1391.04 um | signoff-1 |
-| Spectrum interval | <= 4,608 + 1,024/m = 5,632 cycles (m = 1) | 4,667 cycles | signoff-1 (bench) |
-| Clock switch simulation, 200 switches | no clk_core phase under 3.6 ns | 3.640 ns | signoff-1 (routed netlist) |
-| Size | about 32,000 placed instances (estimate) | 55,284 synthesized cells, 63,106 placed | signoff-1 |
-| DRC, LVS, antenna, router | clean | 0, clean, 0, 0 | signoff-1 |
-| Coverage | 90% lines and branches | 99.0%, 97.0% | signoff-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff-1 |
+| Core clock | 137.5 MHz (7.272 ns) in wideband, 100 MHz in precision | met | signoff-4 |
+| Setup, every mode, slow and fast corner, 5% OCV | slack >= 0 | +0.445 ns (wideband, slow) | signoff-4 |
+| Hold, every mode and corner | slack >= 0 | +0.113 ns (functional, fast), +0.123 ns (shift, fast) | signoff-4 |
+| clk_core skew, both functional modes | <= 0.6 ns | 0.307 ns slow, 0.145 ns fast | signoff-4 (clock figures) |
+| clk_core insertion from the pin | <= 3.0 ns | 2.434 ns slow | signoff-4 (clock figures) |
+| clk_sys skew | <= 0.5 ns | 0.045 ns | signoff-4 (clock figures) |
+| clk_sys insertion | <= 2.7 ns | 1.247 ns | signoff-4 (clock figures) |
+| Static IR drop per rail | <= 3% | 0.49% (5.9 mV) | signoff-4 |
+| Starting utilization | 52% | 51.9% | signoff-4 |
+| Outline | about 1.6 : 1, die at most 3,070,300 um2 (frozen) | 2184.48 x 1368.36 um core (1.60 : 1), die 2207.16 x 1391.04 um from the origin, 3,070,248 um2 | signoff-4 |
+| Spectrum interval | <= 4,608 + 1,024/m = 5,632 cycles (m = 1) | 4,667 cycles | signoff-4 (bench) |
+| Clock switch simulation, 200 switches | no clk_core phase under 3.6 ns | 3.640 ns | signoff-4 (routed netlist) |
+| Resets in every cycle of a clock switch and a start | outcome of the specification, run model-exact | 112 and 100 resets, pass; 3 random starts in both simulators | CI on a57d8a9 |
+| Size | about 32,000 placed instances (estimate) | 55,284 synthesized cells, 63,756 placed | signoff-4 |
+| DRC, LVS, antenna, router | clean | 0, clean, 0, 0 | signoff-4 |
+| Hand-off views against the layout and flat timing | consistent | 133 checks passed, 0 failed | signoff-4 (`make check-views`) |
+| Coverage | 90% lines and branches | 99.0%, 97.0% | signoff-4 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | signoff-4 |
 
 ## Closed and open
 
-The block is signed off: `make signoff` on commit bc7a450 ended in
-SIGNOFF PASS in all three modes (wideband, precision, shift) at the slow and
-fast corners on one routed database, and the project's own checks passed (scan
-shift through all eight chains, the clock switch simulation, the four-state
-run, the clock figures and the reset rule). The RTL is frozen at commit 9d61362.
+The block is signed off: `make signoff` on commit a57d8a9 ended in SIGNOFF PASS
+in all three modes (wideband, precision, shift) at the slow and fast corners on
+one routed database, with the outline goal in force, and the project's own
+checks passed (the view check, scan shift through all eight chains, the clock
+switch simulation, the four-state run, the clock figures and the reset rule).
+signoff/pending has no rows. The RTL and the outline are frozen at commit
+9d61362: the new reset runs found no fault that would reopen it.
+
+Since signoff-1 the router's own commands and options stand in the tool layer
+(tools/pnr.tcl), the die starts at the origin, and the routed database passes
+through an ECO that restored the setup slack and raised the fast-corner hold
+margin from 63 to 113 ps (runs/closure.rst, runs/hold.rst).
 
 Open:
 
@@ -56,37 +65,42 @@ Open:
   synthesized cells against about 32,500 planned). The fit channels and the
   CORDICs are most of the difference (runs/placement.rst). m is 1, the value
   nearest the estimate.
-* Hold at the fast corner has 63 ps of margin in the functional modes.
 * The tightest routing area is at the east edge beside the trace corridor
-  (106% of what detailed routing can fill).
-* The last run left out the kit's extra DRC rules, as a release of this size
-  does. They passed on the earlier run at m = 2.
+  (global route 2 tracks over the adjusted capacity on 2 edges).
+* The kit's extra DRC rules were left out of signoff-4, as a release of this
+  size leaves them out. They passed on the earlier run at m = 2.
 * Four mutants survive; the test plan (tb/README.rst) gives for each why no port
   shows it. A moment register one bit short of 48 is not visible at the ports
   either, because every trajectory that reaches 2^46 saturates the residual.
-* The hand-off views (`make views`: LEF, Liberty for each mode and corner,
-  netlist, SPEF, SDC) are built from the routed database, but no check reads
-  them yet, so timing at the top against them has not been run.
+* The clk_core phase probe of the reset runs reads an internal net, which the
+  sign-off bench check refuses, so it runs only in `make sim-reset-seeds`.
+* No top has been timed against the hand-off views. The view check compares
+  the models with flat timing at the block's ports instead (doc/release.rst).
 
 ## Running it
 
-The test command, which CI runs on every landing (about 5 minutes on 8
+The test command, which CI runs on every landing (about 9 minutes on 4
 threads), is
 
     bash .ci/run
 
 It runs the model's self-tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow to global placement with its constraint,
-macro and supply checks, equivalence of the placed netlist with the RTL and the
+coverage and mutant checks, the comparison of the layout scripts with
+OpenROAD's commands, the flow to global placement with its constraint, macro
+and supply checks, equivalence of the placed netlist with the RTL and the
 floorplan check, the reset rule check, the three netlist simulations with
-their failing cases, the testbench's runs in the four-state simulator, and early
-sign-off on the placed layout.
+their failing cases, the testbench's runs in the four-state simulator, the
+reset runs from random start states in both simulators with their bad inputs,
+and early sign-off on the placed layout.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and views, runs
-the project's own checks on the routed netlist and then the sign-off command
-over every check (about an hour). Other targets: `make synth`, `place`, `cts`,
-`route`, `gds`, `views`, `picture-route`, `clock-figures`, `sim-netlist`,
-`sim-bench`, `check-sram-controls`.
+the view check, the hold report and the project's own checks on the routed
+netlist, and then the sign-off command over every check (about 20 minutes on 8
+threads). `make handoff` puts the hand-off views with a manifest into
+build/handoff/. Other targets: `make synth`, `place`, `cts`,
+`route`, `eco`, `gds`, `views`, `check-views`, `hold-report`, `picture-route`,
+`clock-figures`, `sim-netlist`, `sim-bench`, `sim-reset-seeds`,
+`check-sram-controls`, `check-commands`.
 Build results go to `build/`.
 
 Required tools: the installed sign-off command `signoff`, Python 3, GNU make,
