@@ -11,3 +11,4 @@ route-5,1013894,detailed route,0.263,0.000,0.023,2,0,2989155,closure.rst
 signoff-3,bac39c6,sign-off (record failed),0.291,0.000,0.049,2,0,2989155,closure.rst
 eco-1,c76db4d,routed ECO,0.442,0.000,0.114,2,0,2989155,closure.rst
 signoff-4,a57d8a9,sign-off,0.445,0.000,0.113,2,0,2989155,signoff.rst
+release-1,a57d8a9,release,0.445,0.000,0.113,2,0,2989155,release.rst

@@ -1,0 +1,121 @@
+Release 1.0
+===========
+
+Release 1.0 of ``pna`` is the routed database of commit a57d8a9, signed off
+by run signoff-4 (``make signoff``, recorded) and by run release-1
+(``signoff run signoff/pna.toml --release``), both ending in SIGNOFF PASS with
+nothing open. The RTL is that of commit 9d61362. ``make handoff`` on that
+commit rebuilds the hand-off into build/handoff/ with a manifest of the
+SHA-256 sum, kind, mode and corner of each file, the commit and the run.
+
+Contents
+--------
+
+==========================  ================================================
+File                        Built by
+==========================  ================================================
+pna.gds                     KLayout merge of the routed DEF with the kit's
+                            cell and SRAM layouts (``flow/gds.py``)
+pna.lef                     ``write_abstract_lef -bloat_occupied_layers`` on
+                            the routed database
+pna_MODE_CORNER.lib (6)     ``write_timing_model`` in a session with one mode,
+                            one corner and its parasitics, from the mode's
+                            constraints without driving cells
+pna_MODE.sdc (3)            ``write_sdc`` in a session with one mode and both
+                            corners' parasitics, as the final timing reads it
+pna.v                       the routed netlist without fill cells
+pna_slow.spef,              extraction at nominal RC, scaled by 1.12 and 0.88
+pna_fast.spef               for the slow and the fast corner
+integration.rst             the integration notes
+==========================  ================================================
+
+How the views were checked
+--------------------------
+
+``make check-views`` (run by ``make signoff``) compares the views with the
+layout and with flat timing of the routed netlist. On the release database it
+gave 133 passed and 0 failed, and each of the six bad copies failed as expected.
+
+* LEF: size equal to the DEF's die and the GDS top cell (2207.16 x 1391.04 um),
+  all 452 pins on the DEF's layers and places with the DEF's directions, VDD and
+  VSS on TopMetal1 alone, nothing on TopMetal2, and Metal1 to Metal5 blocked
+  everywhere but within 2 um of a pin on the same layer.
+* GDS: ``pna`` the only top cell, its box the die, and each of the four SRAM
+  masters referenced as often as the DEF places it (ten instances).
+* Liberty: each of the six models has every port with its direction, and each
+  port's capacitance is within 0.5 fF of the routed net's load. The model is
+  then placed as a black box in a context netlist that wires every port
+  through, with the mode's port budgets on the context's ports, and its port
+  slacks are compared with flat timing of the routed netlist at the same mode
+  and corner, port by port, for the smp, apb, trc and scan groups.
+* SDC: each written file loads with the netlist and both corners' SPEF in a new
+  session with no object unmatched and the mode's clocks, and gives the flow's
+  routed worst setup and hold slack of each corner within 1 ps.
+* Six bad copies must add exactly their expected failures: a LEF pin moved,
+  VDD moved to TopMetal2, an SRAM reference removed from the GDS, a setup arc
+  removed from a model, a model with wrong ports, and a clock renamed in an SDC.
+
+Tolerance of the model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_core is generated inside the block, so the context sets its budgets on
+the master clock's port (clk_wb in wideband, clk_nb in precision). A budget
+counts from the register nearest the mean clock arrival, and the context gives
+that register's arrival as a figure, the late one for ``-max`` and the early one
+for ``-min``. We measured each term by which the model can differ from flat
+timing:
+
+* OCV derates add nothing. The model's delay arcs are nominal and take the
+  context's 5% derates, and its check arcs were written with the derates in
+  force (apb_pready at wideband slow: 1.540 ns in the context, 1.539 ns flat).
+* For an input, flat timing credits no clock path common to the reference and
+  the capturing register, so the reference figure reproduces it exactly.
+* For an output, flat timing credits back the clock path that the launching
+  register shares with the reference register, while the model's arc holds
+  the whole launch latency. The model's slack can thus exceed flat timing by
+  up to the early-to-late spread of the reference register's arrival (0.09 to
+  0.12 ns for pclk and clk_sys and 0.21 to 0.23 ns for clk_core at the slow
+  corner) and never falls below it.
+* Table interpolation of slews and loads differed by -6 to +4 ps. We allow
+  10 ps.
+* In shift mode the functional ports are bounded without clock latency, which
+  a model cannot leave out of its arcs, so such a port may move by up to the
+  latest clock arrival.
+
+The check therefore allows -10 to +10 ps at the inputs and -10 ps to the
+reference spread plus 10 ps at the outputs.
+
+Not checked
+-----------
+
+* Timing of a top against the views: no top exists in this project. The model
+  check stands in for it at the ports.
+* The model check leaves out the resets, scan_en, scan_mode and the clock
+  ports, which have no port budget, and judges the shift-mode bounds only
+  against gross faults.
+* Warnings while a model is read (pins without timing in a mode) are not
+  judged.
+* The kit's extra DRC rules were not run on this database ([decks]
+  extra_rules = false, as for every release of this size); they passed at
+  m = 2 (runs/signoff.rst).
+* The SRAM models are the kit's. Their Liberty views are given at the slow and
+  fast corners, and sign-off treats the macros as black boxes for DRC and LVS.
+
+Known limits
+------------
+
+* Size: 63,756 placed instances and 55,284 synthesized cells, about twice
+  the requirements' estimate of 32,000 (signoff-4). The fit channels and the
+  CORDICs are most of the difference.
+* Setup slack is 0.445 ns in wideband at the slow corner, on the path from the
+  rec0 read flops into the cross-spectrum lanes (signoff-4).
+* Hold slack is 0.113 ns at the fast corner, at the SRAM inputs, which need
+  490 hold buffers (signoff-4, runs/hold.rst).
+* Global routing leaves 2 tracks over the adjusted capacity on 2 edges, beside
+  the trace corridor at the east edge (signoff-4).
+* Static drop is 0.49% (5.9 mV) with sources only where the assumed TopMetal2
+  straps of the top cross ours, at 150 um a net (signoff-4). Another strap
+  pitch needs a new judgment.
+* Four mutants survive where no port shows them (signoff-4, tb/README.rst).
+* The clk_core phase probe of the reset runs runs outside the sign-off bench
+  check, which refuses a testbench that reads an internal net.

@@ -1,0 +1,46 @@
+Release run
+===========
+
+Run release-1 is ``signoff run signoff/pna.toml --release`` on the routed
+database of signoff-4 (commit a57d8a9), in the same checkout after ``make
+signoff``. The release bars leave nothing open, and the kit's extra DRC rules
+are left out for a release of over 10,000 cells. The summary::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  bench        19 of 19 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 23 s
+    PASS  crossings    11 of 11 items passed, 88 s
+    PASS  placement    3 of 3 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 102 s
+    PASS  grid         7 of 7 items passed, 108 s
+    PASS  antenna      1 of 1 items passed, 128 s
+    PASS  parasitics   3 of 3 items passed, 174 s
+    PASS  coverage     3 of 3 items passed, 175 s
+    PASS  electrical   28 of 28 items passed, 175 s
+    PASS  corners      15 of 15 items passed, 176 s
+    PASS  slack        69 of 69 items passed, 176 s
+    PASS  routing      6 of 6 items passed, 320 s
+    PASS  constrained  26 of 26 items passed, 369 s
+    PASS  clocks       27 of 27 items passed, 369 s
+    PASS  sdc          33 of 33 items passed, 369 s
+    PASS  exceptions   3 of 3 items passed, 369 s
+    PASS  power        6 of 6 items passed, 445 s
+    PASS  rtl          7 of 7 items passed, 487 s
+    PASS  macros       19 of 19 items passed, 532 s
+    PASS  gatesim      24 of 24 items passed, 539 s
+    PASS  lvs          13 of 13 items passed, 545 s
+    PASS  drc          3 of 3 items passed, 548 s
+    PASS  ir           2 of 2 items passed, 606 s
+    PASS  mutants      2 of 2 items passed, 614 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures equal those of signoff-4 (runs/signoff.rst), and the record check
+compared them with the row that signoff-4 wrote.

@@ -77,6 +77,19 @@ Open:
 * No top has been timed against the hand-off views. The view check compares
   the models with flat timing at the block's ports instead (doc/release.rst).
 
+## Release 1.0
+
+Release 1.0 is the routed database of commit a57d8a9. `make signoff` on a clean
+checkout of it (run signoff-4, recorded) and `signoff run signoff/pna.toml
+--release` on the same database (run release-1) both ended in SIGNOFF PASS with
+nothing open, and the targets table above shows its state. Later commits change
+only documents and records. `make handoff HANDOFF_RUN=signoff-4` collects the
+GDS, LEF, six Liberty views, netlist, SPEF and SDCs with the integration notes
+and a manifest into build/handoff/. [doc/release.rst](doc/release.rst) says how
+each view was built and checked, what was not checked and the known limits, and
+[doc/integration.rst](doc/integration.rst) is what chip integration needs. The
+tag `v1.0` marks the commit that adds these notes.
+
 ## Running it
 
 The test command, which CI runs on every landing (about 9 minutes on 4
