@@ -51,8 +51,9 @@ in all three modes (wideband, precision, shift) at the slow and fast corners on
 one routed database, with the outline goal in force, and the project's own
 checks passed (the view check, scan shift through all eight chains, the clock
 switch simulation, the four-state run, the clock figures and the reset rule).
-signoff/pending has no rows. The RTL and the outline are frozen at commit
-9d61362: the new reset runs found no fault that would reopen it.
+Nothing is pending, so there is no signoff/pending list. The RTL and the
+outline are frozen at commit 9d61362: the new reset runs found no fault that
+would reopen them.
 
 Since signoff-1 the router's own commands and options stand in the tool layer
 (tools/pnr.tcl), the die starts at the origin, and the routed database passes
