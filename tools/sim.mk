@@ -78,9 +78,13 @@ sim-cases:
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, on the RTL with the kit's cell and SRAM models. A run passes only on
 # exit 0 with BENCH PASS as its last line.
-BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Another copy of the design is run by naming its description, RTL and testbench folder.
+BENCH_DESIGN ?= design.json
+BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
+TB_DIR ?= tb
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
-  -f tests/netlist/cells.f --top pna_tb $(sort $(wildcard rtl/*.v)) tb/pna_tb.sv
+  -f tests/netlist/cells.f --top pna_tb $(BENCH_RTL) $(TB_DIR)/pna_tb.sv
 
 .PHONY: sim-bench
 sim-bench:
@@ -94,7 +98,7 @@ sim-bench:
 # RESET RUNS FROM RANDOM STARTS
 # The reset runs with the clk_core probe (CORE_CLOCK_PROBE), from random register states: the design in two
 # states with a random start in the simulator, and random initial values in Verilator.
-RESET_RUNS = table_reset resets clock_stop
+RESET_RUNS ?= table_reset resets clock_stop
 RESET_SEEDS ?= 3 17 101
 RESET_DIR ?= $(BUILD)/reset_runs
 RESET_VERILATOR = $(RESET_DIR)/verilator/Vpna_tb
@@ -103,7 +107,7 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 reset_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
-  -f tests/netlist/cells.f +define+CORE_CLOCK_PROBE --top pna_tb $(1) tb/pna_tb.sv
+  -f tests/netlist/cells.f +define+CORE_CLOCK_PROBE --top pna_tb $(1) $(TB_DIR)/pna_tb.sv
 
 # A reset run passes on exit 0 with the probe's phase line and BENCH PASS as its last line. Verilator's own
 # closing lines start with "- " and are skipped. Prints pass or the reason.
@@ -113,12 +117,12 @@ judge_reset_log = if [ $(2) -ne 0 ]; then echo "exit $(2)"; \
   elif [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "last line: $$(grep -v '^- ' $(1) | tail -1)"; \
   else echo pass; fi
 
-$(RESET_VERILATOR): $(RTL_FILES) tb/pna_tb.sv $(wildcard tb/cells/*.v)
+$(RESET_VERILATOR): $(RTL_FILES) $(TB_DIR)/pna_tb.sv $(wildcard $(TB_DIR)/cells/*.v)
 	@mkdir -p $(dir $@)
 	@echo "building the bench with the clk_core probe in Verilator"
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DCORE_CLOCK_PROBE \
 	  --x-initial unique --x-assign unique -j $(SIM_THREADS) --top-module pna_tb --Mdir $(dir $@) \
-	  $(RTL_FILES) $(SRAM_MODELS) $(wildcard tb/cells/*.v) tb/pna_tb.sv > $(RESET_DIR)/verilator_build.log 2>&1 \
+	  $(RTL_FILES) $(SRAM_MODELS) $(wildcard $(TB_DIR)/cells/*.v) $(TB_DIR)/pna_tb.sv > $(RESET_DIR)/verilator_build.log 2>&1 \
 	  || { tail -20 $(RESET_DIR)/verilator_build.log; echo "FAIL the bench does not build"; exit 1; }
 
 .PHONY: sim-reset-seeds sim-reset-cases
