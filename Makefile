@@ -384,3 +384,40 @@ handoff: gds views check-views
 	      $$(sha256sum $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $$commit $(HANDOFF_RUN) >> $(HANDOFF_DIR)/MANIFEST.tsv; \
 	  done
 	cut -f1-4 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
+
+# RELEASE 1.1 ECO
+# The RTL, testbench and model changes are patches applied to a copy; the 1.0 sources and flow stay as
+# they are, and the ECO starts from the routed 1.0 database.
+ECO := pna_eco1
+ECO_BUILD ?= build/$(ECO)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SRC)/design.json
+$(ECO_BUILD)/stamps/source: FORCE
+	$(call stamp,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/cells/*.v model/*.py) design.json scripts/eco_copy)
+$(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/source
+	scripts/eco_copy $(ECO_SRC) $(ECO_PATCHES)
+
+# The patched copy is synthesized once, as the equivalence reference and the source of the change list.
+eco-synth: $(ECO_BUILD)/synth.v
+$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(ECO_BUILD)/logs
+	rm -rf $(ECO_BUILD)/stages
+	RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) $(ECO_BUILD) $(MISSION_SDC) > $(ECO_BUILD)/logs/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
+	grep -i 'cells\|area' $(ECO_BUILD)/synth_area.txt | head -5
+
+# The patched copy's testbench in the four-state simulator, and its reset runs from random starts.
+ECO_SIM = BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_RTL="$(ECO_RTL_FILES)" TB_DIR=$(ECO_SRC)/tb
+ECO_RESET_RUNS ?= table_reset resets clock_stop
+.PHONY: eco-sim-bench eco-sim-reset-seeds
+eco-sim-bench: eco-source
+	$(MAKE) --no-print-directory sim-bench $(ECO_SIM) SIM_DIR=$(ECO_BUILD)/bench_sim
+eco-sim-reset-seeds: eco-source
+	$(MAKE) --no-print-directory sim-reset-seeds $(ECO_SIM) RTL_FILES="$(ECO_RTL_FILES)" \
+	  RESET_DIR=$(ECO_BUILD)/reset_runs RESET_RUNS="$(ECO_RESET_RUNS)"

@@ -33,7 +33,7 @@ apb_pstrb              in   4      pclk      byte strobes of a write
 apb_prdata             out  32     pclk
 apb_pready             out  1      pclk
 apb_pslverr            out  1      pclk
-irq                    out  1      pclk      done interrupt, level
+irq                    out  1      pclk      done and drop interrupt, level
 clk_sys                in   1                trace clock, 125 MHz
 sys_rst_n              in   1                trace reset, active low
 trc_in                 in   136    clk_sys   trace capture bus, south edge
@@ -71,8 +71,11 @@ Offset   Name             Type  Where  Fields
                                        rst_n only; written only while idle
 0x018    CONTROL          WO    core   [0] start, [1] abort
 0x01C    STATUS           RO    pclk   see below
-0x020    IRQ_ENABLE       RW    pclk   [0] done; reset 0
-0x024    IRQ_STATUS       W1C   pclk   [0] done, set when the run ends
+0x020    IRQ_ENABLE       RW    pclk   [0] done; [1] dropped (from
+                                       release 1.1); reset 0
+0x024    IRQ_STATUS       W1C   pclk   [0] done, set when the run ends;
+                                       [1] dropped (from release 1.1), set
+                                       when the core drops a pulse
 0x028    MULTIPLIERS      RO    pclk   m, the number of cross-product
                                        multipliers
 0x040    PULSES_DONE      RO    core   [10:0] pulses accumulated in the run
@@ -91,7 +94,12 @@ Offset   Name             Type  Where  Fields
 STATUS bits: [0] idle, [1] done, [2] clk_core active, [3] clk_wb source on,
 [4] clk_nb source on, [5] switch pending, [6] core in reset, [7] core access
 blocked. Bits 0 and 1 follow the core through synchronizers, so they lag by
-a few pclk cycles. ``irq`` is IRQ_STATUS.done AND IRQ_ENABLE.done.
+a few pclk cycles. ``irq`` is IRQ_STATUS.done AND IRQ_ENABLE.done, and from
+release 1.1 it is (IRQ_STATUS.done AND IRQ_ENABLE.done) OR
+(IRQ_STATUS.dropped AND IRQ_ENABLE.dropped), a registered level in both. Each
+IRQ_STATUS bit is cleared by writing 1 to it, and the other bit is unchanged.
+Every drop that PULSES_DROPPED counts sets IRQ_STATUS.dropped, also while the
+count is held at 65,535 (specification, section Drop notice).
 
 A write of CONTROL.start copies FIT_LENGTH, RECORD_OFFSET, PULSES and
 REF_EXPONENT, as they are at that write, into the core.
@@ -154,4 +162,41 @@ STATUS while rst_n is low                      Both sources off, switch pending
                                                starts on CLOCK_SELECT
 Core access in the first cycle after rst_n     PSLVERR at once, since clk_core
                                                has not restarted yet
+=============================================  ================================
+
+From release 1.1 the drop notice adds these cases:
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+A drop notice and a W1C of IRQ_STATUS.dropped  The bit stays set
+in the same pclk cycle
+A drop while the notice handshake is idle      The bit is set at most 4 pclk
+                                               cycles later
+A drop while a notice request is up, before    A second request follows the
+or after its acknowledge is seen               return to zero and sets the bit
+                                               again
+Several drops closer together than one         One or two settings, never none,
+handshake                                      whatever W1C writes meet them
+W1C of IRQ_STATUS.done or .dropped             Clears that bit only; irq falls
+                                               one pclk cycle later unless the
+                                               other enabled bit is set
+presetn alone with a notice request up         The request is acknowledged
+                                               after the release and sets the
+                                               bit; one already acknowledged
+                                               may set it a second time
+presetn alone with a drop pending in the core  The notice follows and sets the
+                                               bit
+rst_n alone with a notice in flight            Set if pclk has seen the
+                                               request, else lost with the
+                                               run's count
+A notice request in the first pclk cycle after Acknowledged and sets the bit
+presetn ends
+The first cycles after rst_n ends              No drop can come, since a drop
+                                               needs a run
+A stopped clk_core with a notice pending       The notice waits; a raised
+                                               request still sets the bit; no
+                                               APB transfer waits on it
+A clock switch with a notice pending           The notice completes on the new
+                                               source
 =============================================  ================================

@@ -435,6 +435,75 @@ Crossings:
 * The clock select into clk_wb and clk_nb, and each source's enable into the
   other source's clock and into pclk.
 * The resets, as above. The trace pass-through stays in clk_sys.
+* From release 1.1, clk_core to pclk: the drop notice, by its own four-phase
+  request and acknowledge (section Drop notice).
+
+Drop notice
+-----------
+
+From release 1.1, the host learns of a dropped pulse from IRQ_STATUS.dropped
+and, where IRQ_ENABLE.dropped is set, from ``irq``, without reading
+PULSES_DROPPED through the core handshake. Release 1.1 is an ECO on the routed
+database of release 1.0 (section ECO of release 1.1).
+
+A drop is either case of the drop rule in section Sequencing and throughput: a
+pulse that starts with no free record buffer, or a pulse that ends before its
+record is complete. Every drop that the count sees also sets the bit, including
+drops while PULSES_DROPPED is held at 65,535. Pulses ignored after the run has
+all its records, and a record discarded by abort, are not drops and set
+nothing.
+
+A toggle per drop would not serve, because two toggles inside the synchronizer
+window cancel. The crossing is a four-phase handshake instead:
+
+* The sequencer keeps a pending flag. Every drop sets it.
+* The request is raised from the flag only while the handshake is idle, that
+  is with the request low and the synchronized acknowledge low. The flag is
+  cleared in the cycle that raises the request, and a drop in that same cycle
+  sets it again.
+* The request drops once the acknowledge is seen high. A drop that came while
+  the request was up has set the flag again, so it raises a request of its own
+  once the acknowledge is seen low.
+* In pclk the request passes a two-flop synchronizer. The acknowledge is the
+  synchronized request one pclk cycle later. Each request seen high while the
+  acknowledge is still low sets IRQ_STATUS.dropped.
+* The acknowledge passes a two-flop synchronizer back into clk_core.
+
+Drops inside one handshake thus give one or two settings of the bit, never
+none, also when the host clears the bit in the middle of a handshake. With
+the handshake idle, the bit is set at most 4 pclk cycles after the clk_core
+cycle of the drop, and otherwise at most one handshake later. One handshake
+takes about 6 pclk cycles.
+
+``irq`` is a pclk register: (IRQ_STATUS.done AND IRQ_ENABLE.done) OR
+(IRQ_STATUS.dropped AND IRQ_ENABLE.dropped). A notice that meets a W1C write
+of the bit in the same pclk cycle leaves the bit set.
+
+Resets:
+
+* ``presetn`` clears IRQ_ENABLE and IRQ_STATUS and the pclk end of the
+  handshake (synchronizer and acknowledge). A request that is still up when
+  ``presetn`` ends is seen, acknowledged and sets the bit from the third pclk
+  cycle after the release, so a notice in flight is delivered rather than
+  lost. A notice whose acknowledge the core had already seen may set the bit a
+  second time in this way.
+* ``rst_n`` clears the core end: the flag, the request and the acknowledge's
+  synchronizer. A notice that pclk has already seen stays set. A drop still
+  pending in the core, or a request that falls before pclk has seen it, is lost
+  together with the run and its count.
+* A drop needs an active run, and a run needs a start through the core
+  handshake, so no drop comes in the first pclk cycles after ``rst_n`` ends. A
+  request that arrives in the first pclk cycle after ``presetn`` ends is
+  acknowledged and sets the bit.
+* The reset lengths of section Resets and crossings hold with the new
+  handshake: its pclk end clears asynchronously, and its core end on the
+  clk_core edges that the core reset already needs.
+
+With clk_core stopped, a pending flag or a raised request waits. A raised
+request is still acknowledged in pclk and sets the bit. No APB transfer waits
+on the notice, and the core end completes once clk_core runs again or ``rst_n``
+clears it. A clock switch only pauses clk_core, and the notice completes on the
+new source.
 
 Scan
 ----
