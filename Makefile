@@ -390,6 +390,7 @@ handoff: gds views check-views
 # they are, and the ECO starts from the routed 1.0 database.
 ECO := pna_eco1
 ECO_BUILD ?= build/$(ECO)
+ECO_START_BUILD ?= build/pna
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
@@ -412,6 +413,54 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
 	  || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
 	grep -i 'cells\|area' $(ECO_BUILD)/synth_area.txt | head -5
 
+# CHANGE LIST
+# Derived from the patched copy's netlist against the routed 1.0 netlist, and committed. The ECO applies the
+# committed list, and stops if a fresh derivation differs from it.
+ECO_CHANGES = eco/$(ECO).changes
+ECO_CHANGED_REGISTERS = u_apb.irq$$_DFF_PN0_ u_apb.apb_prdata[1]$$_DFFE_PN0P_
+ECO_CHANGE_LIST = scripts/eco_change_list --start $(ECO_START_BUILD)/final.v --start-synth $(ECO_START_BUILD)/synth.v \
+  --new $(ECO_BUILD)/synth.v $(foreach lib,$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --prefix eco1_ \
+  --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 $(foreach name,$(ECO_CHANGED_REGISTERS),--changed '$(name)')
+.PHONY: eco-change-list
+eco-change-list: $(ECO_BUILD)/change_list.ok
+$(ECO_BUILD)/stamps/change_list: $(ECO_START_BUILD)/final.odb $(ECO_BUILD)/synth.v FORCE
+	$(call stamp,$(ECO_START_BUILD)/final.v $(ECO_START_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_CHANGES) scripts/eco_change_list)
+$(ECO_BUILD)/change_list.ok: $(ECO_BUILD)/stamps/change_list
+	$(ECO_CHANGE_LIST) --output $(ECO_BUILD)/$(ECO).changes
+	diff -q $(ECO_BUILD)/$(ECO).changes $(ECO_CHANGES) || \
+	  { echo "the change list differs from $(ECO_CHANGES): review $(ECO_BUILD)/$(ECO).changes and commit it"; exit 1; }
+	touch $@
+
+# ECO STAGES
+# Each stage saves its database in the ECO's build folder; the start is the routed 1.0 database.
+eco_stage = BUILD_DIR=$(ECO_BUILD) $(PNR) -log $(ECO_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null
+.PHONY: eco1-apply
+eco1-apply: $(ECO_BUILD)/eco1_apply.odb
+$(ECO_BUILD)/stamps/eco1_apply: $(ECO_START_BUILD)/final.odb $(ECO_BUILD)/change_list.ok FORCE
+	$(call stamp,$(ECO_START_BUILD)/final.def $(ECO_CHANGES) flow/eco1_apply.tcl $(PNR_COMMON),GLOBAL_ROUTE DETAILED_ROUTE DETAILED_PLACEMENT)
+$(ECO_BUILD)/eco1_apply.odb: $(ECO_BUILD)/stamps/eco1_apply
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_START=$(ECO_START_BUILD)/final.odb ECO_CHANGES=$(ECO_CHANGES) $(call eco_stage,eco1_apply)
+	cat $(ECO_BUILD)/reports/eco1_apply.txt
+
+# Repair times the new layout at its own extraction, scaled to the corners as sign-off scales it.
+.PHONY: eco1-repair eco1
+eco1-repair: $(ECO_BUILD)/eco1_repair.odb
+$(ECO_BUILD)/stamps/eco1_repair: $(ECO_BUILD)/eco1_apply.odb FORCE
+	$(call stamp,$< flow/eco1_extract.tcl flow/eco1_repair.tcl flow/eco1_settings.tcl scripts/scale_spef $(PNR_COMMON),\
+	  TIMING_REPAIR DETAILED_PLACEMENT GLOBAL_ROUTE DETAILED_ROUTE EXTRACTION SCAN)
+$(ECO_BUILD)/eco1_repair.odb: $(ECO_BUILD)/stamps/eco1_repair
+	$(call eco_stage,eco1_extract)
+	scripts/scale_spef --factor $(RC_SLOW) $(ECO_BUILD)/eco1_apply_nominal.spef $(ECO_BUILD)/eco1_apply_slow.spef
+	scripts/scale_spef --factor $(RC_FAST) $(ECO_BUILD)/eco1_apply_nominal.spef $(ECO_BUILD)/eco1_apply_fast.spef
+	$(call eco_stage,eco1_repair)
+	cat $(ECO_BUILD)/reports/eco1_timing_before_repair.txt $(ECO_BUILD)/reports/eco1_repair.txt
+
+# The ECO's database then passes through the same final stages as 1.0: extraction, timing, GDS and views.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_STAGE=eco1_repair
+eco1: $(ECO_BUILD)/eco1_repair.odb
+	$(ECO_MAKE) gds views
+
 # The patched copy's testbench in the four-state simulator, and its reset runs from random starts.
 ECO_SIM = BENCH_DESIGN=$(ECO_SRC)/design.json BENCH_RTL="$(ECO_RTL_FILES)" TB_DIR=$(ECO_SRC)/tb
 ECO_RESET_RUNS ?= table_reset resets clock_stop
@@ -421,3 +470,4 @@ eco-sim-bench: eco-source
 eco-sim-reset-seeds: eco-source
 	$(MAKE) --no-print-directory sim-reset-seeds $(ECO_SIM) RTL_FILES="$(ECO_RTL_FILES)" \
 	  RESET_DIR=$(ECO_BUILD)/reset_runs RESET_RUNS="$(ECO_RESET_RUNS)"
+include eco/bench.mk

@@ -1,10 +1,13 @@
 include = ["signoff/pna_eco1.limits.toml", "signoff/pna_power.toml"]
-design = "build/pna_eco1/src/design.json"
+design = "$eco/src/design.json"
+
+[vars]
+eco = "build/pna_eco1"
 
 [files]
-synth = "build/pna_eco1/synth.v"
-def = "build/pna_eco1/final.def"
-gds = "build/pna_eco1/final.gds"
+synth = "$eco/synth.v"
+def = "$eco/final.def"
+gds = "$eco/final.gds"
 
 # MACROS
 [[macro]]
@@ -111,3 +114,31 @@ reason = "registers are word-aligned, and a transfer starts on any selected cycl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# FROZEN START
+[frozen]
+start = "build/pna/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# The gates of the old cones of irq and of bit 1 of the read data, left unread once their D pins moved, as
+# the change list eco/pna_eco1.changes names them
+except = ["_049103_", "_049822_", "_049823_", "_049824_", "_049825_", "_049826_", "_049827_", "_049828_", "_049829_", "_049830_", "_049831_", "_063754_", "_063755_", "_072522_", "hold13672"]
+reason = "release 1.1 is an ECO on the routed database of release 1.0; the excepted gates are the dead 1.0 gates that the ECO removes"
+
+# ECO SIZE
+# From the change list: 127 new cells (9 registers, 118 gates), 15 dead gates removed. Two leaf buffers are
+# counted apart for the clock joins, and no repair cell, since the new paths met the margins unrepaired.
+[[goal]]
+figure = "cells_added"
+max = 129
+
+[[goal]]
+figure = "cells_removed"
+max = 15
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -1,0 +1,15 @@
+# REPAIR MARGINS
+# Flow and sign-off differed by 3 ps of setup and 1 ps of hold on the routed 1.0 database, both at the slow
+# corner's extraction, so a path is repaired only below 20 ps of either.
+set eco1_setup_margin 0.02
+set eco1_hold_margin 0.02
+
+# FILL WINDOW
+# Fill gives way this far around the first place of each new cell.
+set eco1_fill_window_x 12.0
+set eco1_fill_window_y 8.0
+
+# CLOCK JOINS
+set eco1_leaf_loads_max 7       ;# fewer than 8 loads on a leaf after the join
+set eco1_fanout_max 8           ;# the kit's limit, for the parent of a new leaf buffer
+set eco1_leaf_reach 60.0        ;# beyond this a new leaf buffer is nearer than any leaf with room
