@@ -303,11 +303,14 @@ check-sram-controls: $(BUILD)/synth.v
 # the sign-off command over every check.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/pna
-.PHONY: signoff
+.PHONY: signoff signoff-pna
 # The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
-signoff: gds views check-views clock-figures hold-report picture-route check-sram-controls
+# Release 1.0 first, then the ECO of release 1.1 on its routed database.
+signoff: signoff-pna
+	$(MAKE) --no-print-directory signoff-eco1
+signoff-pna: gds views check-views clock-figures hold-report picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml
@@ -402,16 +405,18 @@ $(ECO_BUILD)/stamps/source: FORCE
 $(ECO_SRC)/design.json: $(ECO_BUILD)/stamps/source
 	scripts/eco_copy $(ECO_SRC) $(ECO_PATCHES)
 
-# The patched copy is synthesized once, as the equivalence reference and the source of the change list.
-eco-synth: $(ECO_BUILD)/synth.v
-$(ECO_BUILD)/stamps/synth: $(ECO_SRC)/design.json FORCE
+# The patched copy is synthesized once, as the equivalence reference and the source of the change list. It
+# has a folder of its own, apart from the names that the final stages use in the ECO's build.
+ECO_SYNTH = $(ECO_BUILD)/synth
+eco-synth: $(ECO_SYNTH)/synth.v
+$(ECO_BUILD)/stamps/eco_synth: $(ECO_SRC)/design.json FORCE
 	$(call stamp,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
-	@mkdir -p $(ECO_BUILD)/logs
-	rm -rf $(ECO_BUILD)/stages
-	RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) $(ECO_BUILD) $(MISSION_SDC) > $(ECO_BUILD)/logs/synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/synth.log; exit 1; }
-	grep -i 'cells\|area' $(ECO_BUILD)/synth_area.txt | head -5
+$(ECO_SYNTH)/synth.v: $(ECO_BUILD)/stamps/eco_synth
+	@mkdir -p $(ECO_SYNTH)/logs
+	rm -rf $(ECO_SYNTH)/stages
+	RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) $(ECO_SYNTH) $(MISSION_SDC) > $(ECO_SYNTH)/logs/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/logs/synth.log; exit 1; }
+	cat $(ECO_SYNTH)/synth_area.txt
 
 # CHANGE LIST
 # Derived from the patched copy's netlist against the routed 1.0 netlist, and committed. The ECO applies the
@@ -419,12 +424,12 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth
 ECO_CHANGES = eco/$(ECO).changes
 ECO_CHANGED_REGISTERS = u_apb.irq$$_DFF_PN0_ u_apb.apb_prdata[1]$$_DFFE_PN0P_
 ECO_CHANGE_LIST = scripts/eco_change_list --start $(ECO_START_BUILD)/final.v --start-synth $(ECO_START_BUILD)/synth.v \
-  --new $(ECO_BUILD)/synth.v $(foreach lib,$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --prefix eco1_ \
+  --new $(ECO_SYNTH)/synth.v $(foreach lib,$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) --prefix eco1_ \
   --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 $(foreach name,$(ECO_CHANGED_REGISTERS),--changed '$(name)')
 .PHONY: eco-change-list
 eco-change-list: $(ECO_BUILD)/change_list.ok
-$(ECO_BUILD)/stamps/change_list: $(ECO_START_BUILD)/final.odb $(ECO_BUILD)/synth.v FORCE
-	$(call stamp,$(ECO_START_BUILD)/final.v $(ECO_START_BUILD)/synth.v $(ECO_BUILD)/synth.v $(ECO_CHANGES) scripts/eco_change_list)
+$(ECO_BUILD)/stamps/change_list: $(ECO_START_BUILD)/final.odb $(ECO_SYNTH)/synth.v FORCE
+	$(call stamp,$(ECO_START_BUILD)/final.v $(ECO_START_BUILD)/synth.v $(ECO_SYNTH)/synth.v $(ECO_CHANGES) scripts/eco_change_list)
 $(ECO_BUILD)/change_list.ok: $(ECO_BUILD)/stamps/change_list
 	$(ECO_CHANGE_LIST) --output $(ECO_BUILD)/$(ECO).changes
 	diff -q $(ECO_BUILD)/$(ECO).changes $(ECO_CHANGES) || \
@@ -470,4 +475,21 @@ eco-sim-bench: eco-source
 eco-sim-reset-seeds: eco-source
 	$(MAKE) --no-print-directory sim-reset-seeds $(ECO_SIM) RTL_FILES="$(ECO_RTL_FILES)" \
 	  RESET_DIR=$(ECO_BUILD)/reset_runs RESET_RUNS="$(ECO_RESET_RUNS)"
+
+# SIGN-OFF OF RELEASE 1.1
+# The project's own checks on the ECO's routed netlist and views, then the sign-off command on the ECO's
+# configuration. The kit's extra DRC rules run here, as the configuration leaves them on.
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+.PHONY: signoff-eco1
+signoff-eco1: eco1
+	$(ECO_MAKE) check-views clock-figures hold-report
+	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(ECO_BUILD)/final.v \
+	  SIM_SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt SIM_DIR=$(ECO_BUILD)/netlist_sim
+	scripts/check_sram_controls $(ECO_SYNTH)/synth.v
+	scripts/ir_sources --def $(ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(ECO_BUILD)/pna_power.toml
+	diff -q $(ECO_BUILD)/pna_power.toml signoff/pna_power.toml || \
+	  { echo "the ECO's supply sources differ from signoff/pna_power.toml"; exit 1; }
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
 include eco/bench.mk

@@ -136,14 +136,15 @@
    input  wire        record_full,
    input  wire        record_done,
    input  wire        done_buffer,
-@@ -162,6 +164,36 @@
+@@ -162,6 +164,37 @@
        end
      end
    end
 +
 +  // DROP NOTICE
 +  // Raising the request clears the pending flag, so a drop during a handshake
-+  // sets it again and gets a notice of its own.
++  // sets it again and gets a notice of its own. The clear is asynchronous, as
++  // pclk samples the request while clk_core is still stopped by rst_n.
 +  reg  drop_pending;
 +  wire drop_ack_seen;
 +  wire drop_raise;
@@ -157,7 +158,7 @@
 +
 +  assign drop_raise = drop_pending & ~drop_request & ~drop_ack_seen;
 +
-+  always @(posedge clk) begin
++  always @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      drop_pending <= 1'b0;
 +      drop_request <= 1'b0;

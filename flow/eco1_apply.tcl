@@ -245,10 +245,10 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # ROOM IN THE ROWS
-# Fill gives way in a window around each new cell. The legalizer then moves only the new cells, since every
-# start cell is locked.
-set window_x [dbu $eco1_fill_window_x]
-set window_y [dbu $eco1_fill_window_y]
+# Fill gives way nearest each new cell first, until three times the cell's area is free around it. The
+# legalizer then moves only the new cells, since every start cell is locked.
+set search [dbu $eco1_fill_search]
+set gone [dict create]
 set removed_fill 0
 set fillers {}
 foreach inst [[block] getInsts] {
@@ -261,13 +261,30 @@ foreach name $new_names {
   set inst [find_inst $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  set kept {}
+  set master [$inst getMaster]
+  set wanted [expr {3.0 * [$master getWidth] * [$master getHeight]}]
+  set near {}
   foreach filler $fillers {
     lassign $filler other other_x other_y
-    if {abs($other_x - $x) < $window_x && abs($other_y - $y) < $window_y} {
-      odb::dbInst_destroy $other
-      incr removed_fill
-    } else {
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $search} {
+      lappend near [list $distance $other]
+    }
+  }
+  set freed 0.0
+  foreach candidate [lsort -real -index 0 $near] {
+    if {$freed >= $wanted} {
+      break
+    }
+    set other [lindex $candidate 1]
+    set freed [expr {$freed + double([[$other getMaster] getWidth]) * [[$other getMaster] getHeight]}]
+    dict set gone $other 1
+    odb::dbInst_destroy $other
+    incr removed_fill
+  }
+  set kept {}
+  foreach filler $fillers {
+    if {![dict exists $gone [lindex $filler 0]]} {
       lappend kept $filler
     }
   }

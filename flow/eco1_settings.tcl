@@ -4,10 +4,9 @@
 set eco1_setup_margin 0.02
 set eco1_hold_margin 0.02
 
-# FILL WINDOW
-# Fill gives way this far around the first place of each new cell.
-set eco1_fill_window_x 12.0
-set eco1_fill_window_y 8.0
+# FILL
+# Fill gives way within this distance of the first place of each new cell.
+set eco1_fill_search 100.0
 
 # CLOCK JOINS
 set eco1_leaf_loads_max 7       ;# fewer than 8 loads on a leaf after the join

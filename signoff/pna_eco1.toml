@@ -5,7 +5,7 @@ design = "$eco/src/design.json"
 eco = "build/pna_eco1"
 
 [files]
-synth = "$eco/synth.v"
+synth = "$eco/synth/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
@@ -125,11 +125,11 @@ except = ["_049103_", "_049822_", "_049823_", "_049824_", "_049825_", "_049826_"
 reason = "release 1.1 is an ECO on the routed database of release 1.0; the excepted gates are the dead 1.0 gates that the ECO removes"
 
 # ECO SIZE
-# From the change list: 127 new cells (9 registers, 118 gates), 15 dead gates removed. Two leaf buffers are
-# counted apart for the clock joins, and no repair cell, since the new paths met the margins unrepaired.
+# From the change list: 126 new cells (9 registers, 117 gates), 15 dead gates removed. Four leaf buffers of
+# the clock joins are counted apart, and no repair cell, since the new paths met the margins unrepaired.
 [[goal]]
 figure = "cells_added"
-max = 129
+max = 130
 
 [[goal]]
 figure = "cells_removed"
