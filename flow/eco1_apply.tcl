@@ -181,6 +181,50 @@ foreach name $removals {
   }
 }
 
+# FANOUT
+# A start net that the new loads take over the kit's fanout limit gets a buffer for its new loads, and for
+# start loads as well where the buffer itself would leave it over.
+set new_cell_names [dict keys [dict create {*}$new_insts]]
+set fanout_buffers {}
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [[block] findNet $name]
+  if {$net eq "NULL" || [string match eco1_* $name]} {
+    continue
+  }
+  set loads {}
+  set moved_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[lsearch -exact $new_cell_names [[$iterm getInst] getName]] >= 0} {
+      lappend moved_loads $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] + [llength $moved_loads] <= $eco1_fanout_max || [llength $moved_loads] == 0} {
+    continue
+  }
+  while {[llength $loads] + 1 > $eco1_fanout_max} {
+    lappend moved_loads [lindex $loads end]
+    set loads [lrange $loads 0 end-1]
+  }
+  set buffer_name eco1_fanout[llength $fanout_buffers]
+  set buffer [odb::dbInst_create [block] [$db findMaster $eco1_fanout_buffer] $buffer_name]
+  set buffered [odb::dbNet_create [block] ${buffer_name}_net]
+  [input_iterm $buffer] connect $net
+  [output_iterm $buffer] connect $buffered
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend new_insts $buffer_name $eco1_fanout_buffer
+  lappend fanout_buffers $buffer_name
+  dict set touched_nets ${buffer_name}_net 1
+  puts "fanout buffer $buffer_name on $name for [llength $moved_loads] loads"
+}
+
 # INITIAL PLACES
 # Each new cell starts at the mean of the cells that it connects to, start cells held, until the places
 # settle. Ports count at their input buffers.
@@ -526,6 +570,8 @@ while {[gets $file line] >= 0} {
 close $file
 set summary [open $report_dir/eco1_apply.txt w]
 puts $summary "cells_added [llength $new_names]"
+puts $summary "leaf_buffers $new_leaf"
+puts $summary "fanout_buffers [llength $fanout_buffers]"
 puts $summary "cells_removed [llength $removals]"
 puts $summary "fill_removed $removed_fill"
 puts $summary "nets_rerouted $rerouted"

@@ -10,5 +10,6 @@ set eco1_fill_search 100.0
 
 # CLOCK JOINS
 set eco1_leaf_loads_max 7       ;# fewer than 8 loads on a leaf after the join
-set eco1_fanout_max 8           ;# the kit's limit, for the parent of a new leaf buffer
+set eco1_fanout_max 8           ;# the kit's limit, for the parent of a new leaf buffer and for data nets
+set eco1_fanout_buffer sg13g2_buf_4
 set eco1_leaf_reach 60.0        ;# beyond this a new leaf buffer is nearer than any leaf with room

@@ -125,11 +125,12 @@ except = ["_049103_", "_049822_", "_049823_", "_049824_", "_049825_", "_049826_"
 reason = "release 1.1 is an ECO on the routed database of release 1.0; the excepted gates are the dead 1.0 gates that the ECO removes"
 
 # ECO SIZE
-# From the change list: 126 new cells (9 registers, 117 gates), 15 dead gates removed. Four leaf buffers of
-# the clock joins are counted apart, and no repair cell, since the new paths met the margins unrepaired.
+# From the change list: 126 new cells (9 registers, 117 gates), 15 dead gates removed. Counted apart: three
+# leaf buffers of the clock joins, five buffers that keep start nets within the fanout limit, and no repair
+# cell, since the new paths met the margins unrepaired.
 [[goal]]
 figure = "cells_added"
-max = 130
+max = 134
 
 [[goal]]
 figure = "cells_removed"
