@@ -363,30 +363,41 @@ check-views:
 
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
-# run names the sign-off run that judged this database.
+# run names the sign-off run that judged this database, and RELEASE chooses 1.0 or the ECO of 1.1.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
-HANDOFF_FILES = $(BUILD)/final.gds:gds:-:- $(BUILD)/views/$(TOP).lef:lef:-:- $(BUILD)/views/$(TOP).v:netlist:-:- \
-  $(foreach corner,slow fast,$(BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
-  $(foreach mode,$(MODES),$(BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
-    $(foreach corner,slow fast,$(BUILD)/views/$(TOP)_$(mode)_$(corner).lib:liberty:$(mode):$(corner))) \
+RELEASE ?= 1.0
+HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(BUILD))
+HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
+  $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
+  $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
+    $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(mode)_$(corner).lib:liberty:$(mode):$(corner))) \
   doc/integration.rst:notes:-:-
-.PHONY: handoff
-handoff: gds views check-views
+.PHONY: handoff handoff-views
+handoff-views:
+ifeq ($(RELEASE),1.1)
+	$(MAKE) --no-print-directory eco1
+	$(ECO_MAKE) check-views
+else ifeq ($(RELEASE),1.0)
+	$(MAKE) --no-print-directory gds views check-views
+else
+	@echo "FAIL handoff: RELEASE is 1.0 or 1.1"; exit 1
+endif
+handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	@commit=$$(git rev-parse --short=12 HEAD); \
 	  if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit-modified"; fi; \
-	  printf 'file\tkind\tmode\tcorner\tsha256\tcommit\trun\n' > $(HANDOFF_DIR)/MANIFEST.tsv; \
+	  printf 'file\tkind\tmode\tcorner\tsha256\trelease\tcommit\trun\n' > $(HANDOFF_DIR)/MANIFEST.tsv; \
 	  for entry in $(HANDOFF_FILES); do \
 	    set -- $$(echo $$entry | tr ':' ' '); source=$$1; kind=$$2; mode=$$3; corner=$$4; \
 	    test -f $$source || { echo "FAIL handoff: no $$source"; exit 1; }; \
 	    name=$$(basename $$source); if [ $$kind = gds ]; then name=$(TOP).gds; fi; \
 	    cp $$source $(HANDOFF_DIR)/$$name; \
-	    printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$name $$kind $$mode $$corner \
-	      $$(sha256sum $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $$commit $(HANDOFF_RUN) >> $(HANDOFF_DIR)/MANIFEST.tsv; \
+	    printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' $$name $$kind $$mode $$corner \
+	      $$(sha256sum $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $(RELEASE) $$commit $(HANDOFF_RUN) >> $(HANDOFF_DIR)/MANIFEST.tsv; \
 	  done
-	cut -f1-4 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
+	cut -f1-4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
 
 # RELEASE 1.1 ECO
 # The RTL, testbench and model changes are patches applied to a copy; the 1.0 sources and flow stay as
@@ -480,6 +491,7 @@ eco-sim-reset-seeds: eco-source
 # The project's own checks on the ECO's routed netlist and views, then the sign-off command on the ECO's
 # configuration. The kit's extra DRC rules run here, as the configuration leaves them on.
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 .PHONY: signoff-eco1
 signoff-eco1: eco1
 	$(ECO_MAKE) check-views clock-figures hold-report
@@ -490,6 +502,6 @@ signoff-eco1: eco1
 	  --output $(ECO_BUILD)/pna_power.toml
 	diff -q $(ECO_BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "the ECO's supply sources differ from signoff/pna_power.toml"; exit 1; }
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 
 include eco/bench.mk
