@@ -77,20 +77,23 @@ while {[gets $list_file line] >= 0} {
     continue
   }
   set words [split $line " "]
-  switch [lindex $words 0] {
-    add {
-      lassign $words - name cell kind
-      lappend new_insts $name $cell
-      if {$kind eq "register"} {
-        lappend new_registers $name
-      }
+  set kind [lindex $words 0]
+  if {$kind eq "add"} {
+    lassign $words - name cell role
+    lappend new_insts $name $cell
+    if {$role eq "register"} {
+      lappend new_registers $name
     }
-    connect { lappend connections [lrange $words 1 end] }
-    move { lappend moves [lrange $words 1 end] }
-    clock { lappend clock_joins [lindex $words 1] [lindex $words 3] }
-    remove { lappend removals [lindex $words 1] }
-    changed - summary {}
-    default { error "unread line of the change list: $line" }
+  } elseif {$kind eq "connect"} {
+    lappend connections [lrange $words 1 end]
+  } elseif {$kind eq "move"} {
+    lappend moves [lrange $words 1 end]
+  } elseif {$kind eq "clock"} {
+    lappend clock_joins [lindex $words 1] [lindex $words 3]
+  } elseif {$kind eq "remove"} {
+    lappend removals [lindex $words 1]
+  } elseif {$kind ni {changed summary}} {
+    error "unread line of the change list: $line"
   }
 }
 close $list_file
@@ -108,29 +111,29 @@ proc eco_net {name} {
 
 # A port's own net feeds only its buffer, so new loads take the buffer's output.
 proc source_net {kind name} {
-  switch $kind {
-    net { return [eco_net $name] }
-    pin {
-      set slash [string last / $name]
-      set net [[find_iterm [find_inst [string range $name 0 [expr {$slash - 1}]]] \
-        [string range $name [expr {$slash + 1}] end]] getNet]
-      if {$net eq "NULL"} {
-        error "pin $name has no net"
-      }
-      return $net
+  if {$kind eq "net"} {
+    return [eco_net $name]
+  }
+  if {$kind eq "pin"} {
+    set slash [string last / $name]
+    set net [[find_iterm [find_inst [string range $name 0 [expr {$slash - 1}]]] \
+      [string range $name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      error "pin $name has no net"
     }
-    port {
-      set bterm [[block] findBTerm $name]
-      if {$bterm eq "NULL"} {
-        error "no port $name"
-      }
-      set net [$bterm getNet]
-      set loads [$net getITerms]
-      if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
-      }
-      return $net
+    return $net
+  }
+  if {$kind eq "port"} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no port $name"
     }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    }
+    return $net
   }
   error "unknown source $kind"
 }
