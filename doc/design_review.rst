@@ -3,65 +3,90 @@ Design review
 
 The plan was reviewed against the customer's requirements alone, before any
 design work, by working concrete cases through it. A second reading of the plan
-added cases R2-1 to R2-5. Every fault below was shown with a failing case, and the
+added cases R2-1 to R2-5, and the plan of release 1.1 cases ECO-R1 to
+ECO-R6. Every fault below was shown with a failing case, and the
 specification carries the fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
-=====  ========  ==============================================  ==============================================  ==========================
-ID     Severity  Failing case                                    Fix                                             Covered by
-=====  ========  ==============================================  ==============================================  ==========================
-DR-1   serious   Done was raised when the last record was        A pulse counts when its cross-spectrum pass     single, three (all bins
-                 captured, about 5,000 cycles before its bins    has written its last bin, and done follows      read right after irq)
-                 were written, so a read after irq saw old       the count.
-                 bins.
-DR-2   serious   Nothing cleared the accumulators, so a run      The first pass of a run writes its products     runs (two runs back to
-                 added onto power-up contents or onto the        without reading.                                back, each checked alone);
-                 previous run.                                                                                   gate-level random starts
-DR-3   serious   Table accesses are served only while the        A table access joins the owning unit's          every run loads WINDOW and
-                 owning unit is idle and its clock is gated      clock-gate enable.                              TWIDDLE and reads all bins
-                 off, so no macro access took place.                                                             with gating active
-DR-4   serious   Records of block exponents 0 to 18 were         A run reference exponent R. Each product is     exponents (mixed
-                 added as 22-bit words on different scales.      shifted by 2 (e - R), rounded and saturated,    exponents, saturation
-                                                                 and saturations are counted.                    count)
-DR-5   serious   presetn alone cleared the clock select, so      Only rst_n clears the select, and writes to     precision (presetn alone
-                 the core switched to clk_wb mid-run while       it are refused while a run is active.           mid-run)
-                 samples came on clk_nb.
-DR-6   serious   With clk_wb stopped a switch never completes    Activity and mux state readable in pclk, core   clock_stop
-                 and a status read through the handshake hangs   accesses time out with PSLVERR, rst_n moves
-                 the bus.                                        the mux off a stopped source.
-DR-7   serious   presetn in a table write cleared the held       Held address and data are never reset. Each     table_reset (each reset in
-                 address and data mid-transfer and wrote zero    reset reaches the other end through a           every cycle of a write)
-                 into word 0.                                    synchronizer and clears both ends.
-DR-8   serious   The record row and the corridor needed          REC pairs abut, the corridor is 135 um, and     floorplan check in CI,
-                 1,997 um in a 2,001 um core, so the macros      the widest row fits with 50 um to spare.        first placement
-                 were illegal below 633,900 um2 of cells.
-DR-9   minor     Unit estimates counted synthesized cells        m is set from the measured count (m = 1).       synthesis and placement
-                 only, not trees, fanout repair and hold cells.                                                  runs in runs/
-DR-10  minor     S2 needs 48 bits (a V-shaped phase at N = 512   S2 and its update are 48 bits.                  vshape
-                 gives 70,368,752,549,888).
-DR-11  minor     Re-centering made the S2 update a four-operand  The update is arranged as two-operand           placed timing of the
-                 add in the loop.                                accumulates of feed-forward terms.              moment loop
-DR-12  minor     Bins k and 512 - k share a bank for 170 of 255  Pass length stated for each m (1,024 cycles     workload (spectrum
-                 pairs, so at m = 4 a pass takes 426 cycles.     at m = 1).                                      interval)
-DR-13  minor     After shift both mux enables can be on, and     rst_n is held low while scan_mode falls, and    scan shift simulation
-                 scan_mode falling with rst_n high gives a       a scan_clk capture pulse under rst_n clears     (make sim-scan)
-                 64 ps low phase.                                the synchronously reset enables.
-DR-14  minor     The crossing list left out the mux's own        Added to the crossing list.                     sign-off crossings check
-                 status crossings between clk_wb and clk_nb.
-R2-1   serious   A record in flight when a run ends entered      Only the programmed number of complete          workload, runs
-                 the finished sums or the next run, and a        records is admitted, and done and idle come
-                 twiddle load met the engine's reads.            only when both buffers are free.
-R2-2   serious   After a timeout the late acknowledge            The held access stays frozen and later core     late_ack
-                 completed the next access with the old data.    accesses end with PSLVERR until the old
-                                                                 acknowledge returns or rst_n.
-R2-3   serious   A source stopped high holds its gate latch      A pclk flop forces each gated source low after  clock_stop (stopped high
-                 open, so rst_n could not move the mux, and      4 pclk cycles of rst_n. The select can be       and low)
-                 with clk_wb dead from power-up the select       written while the core is in reset.
-                 could not be written.
-R2-4   serious   An asynchronous reset assertion could cut an    No asynchronous clear reaches an SRAM input     table_reset;
-                 SRAM write or a gated clock pulse short.        or a clock-gate enable, and presetn never       make check-sram-controls
-                                                                 drops a request that the core may serve.        on the netlist
-R2-5   serious   Readout was scaled by pclk registers that       The core scales by the run's own copied fit     precision, conflicts
-                 presetn or the next run's settings had          length and its own pulse count.
-                 changed.
-=====  ========  ==============================================  ==============================================  ==========================
+======  ========  ==============================================  ==============================================  ==========================
+ID      Severity  Failing case                                    Fix                                             Covered by
+======  ========  ==============================================  ==============================================  ==========================
+DR-1    serious   Done was raised when the last record was        A pulse counts when its cross-spectrum pass     single, three (all bins
+                  captured, about 5,000 cycles before its bins    has written its last bin, and done follows      read right after irq)
+                  were written, so a read after irq saw old       the count.
+                  bins.
+DR-2    serious   Nothing cleared the accumulators, so a run      The first pass of a run writes its products     runs (two runs back to
+                  added onto power-up contents or onto the        without reading.                                back, each checked alone);
+                  previous run.                                                                                   gate-level random starts
+DR-3    serious   Table accesses are served only while the        A table access joins the owning unit's          every run loads WINDOW and
+                  owning unit is idle and its clock is gated      clock-gate enable.                              TWIDDLE and reads all bins
+                  off, so no macro access took place.                                                             with gating active
+DR-4    serious   Records of block exponents 0 to 18 were         A run reference exponent R. Each product is     exponents (mixed
+                  added as 22-bit words on different scales.      shifted by 2 (e - R), rounded and saturated,    exponents, saturation
+                                                                  and saturations are counted.                    count)
+DR-5    serious   presetn alone cleared the clock select, so      Only rst_n clears the select, and writes to     precision (presetn alone
+                  the core switched to clk_wb mid-run while       it are refused while a run is active.           mid-run)
+                  samples came on clk_nb.
+DR-6    serious   With clk_wb stopped a switch never completes    Activity and mux state readable in pclk, core   clock_stop
+                  and a status read through the handshake hangs   accesses time out with PSLVERR, rst_n moves
+                  the bus.                                        the mux off a stopped source.
+DR-7    serious   presetn in a table write cleared the held       Held address and data are never reset. Each     table_reset (each reset in
+                  address and data mid-transfer and wrote zero    reset reaches the other end through a           every cycle of a write)
+                  into word 0.                                    synchronizer and clears both ends.
+DR-8    serious   The record row and the corridor needed          REC pairs abut, the corridor is 135 um, and     floorplan check in CI,
+                  1,997 um in a 2,001 um core, so the macros      the widest row fits with 50 um to spare.        first placement
+                  were illegal below 633,900 um2 of cells.
+DR-9    minor     Unit estimates counted synthesized cells        m is set from the measured count (m = 1).       synthesis and placement
+                  only, not trees, fanout repair and hold cells.                                                  runs in runs/
+DR-10   minor     S2 needs 48 bits (a V-shaped phase at N = 512   S2 and its update are 48 bits.                  vshape
+                  gives 70,368,752,549,888).
+DR-11   minor     Re-centering made the S2 update a four-operand  The update is arranged as two-operand           placed timing of the
+                  add in the loop.                                accumulates of feed-forward terms.              moment loop
+DR-12   minor     Bins k and 512 - k share a bank for 170 of 255  Pass length stated for each m (1,024 cycles     workload (spectrum
+                  pairs, so at m = 4 a pass takes 426 cycles.     at m = 1).                                      interval)
+DR-13   minor     After shift both mux enables can be on, and     rst_n is held low while scan_mode falls, and    scan shift simulation
+                  scan_mode falling with rst_n high gives a       a scan_clk capture pulse under rst_n clears     (make sim-scan)
+                  64 ps low phase.                                the synchronously reset enables.
+DR-14   minor     The crossing list left out the mux's own        Added to the crossing list.                     sign-off crossings check
+                  status crossings between clk_wb and clk_nb.
+R2-1    serious   A record in flight when a run ends entered      Only the programmed number of complete          workload, runs
+                  the finished sums or the next run, and a        records is admitted, and done and idle come
+                  twiddle load met the engine's reads.            only when both buffers are free.
+R2-2    serious   After a timeout the late acknowledge            The held access stays frozen and later core     late_ack
+                  completed the next access with the old data.    accesses end with PSLVERR until the old
+                                                                  acknowledge returns or rst_n.
+R2-3    serious   A source stopped high holds its gate latch      A pclk flop forces each gated source low after  clock_stop (stopped high
+                  open, so rst_n could not move the mux, and      4 pclk cycles of rst_n. The select can be       and low)
+                  with clk_wb dead from power-up the select       written while the core is in reset.
+                  could not be written.
+R2-4    serious   An asynchronous reset assertion could cut an    No asynchronous clear reaches an SRAM input     table_reset;
+                  SRAM write or a gated clock pulse short.        or a clock-gate enable, and presetn never       make check-sram-controls
+                                                                  drops a request that the core may serve.        on the netlist
+R2-5    serious   Readout was scaled by pclk registers that       The core scales by the run's own copied fit     precision, conflicts
+                  presetn or the next run's settings had          length and its own pulse count.
+                  changed.
+ECO-R1  serious   Precision mode: drop A sets the bit and is      The pending flag is cleared as the request is   single and precision (W1C
+                  acknowledged, the host clears the bit, and      raised, and a drop during a handshake sets it   in each pclk cycle of the
+                  drop B comes before the core sees the           again for a notice of its own. pclk sets the    handshake, second drop in
+                  acknowledge: B merges into the old request and  bit for every request it sees high, also one    each clk_core cycle);
+                  the bit stays low. The same after presetn if    held across presetn.                            exponents (chattering
+                  a held request is taken as old.                                                                 gate); resets; bad inputs
+                                                                                                                  eco_pending_not_set_again,
+                                                                                                                  eco_presetn_ack_high
+ECO-R2  serious   Taking the resynthesized copy's cells by name   A committed change list against the 1.0         sign-off equiv, rtl and
+                  gives nearly the whole netlist, and adding      netlist: new cells under their own prefix,      frozen of pna_eco1; the
+                  cells alone leaves irq and bit 1 of the read    cones joined by register and port names, both   ECO stage stops if a fresh
+                  data on their 1.0 cones.                        D pins moved, dead gates removed and excepted.  derivation differs
+ECO-R3  serious   New flops on the nearest leaf exceed the        Each flop joins a leaf of its own ungated       sign-off electrical and
+                  fanout limit of 8 beside the APB registers,     branch with fewer than 8 loads after the join,  equiv; clock figures of
+                  and a clk_core flop can land on a gated leaf.   or a new leaf buffer under the same parent.     the ECO; drop in the first
+                                                                                                                  pulse (single)
+ECO-R4  serious   Repair after the ECO resizes or moves start     Start cells locked and kept from repair; only   frozen (cells moved 0,
+                  cells, and repair buffers push cells added      new cells are sized or buffered; repair and     resized 0) and the ECO's
+                  over a target set from the patch alone.         fanout buffers counted apart in the targets.    goals
+ECO-R5  minor     A --release run of over 10,000 cells leaves     The extra rules run in the ECO's make signoff   the ECO's make signoff
+                  the kit's extra DRC rules out, so 1.1 could     (extra_rules left on).                          run (drc)
+                  not close that 1.0 item so.
+ECO-R6  minor     The frozen check reads its start in OpenROAD,   The start is the routed 1.0 DEF as make         the ECO's frozen check
+                  which cannot read the router's database.        rebuilds it.
+======  ========  ==============================================  ==============================================  ==========================

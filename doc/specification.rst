@@ -505,6 +505,40 @@ on the notice, and the core end completes once clk_core runs again or ``rst_n``
 clears it. A clock switch only pauses clk_core, and the notice completes on the
 new source.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 is built as a functional ECO on the routed database of release
+1.0, so the outline, pins, macros, power grid and every placed cell of 1.0
+stay where they are. The 1.0 RTL, testbench, model and flow scripts are not
+changed. The RTL and testbench changes are patches in ``eco/`` that the build
+applies to a copy, and ``make`` still rebuilds the 1.0 database first.
+
+* The patched copy is synthesized once. Its netlist is the reference for
+  equivalence and the source of the change, because synthesis names gates and
+  nets afresh in every run.
+* The change list ``eco/pna_eco1.changes`` is derived from that netlist
+  against the routed 1.0 netlist and committed. It holds the new registers
+  under their RTL names, the fan-in cones of the new registers and of the two
+  changed ones (``irq`` and bit 1 of ``apb_prdata``) as gates with the prefix
+  ``eco1_``, the two moved D pins, and the 1.0 gates that go dead. A cone
+  joins the 1.0 netlist at register outputs, at ports (behind their input
+  buffers) and at nets that reach a pin of an unchanged register or macro.
+* The ECO stage applies the list with OpenROAD commands. New cells start at
+  the mean place of what they connect to, fill gives way next to them, and
+  the legalizer moves only new cells while every start cell is locked.
+* Each new flop joins a leaf of its own ungated clock branch that has fewer
+  than 8 loads after the join. Where no such leaf lies within 60 um, a twin of
+  the nearest leaf buffer is added under the same parent.
+* New flops are scan flops, stitched into the chain of their own clock branch
+  after the nearest flop whose successor is on the same branch.
+* A start net that the new loads would take over the fanout limit of 8 gets a
+  buffer for them.
+* Changed nets lose their wires and are routed again. Timing and repair use
+  the layout's own extraction, scaled by 1.12 for the slow corner and 0.88 for
+  the fast one as for the hand-off parasitics, and repair may size or buffer
+  only new cells.
+
 Scan
 ----
 

@@ -292,50 +292,77 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # ROOM IN THE ROWS
-# Fill gives way nearest each new cell first, until three times the cell's area is free around it. The
-# legalizer then moves only the new cells, since every start cell is locked.
-set search [dbu $eco1_fill_search]
-set gone [dict create]
-set removed_fill 0
-set fillers {}
+# Each new cell, the largest first, takes the nearest run of abutting fill cells in one row that is at least
+# as wide as the cell, and sits at its start in the row's orientation. The legalizer then only checks, with
+# every start cell locked.
+set fill_rows [dict create]
 foreach inst [[block] getInsts] {
   if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
-    lappend fillers [list $inst {*}[inst_center $inst]]
+    set box [$inst getBBox]
+    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
-foreach name $new_names {
-  lassign [dict get $places $name] x y
-  set inst [find_inst $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
+foreach row [dict keys $fill_rows] {
+  dict set fill_rows $row [lsort -integer -index 0 [dict get $fill_rows $row]]
+}
+set search [dbu $eco1_fill_search]
+set removed_fill 0
+
+proc make_room {inst x y} {
+  global fill_rows search removed_fill
   set master [$inst getMaster]
-  set wanted [expr {3.0 * [$master getWidth] * [$master getHeight]}]
-  set near {}
-  foreach filler $fillers {
-    lassign $filler other other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $search} {
-      lappend near [list $distance $other]
+  set width [$master getWidth]
+  set best {}
+  set best_distance 0
+  dict for {row fillers} $fill_rows {
+    if {abs($row + [$master getHeight] / 2 - $y) > $search} {
+      continue
+    }
+    set count [llength $fillers]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $fillers $first 0]
+      set distance [expr {abs($start + $width / 2 - $x) + abs($row + [$master getHeight] / 2 - $y)}]
+      if {$best ne {} && $distance >= $best_distance} {
+        continue
+      }
+      set reach [lindex $fillers $first 1]
+      set last $first
+      while {$reach - $start < $width && $last + 1 < $count && [lindex $fillers [expr {$last + 1}] 0] == $reach} {
+        incr last
+        set reach [lindex $fillers $last 1]
+      }
+      if {$reach - $start >= $width} {
+        set best [list $row $first $last]
+        set best_distance $distance
+      }
     }
   }
-  set freed 0.0
-  foreach candidate [lsort -real -index 0 $near] {
-    if {$freed >= $wanted} {
-      break
-    }
-    set other [lindex $candidate 1]
-    set freed [expr {$freed + double([[$other getMaster] getWidth]) * [[$other getMaster] getHeight]}]
-    dict set gone $other 1
-    odb::dbInst_destroy $other
+  if {$best eq {}} {
+    error "no run of fill wide enough near [$inst getName]"
+  }
+  lassign $best row first last
+  set fillers [dict get $fill_rows $row]
+  set orient [[lindex $fillers $first 2] getOrient]
+  set start [lindex $fillers $first 0]
+  foreach filler [lrange $fillers $first $last] {
+    odb::dbInst_destroy [lindex $filler 2]
     incr removed_fill
   }
-  set kept {}
-  foreach filler $fillers {
-    if {![dict exists $gone [lindex $filler 0]]} {
-      lappend kept $filler
-    }
-  }
-  set fillers $kept
+  dict set fill_rows $row [lreplace $fillers $first $last]
+  $inst setOrient $orient
+  $inst setLocation $start $row
+  $inst setPlacementStatus PLACED
+}
+
+set by_size {}
+foreach name $new_names {
+  set master [[find_inst $name] getMaster]
+  lappend by_size [list [expr {[$master getWidth] * [$master getHeight]}] $name]
+}
+foreach entry [lsort -integer -decreasing -index 0 $by_size] {
+  set name [lindex $entry 1]
+  lassign [dict get $places $name] x y
+  make_room [find_inst $name] $x $y
 }
 puts "fill cells removed: $removed_fill"
 foreach inst [[block] getInsts] {
@@ -350,6 +377,15 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus [dict get $start_status $name]
   }
 }
+set placement_report [open $report_dir/eco1_placement.txt w]
+foreach name $new_names {
+  lassign [dict get $places $name] x y
+  lassign [inst_center [find_inst $name]] placed_x placed_y
+  puts $placement_report [format "%s %s first %.1f %.1f placed %.1f %.1f moved %.1f" $name \
+    [[[find_inst $name] getMaster] getName] [um $x] [um $y] [um $placed_x] [um $placed_y] \
+    [um [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]]
+}
+close $placement_report
 
 # CLOCK JOINS
 # Each new flop joins a leaf of its own ungated branch: the root is found above the reference register
@@ -448,8 +484,7 @@ foreach {name reference} $clock_joins {
     [input_iterm $buffer] connect $parent
     [output_iterm $buffer] connect $leaf
     $leaf setSigType CLOCK
-    $buffer setLocation [expr {round($flop_x)}] [expr {round($flop_y)}]
-    $buffer setPlacementStatus PLACED
+    make_room $buffer $flop_x $flop_y
     lappend new_names [$buffer getName]
     dict set touched_nets [$parent getName] 1
     set best $leaf

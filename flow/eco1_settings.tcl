@@ -1,8 +1,9 @@
 # REPAIR MARGINS
-# Flow and sign-off differed by 3 ps of setup and 1 ps of hold on the routed 1.0 database, both at the slow
-# corner's extraction, so a path is repaired only below 20 ps of either.
+# Flow and sign-off differed by 3 ps of setup and 1 ps of hold on the routed 1.0 database, and by 25 ps of
+# hold on the new shift path from the drop request into its pclk synchronizer, each corner on its own
+# scaled extraction. A path is repaired below 20 ps of setup or 50 ps of hold.
 set eco1_setup_margin 0.02
-set eco1_hold_margin 0.02
+set eco1_hold_margin 0.05
 
 # FILL
 # Fill gives way within this distance of the first place of each new cell.
