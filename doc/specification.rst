@@ -524,9 +524,11 @@ applies to a copy, and ``make`` still rebuilds the 1.0 database first.
   ``eco1_``, the two moved D pins, and the 1.0 gates that go dead. A cone
   joins the 1.0 netlist at register outputs, at ports (behind their input
   buffers) and at nets that reach a pin of an unchanged register or macro.
-* The ECO stage applies the list with OpenROAD commands. New cells start at
-  the mean place of what they connect to, fill gives way next to them, and
-  the legalizer moves only new cells while every start cell is locked.
+* The ECO stage applies the list with OpenROAD commands. Each new cell
+  starts at the mean place of what it connects to and takes the nearest run of
+  fill cells in one row that is wide enough for it. The legalizer then checks
+  the placement with every start cell locked, and fill is restored around the
+  new cells.
 * Each new flop joins a leaf of its own ungated clock branch that has fewer
   than 8 loads after the join. Where no such leaf lies within 60 um, a twin of
   the nearest leaf buffer is added under the same parent.
