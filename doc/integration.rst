@@ -6,7 +6,11 @@ its lower-left corner at the origin. ``make handoff`` collects the hand-off
 from the routed database of the sign-off run: the GDS, the LEF abstract, a
 Liberty timing model for each mode and corner, the routed netlist, the SPEF of
 each corner, the constraints of each mode, these notes and a manifest of their
-SHA-256 sums. Figures below come from run signoff-4 (commit a57d8a9) unless
+SHA-256 sums. ``make handoff RELEASE=1.1`` does the same for release 1.1, the
+ECO of 1.0 that adds the dropped-pulse interrupt, and the manifest names the
+release. Release 1.1 keeps the outline, pins, port list, macros, power grid
+and every placed cell of 1.0. Figures below come from run signoff-4 (commit
+a57d8a9) for 1.0 and from run eco1-signoff-1 (commit c518180) for 1.1 unless
 another run is named.
 
 Views
@@ -101,13 +105,20 @@ builds nothing inside.
 Insertion delay (latest register) and skew from the clock pins, in ns, from
 the routed layout (``make clock-figures``):
 
-==========  =========  ============  ==========  ============  ==========
-Clock       Mode       Slow insert.  Slow skew   Fast insert.  Fast skew
-==========  =========  ============  ==========  ============  ==========
-clk_core    wideband   2.434         0.307       1.007         0.145
-clk_core    precision  2.249         0.307       0.929         0.145
-clk_sys     both       1.247         0.045       0.516         0.016
-==========  =========  ============  ==========  ============  ==========
+==========  =========  =======  ============  ==========  ============  ==========
+Clock       Mode       Release  Slow insert.  Slow skew   Fast insert.  Fast skew
+==========  =========  =======  ============  ==========  ============  ==========
+clk_core    wideband   1.0      2.434         0.307       1.007         0.145
+clk_core    wideband   1.1      2.433         0.306       1.007         0.145
+clk_core    precision  1.0      2.249         0.307       0.929         0.145
+clk_core    precision  1.1      2.248         0.306       0.929         0.145
+clk_sys     both       1.0      1.247         0.045       0.516         0.016
+clk_sys     both       1.1      1.246         0.045       0.516         0.016
+==========  =========  =======  ============  ==========  ============  ==========
+
+The ECO of release 1.1 joined its nine flops to leaves of their own ungated
+branches, through three new leaf buffers under existing parents for seven of
+them, so the trees and their figures are those of 1.0 within 1 ps.
 
 The SRAM clock pins lead the mean register arrival of clk_core by 0.14 to
 0.22 ns, which gives the read paths the lead and the SRAM inputs hold margin.
@@ -183,7 +194,20 @@ order. At power-up all three are held low together until pclk and clk_sys
 run. A core access in the first pclk cycles after rst_n rises ends with
 PSLVERR until clk_core has restarted. The specification gives the outcome of a
 reset in each cycle of a clock switch and of a start (section Resets and
-crossings).
+crossings). The reset lengths are the same in release 1.1.
+
+Interrupt
+---------
+
+``irq`` is a level from a pclk register and stays high until the host clears
+its source. In release 1.0 its one source is IRQ_STATUS.done. Release 1.1 adds
+IRQ_STATUS.dropped, set for every pulse that the core drops, and IRQ_ENABLE
+bit 1, so ``irq`` is high while either enabled bit is set. Each bit is cleared
+by writing 1 to it in IRQ_STATUS, and the other bit is unchanged. A drop sets
+the bit at most 4 pclk cycles after it happens when no other drop notice is in
+flight (specification, section Drop notice). The pin, its place and its timing
+are unchanged, so a top can take either release without other changes than its
+interrupt handler.
 
 Scan
 ----
@@ -192,18 +216,22 @@ Shift mode holds scan_mode and scan_en high and clocks every flop from
 scan_clk (25 MHz). There are eight chains from ``scan_in[k]`` to
 ``scan_out[k]``:
 
-=====  ======  =======
-Chain  Flops   Lockups
-=====  ======  =======
-0      832     3
-1      832     1
-2      832     0
-3      832     0
-4      831     0
-5      831     0
-6      831     0
-7      831     0
-=====  ======  =======
+=====  ============  ============  =======
+Chain  Flops (1.0)   Flops (1.1)   Lockups
+=====  ============  ============  =======
+0      832           837           3
+1      832           835           1
+2      832           833           0
+3      832           832           0
+4      831           831           0
+5      831           831           0
+6      831           831           0
+7      831           831           0
+=====  ============  ============  =======
+
+In release 1.1 the five new pclk flops are in chain 0 and the four new clk_core
+flops in chains 1 and 2, each between two flops of its own clock branch, so no
+lockup latch was added.
 
 Four lockup latches (sg13g2_dllrq_1) join the clock domains within chains 0
 and 1. Chains 0 and 1 begin with a falling-edge flop, so their scan_in is

@@ -190,8 +190,8 @@ presetn alone with a drop pending in the core  The notice follows and sets the
 rst_n alone with a notice in flight            Set if pclk has seen the
                                                request, else lost with the
                                                run's count
-A notice request in the first pclk cycle after Acknowledged and sets the bit
-presetn ends
+A notice request in the first pclk cycle       Acknowledged and sets the bit
+after presetn ends
 The first cycles after rst_n ends              No drop can come, since a drop
                                                needs a run
 A stopped clk_core with a notice pending       The notice waits; a raised
