@@ -487,6 +487,15 @@ eco-sim-reset-seeds: eco-source
 	$(MAKE) --no-print-directory sim-reset-seeds $(ECO_SIM) RTL_FILES="$(ECO_RTL_FILES)" \
 	  RESET_DIR=$(ECO_BUILD)/reset_runs RESET_RUNS="$(ECO_RESET_RUNS)"
 
+# PICTURE OF THE ECO
+# The corner of the APB registers and the sequencer, with the ECO's cells apart from the start cells.
+ECO_PICTURE_AREA ?= 1800 80 2207 380
+.PHONY: picture-eco1
+picture-eco1: $(ECO_BUILD)/eco1.png
+$(ECO_BUILD)/eco1.png: $(ECO_BUILD)/final.def scripts/picture_eco
+	$(PYTHON_EXE) scripts/picture_eco --def $< $(foreach lef,$(STD_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --area $(ECO_PICTURE_AREA) --new 'eco1_.*' --new '.*drop_.*' --width $(PICTURE_WIDTH) --output $@
+
 # SIGN-OFF OF RELEASE 1.1
 # The project's own checks on the ECO's routed netlist and views, then the sign-off command on the ECO's
 # configuration. The kit's extra DRC rules run here, as the configuration leaves them on.
