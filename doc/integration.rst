@@ -251,8 +251,9 @@ top. We assume the top's horizontal TopMetal2 straps at a pitch of 150 um for
 each net, VDD first at 75 um above the die's lower edge and VSS half a pitch
 above it, and joined to ours where they cross. The static drop within the
 block is judged with the supply applied at those crossings and reads
-0.49% (5.9 mV) on the workload run, at 80.9 mW. The requirements allow 3% for
-the rail, so at least 2.51% remains for the top's own grid and package.
+0.49% (5.9 mV) on the workload run, at 80.9 mW, in both releases (5.91 mV in
+1.0 and 5.93 mV in 1.1). The requirements allow 3% for the rail, so at least
+2.51% remains for the top's own grid and package.
 
 Routing over the block
 ----------------------

@@ -1,5 +1,5 @@
-Release 1.0
-===========
+Releases
+========
 
 Release 1.0 of ``pna`` is the routed database of commit a57d8a9, signed off
 by run signoff-4 (``make signoff``, recorded) and by run release-1
@@ -119,3 +119,90 @@ Known limits
 * Four mutants survive where no port shows them (signoff-4, tb/README.rst).
 * The clk_core phase probe of the reset runs runs outside the sign-off bench
   check, which refuses a testbench that reads an internal net.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the dropped-pulse interrupt: IRQ_ENABLE bit 1, IRQ_STATUS
+bit 1 set for every dropped pulse, ``irq`` as the OR of both enabled sources,
+and a four-phase request and acknowledge from clk_core to pclk for the notice
+(specification, section Drop notice; interface, register map and the second
+table of where requests meet). The outline, pins, port list, macros, power
+grid and every placed cell of 1.0 are kept.
+
+Method
+~~~~~~
+
+The change is an ECO on the routed 1.0 database, which ``make`` rebuilds first
+from the unchanged 1.0 sources and scripts (specification, section ECO of
+release 1.1; runs/eco1.rst):
+
+* ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy in
+  build/pna_eco1/src, which has its own design description for sign-off.
+* The copy is synthesized once. That netlist is the equivalence reference
+  (``files.synth``) and the source of the change list.
+* ``eco/pna_eco1.changes`` is derived against the routed 1.0 netlist and
+  committed: 9 registers and 117 gates added, the D pins of ``irq`` and bit 1
+  of the read data moved to their new cones, 15 dead gates removed.
+* ``flow/eco1_apply.tcl`` applies it with every start cell locked, joins the
+  new flops to leaves of their own ungated clock branch (three new leaf
+  buffers), stitches them into chains 0, 1 and 2, buffers five start nets that
+  the new loads would take over the fanout limit, and routes the 226 changed
+  nets again. ``flow/eco1_repair.tcl`` times the result on its own extraction
+  scaled to the corners and found nothing to repair.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+============== ======== ==========================================================
+Run            Commit   Result
+============== ======== ==========================================================
+signoff-5      c518180  ``make signoff``, release 1.0 rebuilt: SIGNOFF PASS, 30
+                        passed, every recorded figure of signoff-4 reproduced
+eco1-signoff-1 c518180  the same ``make signoff``, configuration
+                        ``signoff/pna_eco1.toml`` (recorded): SIGNOFF PASS, 30
+                        passed, with the kit's extra DRC rules
+release-2      c518180  ``signoff run signoff/pna_eco1.toml --release`` on that
+                        database: SIGNOFF PASS
+============== ======== ==========================================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of the ECO's configuration: the patched copy's testbench, gate
+  simulation, coverage and mutants; equivalence of the routed netlist with the
+  resynthesized one and with the patched RTL; crossings, with the drop notice's
+  request and acknowledge as a synchronizer crossing of their own; the frozen
+  check against the routed 1.0 DEF (ports, pins, pin order, outline and
+  placement, the 15 dead gates excepted); the ECO's own goals (cells added at
+  most 134, removed at most 15, moved and resized 0); timing, electrical,
+  layout, drop, DRC with the extra rules (862 rules, no marker) and LVS.
+* The project's own checks on the ECO's routed netlist and views: scan shift
+  through all eight chains at their new lengths, the four-state run, the clock
+  switch simulation (shortest clk_core phase 3.640 ns over 200 switches), the
+  clock figures, the reset rule, and the view check (133 passed, 0 failed,
+  every bad copy failing as expected).
+* In CI, on every landing: the patched copy's function checks, its testbench
+  in the four-state simulator, its reset runs from random starts in both
+  simulators, five bad inputs of the new logic, and its synthesized netlist in
+  the four-state and clock switch simulations.
+
+Not checked in 1.1
+~~~~~~~~~~~~~~~~~~
+
+* The ECO's layout is not in CI, since it needs the routed 1.0 database.
+* No top has been timed against the 1.1 views, as for 1.0.
+* The change list's choice of changed registers (``irq`` and bit 1 of the read
+  data) is given to the script from the RTL change. The script only checks
+  that their inputs changed; the equivalence checks prove the result.
+* The bench bounds the delay of a drop notice from isolated drops, because a
+  drop's clk_core cycle is not seen at the ports (tb/README.rst of the patched
+  copy).
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* Hold in shift mode at the fast corner is 0.085 ns on the new path from the
+  drop request into its pclk synchronizer, against 0.123 ns in 1.0
+  (eco1-signoff-1). The flow reads that path 34 ps better than sign-off.
+* The other limits of 1.0 stand, with 63,875 placed instances.

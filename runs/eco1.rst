@@ -58,7 +58,8 @@ Cells removed                             15
 Start cells moved or resized              0
 Fill cells removed                        203
 Nets routed again                         226
-Router violations after routing           0
+Global route, edges over capacity         2, by 2 tracks (as in 1.0)
+Router violations, passes 0 to 3          95, 14, 4, 0
 Antenna violations                        0
 Wiring faults                             0
 ========================================  ===========
@@ -99,10 +100,13 @@ Repair times each corner on the layout's own extraction scaled by 1.12 and
 0.88, as sign-off does, rather than at nominal extraction with a margin for the
 RC factor. What is left is the difference between flow and sign-off. On the
 routed 1.0 database that was 3 ps of setup (flow 0.442 ns, sign-off 0.445 ns)
-and 1 ps of hold (0.114 against 0.113 ns). On the first ECO trial the new
-shift path from ``drop_request`` into its pclk synchronizer read 0.092 ns of
-hold in the flow and 0.067 ns in sign-off, so the hold margin is 50 ps and the
-setup margin 20 ps (``flow/eco1_settings.tcl``).
+and 1 ps of hold (0.114 against 0.113 ns). On run eco1-2 the new shift path
+from ``drop_request`` into its pclk synchronizer read 0.092 ns of hold in the
+flow and 0.067 ns in sign-off, so the hold margin is 50 ps and the setup margin
+20 ps (``flow/eco1_settings.tcl``). In eco1-signoff-1 the same path read
+0.119 ns in the flow and 0.085 ns in sign-off, a difference of 34 ps, which the
+margin still covers. That the flow reads this path better than sign-off stays
+an open point, since it was seen on this one path.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
@@ -127,6 +131,9 @@ is not counted by the check.
 What failed on the way
 ----------------------
 
+The rows eco1-1 to eco1-3 of runs/runs.csv give the flow's figures of each
+trial, and eco1-2 sign-off's.
+
 * eco1-1 (commit e8a8598). The first ECO met timing unrepaired, but the
   four-state run on its netlist read IRQ_STATUS as ``0000000X`` after the
   shortest resets. The core end of the drop notice was cleared synchronously,
@@ -146,14 +153,18 @@ What failed on the way
   The apply stage now gives such a net a buffer for its new loads (commit
   c465fc6). The same run passed DRC with the kit's extra rules in 1,634 s,
   and everything else that it ran.
-* eco1-3 (commit c465fc6). The legalizer moved four new flops by up to 248 um,
-  because fill had given way only around each cell's first place, in pieces
-  too short for a flop. Each cell now takes a run of fill wide enough for it
-  (commit 9ec3b1e).
+* eco1-3 (commit c465fc6). Electrical and frozen passed. The legalizer had
+  moved four new flops of eco1-2 by up to 248 um, because fill gave way only
+  in the pieces nearest each cell's first place, too short for a flop, and
+  eco1-3 placed the same way. Each cell now takes a run of fill wide enough
+  for it (commit 9ec3b1e), and the legalizer moves nothing.
 * The command check of CI read the arms of a ``switch`` in the apply stage as
   commands. The stage now reads the change list with plain conditions.
 
 Sign-off
 --------
 
-See runs/signoff.rst, section Release 1.1.
+eco1-signoff-1 ended in SIGNOFF PASS with 30 checks passed, and release-2
+(``--release`` on the same database) in SIGNOFF PASS. The summaries and the
+slack table against 1.0 are in runs/signoff.rst (section Release 1.1) and
+runs/release.rst.

@@ -12,3 +12,8 @@ signoff-3,bac39c6,sign-off (record failed),0.291,0.000,0.049,2,0,2989155,closure
 eco-1,c76db4d,routed ECO,0.442,0.000,0.114,2,0,2989155,closure.rst
 signoff-4,a57d8a9,sign-off,0.445,0.000,0.113,2,0,2989155,signoff.rst
 release-1,a57d8a9,release,0.445,0.000,0.113,2,0,2989155,release.rst
+eco1-1,e8a8598,release 1.1 ECO (four-state run failed),0.442,0.000,0.089,2,0,2989155,eco1.rst
+eco1-2,fbf8683,release 1.1 ECO (sign-off electrical failed),0.445,0.000,0.067,2,0,2989155,eco1.rst
+eco1-3,c465fc6,release 1.1 ECO,0.442,0.000,0.114,2,0,2989155,eco1.rst
+signoff-5,c518180,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.rst
+eco1-signoff-1,c518180,sign-off (release 1.1),0.445,0.000,0.085,2,0,2989155,signoff.rst

@@ -94,6 +94,67 @@ signoff-3 was not. The 650 more instances are hold buffers of the routed ECO.
 The kit's extra DRC rules were left out ([decks] extra_rules = false), as for
 signoff-1.
 
+Release 1.1 (signoff-5, eco1-signoff-1)
+---------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 ECO_SIGNOFF_ARGS=--record`` from
+a clean checkout of commit c518180 rebuilt release 1.0 and signed it off
+without recording (signoff-5), so its record check compared every figure with
+signoff-4. It then built the ECO of release 1.1 on that database and signed
+off ``signoff/pna_eco1.toml``, recorded (eco1-signoff-1). The whole make took
+51 minutes, 29 of them in the ECO's DRC with the kit's extra rules.
+
+Summary of signoff-5::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Summary of eco1-signoff-1::
+
+    PASS  bench        19 of 19 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 154 s
+    PASS  electrical   28 of 28 items passed, 196 s
+    PASS  slack        69 of 69 items passed, 202 s
+    PASS  frozen       6 of 6 items passed, 284 s
+    PASS  coverage     3 of 3 items passed, 284 s
+    PASS  clocks       27 of 27 items passed, 369 s
+    PASS  rtl          7 of 7 items passed, 471 s
+    PASS  lvs          13 of 13 items passed, 624 s
+    PASS  ir           2 of 2 items passed, 660 s
+    PASS  mutants      2 of 2 items passed, 748 s
+    PASS  drc          3 of 3 items passed, 1760 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pna_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The DRC ran 862 rules of the kit's deck (590 without the extra rules in
+signoff-5) and found no marker, so nothing needed a start cell moved and
+signoff/pending stays empty.
+
+Slack from sign-off's own extraction and timing (ns):
+
+=========  ======  ==============  ==============  ==============  ==============
+Mode       Corner  Setup 1.0       Setup 1.1       Hold 1.0        Hold 1.1
+=========  ======  ==============  ==============  ==============  ==============
+wideband   slow    0.445           0.445           0.314           0.314
+wideband   fast    2.904           2.904           0.113           0.113
+precision  slow    2.045           2.045           0.314           0.314
+precision  fast    2.904           2.904           0.113           0.113
+shift      slow    2.189           2.188           0.374           0.374
+shift      fast    2.535           2.535           0.123           0.085
+=========  ======  ==============  ==============  ==============  ==============
+
+The one change is hold in shift mode at the fast corner, now on the new path
+from ``u_spectrum.u_sequencer.drop_request`` into
+``u_apb.u_drop_request_sync.first_stage``, between the clk_core and pclk
+trees, which both carry scan_clk in shift. The flow read that path at
+0.119 ns.
+
+Other figures of eco1-signoff-1: static drop 0.494% on VDD (5.93 mV) and
+0.371% on VSS, power 80.9 mW on the workload run, 55,208 synthesized cells,
+coverage 99.1% of lines and 97.0% of branches, mutants 29 of 30 and 17 of 20,
+cells added 134, removed 15, moved 0, resized 0.
+
 Earlier runs
 ------------
 
