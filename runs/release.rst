@@ -44,3 +44,30 @@ are left out for a release of over 10,000 cells. The summary::
 
 The figures equal those of signoff-4 (runs/signoff.rst), and the record check
 compared them with the row that signoff-4 wrote.
+
+Release 1.1 (release-2)
+-----------------------
+
+Run release-2 is ``signoff run signoff/pna_eco1.toml --release`` on the ECO
+database of eco1-signoff-1 (commit c518180), in the same checkout after
+``make signoff``. It compared the figures that eco1-signoff-1 recorded, and it
+left out the kit's extra DRC rules, as a release of over 10,000 cells does;
+they had run in eco1-signoff-1 with no marker. The summary::
+
+    PASS  bench        19 of 19 items passed, 165 s
+    PASS  electrical   28 of 28 items passed, 212 s
+    PASS  slack        69 of 69 items passed, 216 s
+    PASS  frozen       6 of 6 items passed, 292 s
+    PASS  coverage     3 of 3 items passed, 366 s
+    PASS  clocks       27 of 27 items passed, 397 s
+    PASS  gatesim      24 of 24 items passed, 673 s
+    PASS  lvs          13 of 13 items passed, 781 s
+    PASS  drc          3 of 3 items passed, 789 s
+    PASS  mutants      2 of 2 items passed, 831 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff RELEASE=1.1 HANDOFF_RUN=eco1-signoff-1`` in that checkout ran the
+view check again (133 passed, 0 failed) and wrote the 15 files with a manifest
+that names release 1.1.

@@ -17,3 +17,4 @@ eco1-2,fbf8683,release 1.1 ECO (sign-off electrical failed),0.445,0.000,0.067,2,
 eco1-3,c465fc6,release 1.1 ECO,0.442,0.000,0.114,2,0,2989155,eco1.rst
 signoff-5,c518180,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.rst
 eco1-signoff-1,c518180,sign-off (release 1.1),0.445,0.000,0.085,2,0,2989155,signoff.rst
+release-2,c518180,release (1.1),0.445,0.000,0.085,2,0,2989155,release.rst

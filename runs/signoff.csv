@@ -15,3 +15,19 @@ pna,spectrum_cycles_over_target,-965
 pna,synth_cells,55284
 pna,timed_endpoints,28684
 pna,wire_length_um,2.90494e+06
+pna_eco1,bench_multipliers,1
+pna_eco1,bench_spectrum_cycles,4667
+pna_eco1,cell_area_um2,963938
+pna_eco1,core_area_um2,2.98916e+06
+pna_eco1,die_area_um2,3.07025e+06
+pna_eco1,excepted_endpoints,2546
+pna_eco1,exceptions,61
+pna_eco1,hold_slack_ns,0.085299
+pna_eco1,max_delays_ns,65.272
+pna_eco1,period_ns,7.272
+pna_eco1,power_mw,80.919
+pna_eco1,setup_slack_ns,0.445009
+pna_eco1,spectrum_cycles_over_target,-965
+pna_eco1,synth_cells,55208
+pna_eco1,timed_endpoints,28738
+pna_eco1,wire_length_um,2.91007e+06

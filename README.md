@@ -127,12 +127,12 @@ was built and checked, what was not checked and the known limits, and
 
 Release 1.1 is the ECO database that `make signoff` builds on commit c518180
 from the routed 1.0 database, signed off by runs eco1-signoff-1 and release-2.
-Later commits change only documents and records. `make handoff RELEASE=1.1
-HANDOFF_RUN=eco1-signoff-1` collects its views, with the release named in the
-manifest. The change, the ECO method, its runs and what was and was not checked
-are in doc/release.rst (section Release 1.1) and runs/eco1.rst. The
-interrupt, the new chain lengths and the clock and drop figures of the ECO
-database are in doc/integration.rst.
+Later commits change only documents, records and the script of the ECO
+picture. `make handoff RELEASE=1.1 HANDOFF_RUN=eco1-signoff-1` collects its
+views, with the release named in the manifest. The change, the ECO method, its
+runs and what was and was not checked are in doc/release.rst (section Release
+1.1) and runs/eco1.rst. The interrupt, the new chain lengths and the clock and
+drop figures of the ECO database are in doc/integration.rst.
 
 ## Running it
 
