@@ -136,8 +136,8 @@ drop figures of the ECO database are in doc/integration.rst.
 
 ## Running it
 
-The test command, which CI runs on every landing (17 minutes on 6 threads for
-commit c518180), is
+The test command, which CI runs on every landing (16 minutes on 8 threads for
+commit 9454c4c), is
 
     bash .ci/run
 
