@@ -7,6 +7,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SETUP REPAIR
+# Only where the settings ask for it, ahead of the tree, on paths that placement left long.
+if {[info exists place_setup_margin]} {
+  repair_timing -setup -setup_margin $place_setup_margin
+  global_connect
+}
+
 # LEGALIZATION
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

@@ -56,7 +56,53 @@ proc macro_height {role} {
   return [um [[[set ::macro($role)] getMaster] getHeight]]
 }
 
-# CORE SIZE
+# KEPT OUTLINE
+# A speed grade keeps the die, rows and signal pins of a routed DEF of an earlier release, so only the
+# header and the pins of that DEF are read.
+proc read_outline {path} {
+  set in [open $path]
+  set outline [dict create rows {} pins {}]
+  set pin {}
+  set in_pins 0
+  while {[gets $in line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {$first eq "UNITS"} {
+      dict set outline unit [lindex $words 3]
+    } elseif {$first eq "DIEAREA"} {
+      dict set outline die [lmap i {2 3 6 7} {lindex $words $i}]
+    } elseif {$first eq "ROW"} {
+      dict lappend outline rows [lrange $words 3 11]
+    } elseif {$first eq "PINS"} {
+      set in_pins 1
+    } elseif {$first eq "END" && [lindex $words 1] eq "PINS"} {
+      break
+    } elseif {$in_pins && $first eq "-"} {
+      set pin [dict create name [lindex $words 1] special [expr {[lsearch $words SPECIAL] >= 0}]]
+    } elseif {$in_pins && $first eq "+" && $pin ne ""} {
+      set key [lindex $words 1]
+      if {$key eq "LAYER"} {
+        dict set pin layer [lindex $words 2]
+        dict set pin box [lmap i {4 5 8 9} {lindex $words $i}]
+      } elseif {$key in {PLACED FIXED}} {
+        dict set pin origin [lmap i {3 4} {lindex $words $i}]
+        dict set pin orient [lindex $words 6]
+      }
+    }
+    if {$in_pins && $pin ne "" && [lindex $words end] eq ";"} {
+      if {![dict get $pin special]} {
+        dict lappend outline pins $pin
+      }
+      set pin {}
+    }
+  }
+  close $in
+  if {![dict exists $outline die] || [llength [dict get $outline rows]] == 0 || [llength [dict get $outline pins]] == 0} {
+    error "$path has no die area, rows or signal pins"
+  }
+  return $outline
+}
+
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -65,23 +111,52 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$core_site getWidth]]
 set row_height [um [$core_site getHeight]]
-set core_area [expr {($std_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set record_row [expr {[macro_width REC0] + [macro_width REC1] + [macro_width REC2] + [macro_width REC3] \
   + $throat_width + $corridor_width}]
-if {$core_width < $record_row + $row_spare_min} {
-  set core_width [expr {$record_row + $row_spare_min}]
+
+if {[info exists outline_def]} {
+  set outline [read_outline $outline_def]
+  set unit [dict get $outline unit]
+  if {$unit != [[block] getDbUnitsPerMicron]} {
+    error "$outline_def has $unit units per micron"
+  }
+  set die_box [lmap value [dict get $outline die] {expr {$value / double($unit)}}]
+
+  # The rows of the routed DEF are cut around its macros, so the core is their envelope.
+  set row_x0 {}
+  set row_y0 {}
+  set row_x1 {}
+  set row_y1 {}
+  foreach row [dict get $outline rows] {
+    lassign $row x y orient do count by one step_word step
+    lappend row_x0 $x
+    lappend row_y0 $y
+    lappend row_x1 [expr {$x + $count * $step}]
+    lappend row_y1 [expr {$y + [$core_site getHeight]}]
+  }
+  set core_x0 [expr {[tcl::mathfunc::min {*}$row_x0] / double($unit)}]
+  set core_y0 [expr {[tcl::mathfunc::min {*}$row_y0] / double($unit)}]
+  set core_x1 [expr {[tcl::mathfunc::max {*}$row_x1] / double($unit)}]
+  set core_y1 [expr {[tcl::mathfunc::max {*}$row_y1] / double($unit)}]
+  initialize_floorplan -site $site -die_area $die_box -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+} else {
+  # CORE SIZE
+  set core_area [expr {($std_area + $macro_area) / $target_utilization}]
+  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+  if {$core_width < $record_row + $row_spare_min} {
+    set core_width [expr {$record_row + $row_spare_min}]
+  }
+  set site_count [expr {int(ceil($core_width / $site_width))}]
+  set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
+  # The die starts at the origin, so that the abstract and the GDS cell have the die's size. The rows start on
+  # the site grid counted from there, so the west margin is rounded up to a whole site and the east margin is
+  # the smaller by the difference.
+  set core_x0 [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
+  set core_x1 [expr {$core_x0 + $site_count * $site_width}]
+  set core_y1 [expr {$core_margin + $row_count * $row_height}]
+  set die_box [list 0 0 [expr {$site_count * $site_width + 2 * $core_margin}] [expr {$core_y1 + $core_margin}]]
+  initialize_floorplan -site $site -die_area $die_box -core_area [list $core_x0 $core_margin $core_x1 $core_y1]
 }
-set site_count [expr {int(ceil($core_width / $site_width))}]
-set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
-# The die starts at the origin, so that the abstract and the GDS cell have the die's size. The rows start on
-# the site grid counted from there, so the west margin is rounded up to a whole site and the east margin is
-# the smaller by the difference.
-set core_x0 [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
-set core_x1 [expr {$core_x0 + $site_count * $site_width}]
-set core_y1 [expr {$core_margin + $row_count * $row_height}]
-set die_box [list 0 0 [expr {$site_count * $site_width + 2 * $core_margin}] [expr {$core_y1 + $core_margin}]]
-initialize_floorplan -site $site -die_area $die_box -core_area [list $core_x0 $core_margin $core_x1 $core_y1]
 source [file join [file dirname [info script]] tracks.tcl]
 
 # the core snaps to whole rows, so its corners are read back
@@ -203,23 +278,57 @@ proc port_names {patterns} {
   return $names
 }
 
-# trace pins in the corridor, trc_out above trc_in bit for bit
-set corridor_x0 $record_east
-set trace_span [expr {($trace_width - 1) * $trace_pin_pitch}]
-set track_x [expr {ceil(($corridor_x0 + $core_x1 - $trace_span) / 2.0 / $track_pitch_x) * $track_pitch_x + $track_offset_x}]
-for {set bit 0} {$bit < $trace_width} {incr bit} {
-  set x [expr {$track_x + $bit * $trace_pin_pitch}]
-  place_pin -pin_name "trc_in\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y0] -force_to_die_boundary
-  place_pin -pin_name "trc_out\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y1] -force_to_die_boundary
-}
-
 set clock_y [expr {($die_y0 + $die_y1) / 2.0}]
-set_io_pin_constraint -pin_names [port_names $pins_west_clock] \
-  -region left:[expr {$clock_y - $clock_pin_span / 2.0}]-[expr {$clock_y + $clock_pin_span / 2.0}]
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
-set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+if {[info exists outline_def]} {
+  # Each signal pin takes the layer and box that it has in the kept DEF, fixed.
+  set tech [$db getTech]
+  set kept 0
+  foreach pin [dict get $outline pins] {
+    set bterm [[block] findBTerm [dict get $pin name]]
+    if {$bterm eq "NULL"} {
+      error "pin [dict get $pin name] of $outline_def is no port of $top"
+    }
+    if {[dict get $pin orient] ne "N"} {
+      error "pin [dict get $pin name] of $outline_def has orientation [dict get $pin orient]"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    lassign [dict get $pin origin] x y
+    lassign [dict get $pin box] x0 y0 x1 y1
+    odb::dbBox_create $bpin [$tech findLayer [dict get $pin layer]] \
+      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus FIRM
+    incr kept
+  }
+  set signal_ports 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  if {$kept != $signal_ports} {
+    error "$outline_def places $kept pins for $signal_ports signal ports"
+  }
+} else {
+  # trace pins in the corridor, trc_out above trc_in bit for bit
+  set corridor_x0 $record_east
+  set trace_span [expr {($trace_width - 1) * $trace_pin_pitch}]
+  set track_x [expr {ceil(($corridor_x0 + $core_x1 - $trace_span) / 2.0 / $track_pitch_x) * $track_pitch_x + $track_offset_x}]
+  for {set bit 0} {$bit < $trace_width} {incr bit} {
+    set x [expr {$track_x + $bit * $trace_pin_pitch}]
+    place_pin -pin_name "trc_in\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y0] -force_to_die_boundary
+    place_pin -pin_name "trc_out\[$bit\]" -layer $trace_pin_layer -location [list $x $die_y1] -force_to_die_boundary
+  }
+
+  set_io_pin_constraint -pin_names [port_names $pins_west_clock] \
+    -region left:[expr {$clock_y - $clock_pin_span / 2.0}]-[expr {$clock_y + $clock_pin_span / 2.0}]
+  set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
+  set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+  set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+}
 
 set_routing_layers -signal $signal_layers
 

@@ -143,6 +143,58 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set chains($chain) $members
 }
 
+# KEPT SCAN PINS
+# Where the scan pins stay where an earlier release put them, each chain takes the pair of scan_in and
+# scan_out pins nearest its first and last flop, over all assignments of chains to pairs.
+proc pin_center {name} {
+  set box [[[block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst point} {
+  lassign [$inst getLocation] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    foreach rest [permutations [lsearch -all -inline -exact -not $items $item]] {
+      lappend result [concat [list $item] $rest]
+    }
+  }
+  return $result
+}
+
+if {[info exists scan_pins_fixed] && $scan_pins_fixed} {
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    for {set pair 0} {$pair < $scan_chain_count} {incr pair} {
+      set cost($chain,$pair) [expr {[distance [lindex $chains($chain) 0] [pin_center "$scan_in_port\[$pair\]"]] \
+        + [distance [lindex $chains($chain) end] [pin_center "$scan_out_port\[$pair\]"]]}]
+    }
+  }
+  set best {}
+  set best_cost {}
+  foreach order [permutations [lsort -integer [array names chains]]] {
+    set total_cost 0
+    for {set pair 0} {$pair < $scan_chain_count} {incr pair} {
+      incr total_cost $cost([lindex $order $pair],$pair)
+    }
+    if {$best_cost eq "" || $total_cost < $best_cost} {
+      set best $order
+      set best_cost $total_cost
+    }
+  }
+  array set previous_chains [array get chains]
+  for {set pair 0} {$pair < $scan_chain_count} {incr pair} {
+    set chains($pair) $previous_chains([lindex $best $pair])
+  }
+}
+
 # STITCHING
 proc output_net {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -279,18 +331,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   [$gate findITerm X] connect $out_net
 
   # SCAN PINS
-  # The chain's ports slide along the west edge to the height of its first and last flop. The head of a
-  # chain may be a falling-edge flop, which leaves scan_in half a shift cycle.
-  set die [[block] getDieArea]
-  lassign [[lindex $chains($chain) 0] getLocation] x y
-  place_pin -pin_name "$scan_in_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
-    -location [list [um [$die xMin]] [free_west_y "$scan_in_port\[$chain\]" [um $y]]] -force_to_die_boundary
-  lassign [$previous getLocation] x y
-  place_pin -pin_name "$scan_out_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
-    -location [list [um [$die xMin]] [free_west_y "$scan_out_port\[$chain\]" [um $y]]] -force_to_die_boundary
+  # The chain's ports slide along the west edge to the height of its first and last flop, unless they are
+  # kept. The head of a chain may be a falling-edge flop, which leaves scan_in half a shift cycle.
+  if {![info exists scan_pins_fixed] || !$scan_pins_fixed} {
+    set die [[block] getDieArea]
+    lassign [[lindex $chains($chain) 0] getLocation] x y
+    place_pin -pin_name "$scan_in_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
+      -location [list [um [$die xMin]] [free_west_y "$scan_in_port\[$chain\]" [um $y]]] -force_to_die_boundary
+    lassign [$previous getLocation] x y
+    place_pin -pin_name "$scan_out_port\[$chain\]" -layer [lindex $pin_hor_layers 0] \
+      -location [list [um [$die xMin]] [free_west_y "$scan_out_port\[$chain\]" [um $y]]] -force_to_die_boundary
+  }
 
   incr lockups $chain_lockups
   puts $report "chain $chain length [llength $chains($chain)] lockups $chain_lockups first [[lindex $chains($chain) 0] getName] last [$previous getName]"
+  if {[info exists scan_pins_fixed] && $scan_pins_fixed} {
+    puts $report [format "chain %d pins_to_ends_um %.1f %.1f" $chain \
+      [um [distance [lindex $chains($chain) 0] [pin_center "$scan_in_port\[$chain\]"]]] \
+      [um [distance $previous [pin_center "$scan_out_port\[$chain\]"]]]]
+  }
   puts $report "chain $chain domains [join $chain_domains {, }]"
 }
 foreach root [lsort [array names domains]] {

@@ -139,3 +139,9 @@ set core_clock_ports {wideband clk_wb precision clk_nb}
 
 # ECO
 set eco_setup_margin 0.7        ;# the 0.3 ns kept ahead of routing, and 0.36 ns that the slow corner's RC takes off
+
+# SPEED GRADE
+# A speed grade's own settings follow and override those above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -1,0 +1,13 @@
+# FLOORPLAN
+# The die, rows and signal pins of the routed DEF of release 1.0, kept and fixed
+set outline_def $::env(OUTLINE_DEF)
+
+# SCAN
+set scan_pins_fixed 1
+
+# DETAILED PLACEMENT
+set place_setup_margin 0.0      ;# setup repair at placement, with the 0.3 ns margin kept for the tree stage
+
+# ROUTED REPAIR
+set routed_setup_margin 0.05    ;# flow against sign-off, as measured on the routed databases of 1.0 and 1.1
+set routed_hold_margin 0.05
