@@ -7,12 +7,19 @@ SIM_SEED ?= 1
 SIM_THREADS ?= 2
 SIM_SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.txt
 
+# CLOCK PERIOD AND PHASE LIMIT
+# The clk_wb period of every simulation, and the shortest clk_core phase that the netlist testbenches accept.
+# The testbenches have no defaults of their own, so a run without them fails.
+SIM_WB_PERIOD ?= 7.272
+SIM_MIN_PHASE ?= 3.6
+NETLIST_CLOCKS = +wb_period_ns=$(SIM_WB_PERIOD) +min_phase_ns=$(SIM_MIN_PHASE)
+
 # Zero delay and four states from X, with the kit's cell models and their specify blocks left out.
 NETLIST_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
   -nospecify -f tests/netlist/cells.f +incdir+tests/netlist
-sim_scan = $(NETLIST_SIM) --top scan_tb tests/netlist/scan_tb.sv $(1) +chains=$(SIM_SCAN_CHAINS)
-sim_clock_switch = $(NETLIST_SIM) --top clock_switch_tb tests/netlist/clock_switch_tb.sv $(1)
-sim_xcheck = $(NETLIST_SIM) --top xcheck_tb tests/netlist/xcheck_tb.sv $(1)
+sim_scan = $(NETLIST_SIM) --top scan_tb tests/netlist/scan_tb.sv $(1) +chains=$(SIM_SCAN_CHAINS) $(NETLIST_CLOCKS)
+sim_clock_switch = $(NETLIST_SIM) --top clock_switch_tb tests/netlist/clock_switch_tb.sv $(1) $(NETLIST_CLOCKS)
+sim_xcheck = $(NETLIST_SIM) --top xcheck_tb tests/netlist/xcheck_tb.sv $(1) +wb_period_ns=$(SIM_WB_PERIOD)
 
 # A run passes only on exit 0 with the testbench's own PASS line in its log.
 # $(call run_netlist_sim,NAME,NETLIST,COMMAND)
@@ -77,11 +84,15 @@ sim-cases:
 
 # TESTBENCH IN THE SIMULATOR
 # The runs of design.json, four-state, on the RTL with the kit's cell and SRAM models. A run passes only on
-# exit 0 with BENCH PASS as its last line.
+# exit 0 with BENCH PASS as its last line and the bench's line of the clk_wb period asked for.
 # Another copy of the design is run by naming its description, RTL and testbench folder.
 BENCH_DESIGN ?= design.json
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v))
 TB_DIR ?= tb
+
+# The bench takes 7.272 ns where it reads no +period_ns, and says which period it took only when it read one.
+period_line = clk_wb period $$(printf %.3f $(SIM_WB_PERIOD)) ns
+
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
   -f tests/netlist/cells.f --top pna_tb $(BENCH_RTL) $(TB_DIR)/pna_tb.sv
@@ -90,8 +101,9 @@ BENCH_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -n
 sim-bench:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  $(BENCH_SIM) +test=$$run +period_ns=7.272 > $(SIM_DIR)/bench_$$run.log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/bench_$$run.log)" = "BENCH PASS" ]; then \
+	  $(BENCH_SIM) +test=$$run +period_ns=$(SIM_WB_PERIOD) > $(SIM_DIR)/bench_$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/bench_$$run.log)" = "BENCH PASS" ] \
+	    && grep -qx "$(period_line)" $(SIM_DIR)/bench_$$run.log; then \
 	    echo "PASS bench $$run"; else echo "FAIL bench $$run (exit $$status)"; failed=1; fi; \
 	done; exit $$failed
 
@@ -109,11 +121,13 @@ SRAM_MODELS = $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
 reset_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
   -f tests/netlist/cells.f +define+CORE_CLOCK_PROBE --top pna_tb $(1) $(TB_DIR)/pna_tb.sv
 
-# A reset run passes on exit 0 with the probe's phase line and BENCH PASS as its last line. Verilator's own
-# closing lines start with "- " and are skipped. Prints pass or the reason.
+# A reset run passes on exit 0 with the probe's phase line, the line of the clk_wb period asked for and
+# BENCH PASS as its last line. Verilator's own closing lines start with "- " and are skipped. Prints pass or
+# the reason.
 # $(call judge_reset_log,LOG,EXIT)
 judge_reset_log = if [ $(2) -ne 0 ]; then echo "exit $(2)"; \
   elif ! grep -q '^clk_core phases: ' $(1); then echo "no clk_core phase line"; \
+  elif ! grep -qx "$(period_line)" $(1); then echo "no line '$(period_line)'"; \
   elif [ "$$(grep -v '^- ' $(1) | tail -1)" != "BENCH PASS" ]; then echo "last line: $$(grep -v '^- ' $(1) | tail -1)"; \
   else echo pass; fi
 
@@ -127,13 +141,14 @@ $(RESET_VERILATOR): $(RTL_FILES) $(TB_DIR)/pna_tb.sv $(wildcard $(TB_DIR)/cells/
 
 .PHONY: sim-reset-seeds sim-reset-cases
 sim-reset-seeds: $(RESET_VERILATOR)
+	@mkdir -p $(RESET_DIR)
 	@failed=0; for seed in $(RESET_SEEDS); do for run in $(RESET_RUNS); do for simulator in poppy verilator; do \
 	  log=$(RESET_DIR)/$${simulator}_$${run}_$$seed.log; start=$$(date +%s%N); status=0; \
 	  if [ $$simulator = poppy ]; then \
 	    $(call reset_sim,$(RTL_FILES)) --seed $$seed --two-state=random:$$seed --two-state-module pna \
-	      +test=$$run +period_ns=7.272 > $$log 2>&1 || status=$$?; \
+	      +test=$$run +period_ns=$(SIM_WB_PERIOD) > $$log 2>&1 || status=$$?; \
 	  else \
-	    $(RESET_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run +period_ns=7.272 \
+	    $(RESET_VERILATOR) +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run +period_ns=$(SIM_WB_PERIOD) \
 	      > $$log 2>&1 || status=$$?; \
 	  fi; \
 	  verdict=$$($(call judge_reset_log,$$log,$$status)); \
@@ -146,6 +161,10 @@ sim-reset-seeds: $(RESET_VERILATOR)
 	  fi; \
 	done; done; done; exit $$failed
 
+# The shortest clk_core phases of the reset runs in a folder, with the number of logs that show each pair
+# $(call reset_phases,DIR)
+reset_phases = grep -ho 'shortest high .*' $(1)/poppy_*.log $(1)/verilator_*.log | sort | uniq -c
+
 # RTL of a bad input: the case's changed files in place of their originals, chosen when the recipe runs
 case_rtl = $$(for file in $(RTL_FILES); do copy=$(RESET_DIR)/cases/$(1)/$$(basename $$file); \
   if [ -f $$copy ]; then echo $$copy; else echo $$file; fi; done)
@@ -156,7 +175,7 @@ define expect_reset_failure
 @rm -rf $(RESET_DIR)/cases/$(1) && mkdir -p $(RESET_DIR)/cases
 tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
 @status=0; \
-  $(call reset_sim,$(call case_rtl,$(1))) +test=$(2) +period_ns=7.272 > $(RESET_DIR)/cases/$(1).log 2>&1 || status=$$?; \
+  $(call reset_sim,$(call case_rtl,$(1))) +test=$(2) +period_ns=$(SIM_WB_PERIOD) > $(RESET_DIR)/cases/$(1).log 2>&1 || status=$$?; \
   grep -m2 '^BENCH FAIL' $(RESET_DIR)/cases/$(1).log; \
   if [ "$$($(call judge_reset_log,$(RESET_DIR)/cases/$(1).log,$$status))" = pass ]; then \
     echo "FAIL $(1): the bad input passed"; exit 1; fi; \
@@ -164,6 +183,18 @@ tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
     grep -Eq "$$expected" $(RESET_DIR)/cases/$(1).log || { echo "FAIL $(1): no line matches '$$expected'"; exit 1; }; \
   done < tests/cases/$(1).expected; \
   echo "PASS $(1): $(2) fails as expected"
+endef
+
+# The unchanged RTL in the run of a case must pass, so that the case is seen to fail for its change alone.
+# $(call expect_reset_pass,RUN)
+define expect_reset_pass
+@mkdir -p $(RESET_DIR)/cases
+@status=0; \
+  $(call reset_sim,$(RTL_FILES)) +test=$(1) +period_ns=$(SIM_WB_PERIOD) > $(RESET_DIR)/cases/unchanged_$(1)_$(SIM_WB_PERIOD).log 2>&1 || status=$$?; \
+  verdict=$$($(call judge_reset_log,$(RESET_DIR)/cases/unchanged_$(1)_$(SIM_WB_PERIOD).log,$$status)); \
+  grep '^clk_core phases: ' $(RESET_DIR)/cases/unchanged_$(1)_$(SIM_WB_PERIOD).log; \
+  if [ "$$verdict" != pass ]; then echo "FAIL unchanged $(1): $$verdict, log in $(RESET_DIR)/cases/unchanged_$(1)_$(SIM_WB_PERIOD).log"; exit 1; fi; \
+  echo "PASS unchanged $(1) at clk_wb $(SIM_WB_PERIOD) ns"
 endef
 
 sim-reset-cases:
