@@ -3,11 +3,9 @@
 // Switches of clk_core between clk_wb and clk_nb at random phases, on the netlist.
 module clock_switch_tb;
 
-  localparam real WB_PERIOD    = 7.272;
   localparam real NB_PERIOD    = 10.0;
   localparam real PCLK_PERIOD  = 20.0;
   localparam real SYS_PERIOD   = 8.0;
-  localparam real MIN_PHASE    = 3.6;
   localparam real PERIOD_TOLERANCE = 0.02;
   localparam int  SWITCHES     = 200;
   localparam int  SWITCH_POLLS = 100;     // STATUS reads, 4 pclk cycles each
@@ -20,6 +18,18 @@ module clock_switch_tb;
   localparam int WB_ON          = 3;
   localparam int NB_ON          = 4;
   localparam int SWITCH_PENDING = 5;
+
+  // CLOCK PERIOD AND PHASE LIMIT
+  // Read in the variables' initializers, because the clock processes use them at time zero.
+  function automatic real plusarg_ns(input string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value) || value <= 0.0)
+      $fatal(1, "FAIL sim-clock-switch: no +%s=NS given", name);
+    return value;
+  endfunction
+
+  real wb_period = plusarg_ns("wb_period_ns");
+  real min_phase = plusarg_ns("min_phase_ns");
 
   // PORTS
   logic         clk_wb      = 1'b0;
@@ -102,12 +112,12 @@ module clock_switch_tb;
   real nb_stretch = 0.0;
 
   initial begin
-    #(WB_PERIOD * ($urandom_range(0, 9999) / 10000.0));
+    #(wb_period * ($urandom_range(0, 9999) / 10000.0));
     forever begin
       clk_wb = 1'b1;
-      #(WB_PERIOD / 2.0);
+      #(wb_period / 2.0);
       clk_wb = 1'b0;
-      #(WB_PERIOD / 2.0 + wb_stretch);
+      #(wb_period / 2.0 + wb_stretch);
       wb_stretch = 0.0;
     end
   end
@@ -138,7 +148,7 @@ module clock_switch_tb;
     if (watching) begin
       if (clk_core !== 1'b0 && clk_core !== 1'b1)
         error("clk_core is X");
-      else if ($realtime - last_edge < MIN_PHASE)
+      else if ($realtime - last_edge < min_phase)
         error($sformatf("clk_core %s phase of %0.3f ns", clk_core ? "low" : "high", $realtime - last_edge));
       if ($realtime - last_edge < shortest)
         shortest = $realtime - last_edge;
@@ -180,7 +190,7 @@ module clock_switch_tb;
                       use_nb ? "clk_nb" : "clk_wb", data, polls));
       return;
     end
-    expected = use_nb ? NB_PERIOD : WB_PERIOD;
+    expected = use_nb ? NB_PERIOD : wb_period;
     start_rises = rises;
     fork
       wait (rises >= start_rises + 3);
@@ -209,13 +219,13 @@ module clock_switch_tb;
     use_nb = 1'b0;
     for (int number = 1; number <= SWITCHES; number++) begin
       use_nb = !use_nb;
-      wb_stretch = WB_PERIOD * ($urandom_range(0, 9999) / 10000.0);
+      wb_stretch = wb_period * ($urandom_range(0, 9999) / 10000.0);
       nb_stretch = NB_PERIOD * ($urandom_range(0, 9999) / 10000.0);
       repeat ($urandom_range(1, 8)) @(posedge pclk);
       switch_to(use_nb, number);
     end
     $display("%0d switches, shortest clk_core phase %0.3f ns", SWITCHES, shortest);
-    finish_run($sformatf("%0d switches, clk_core phases at least %0.1f ns", SWITCHES, MIN_PHASE));
+    finish_run($sformatf("%0d switches, clk_core phases at least %0.3f ns", SWITCHES, min_phase));
   end
 
   // WATCHDOG

@@ -5,16 +5,26 @@ module scan_tb;
 
   localparam int  CHAINS      = 8;
   localparam real SCAN_PERIOD = 40.0;
-  localparam real WB_PERIOD   = 7.272;
   localparam real NB_PERIOD   = 10.0;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SYS_PERIOD  = 8.0;
-  localparam real MIN_PHASE   = 3.6;
   localparam int  PREAMBLE    = 16;     // 0011 ahead of the marker
   localparam int  MARKER_BITS = 8;
   localparam int  TAIL        = 40;
   localparam int  RST_N_CYCLES = 10;    // pclk
   localparam int  RUN_CYCLES  = 200;    // clk_wb periods run after the release
+
+  // CLOCK PERIOD AND PHASE LIMIT
+  // Read in the variables' initializers, because the clock processes use them at time zero.
+  function automatic real plusarg_ns(input string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value) || value <= 0.0)
+      $fatal(1, "FAIL sim-scan: no +%s=NS given", name);
+    return value;
+  endfunction
+
+  real wb_period = plusarg_ns("wb_period_ns");
+  real min_phase = plusarg_ns("min_phase_ns");
 
   // PORTS
   logic         clk_wb      = 1'b0;
@@ -147,7 +157,7 @@ module scan_tb;
     end
   endtask
 
-  initial run_clock(clk_wb, WB_PERIOD);
+  initial run_clock(clk_wb, wb_period);
   initial run_clock(clk_nb, NB_PERIOD);
   initial run_clock(pclk, PCLK_PERIOD);
   initial run_clock(clk_sys, SYS_PERIOD);
@@ -163,7 +173,7 @@ module scan_tb;
     if (exited) begin
       if (clk_core !== 1'b0 && clk_core !== 1'b1)
         error("clk_core is X after scan_mode fell");
-      else if ($realtime - last_edge < MIN_PHASE)
+      else if ($realtime - last_edge < min_phase)
         error($sformatf("clk_core %s phase of %0.3f ns", clk_core ? "low" : "high", $realtime - last_edge));
       if ($realtime - last_edge < shortest)
         shortest = $realtime - last_edge;
@@ -250,12 +260,12 @@ module scan_tb;
     $display("rst_n released %0.3f ns after scan_mode fell", $realtime - exit_time);
 
     // clk_core must restart
-    #(RUN_CYCLES * WB_PERIOD + 1000.0);
+    #(RUN_CYCLES * wb_period + 1000.0);
     if (core_edges < 2 * RUN_CYCLES)
       error($sformatf("clk_core made only %0d edges after the release", core_edges));
     $display("after scan_mode fell: %0d clk_core edges, shortest phase %0.3f ns", core_edges, shortest);
-    finish_run($sformatf("%0d chains shifted by their lengths, clk_core phases at least %0.1f ns after scan exit",
-                         CHAINS, MIN_PHASE));
+    finish_run($sformatf("%0d chains shifted by their lengths, clk_core phases at least %0.3f ns after scan exit",
+                         CHAINS, min_phase));
   end
 
   // WATCHDOG

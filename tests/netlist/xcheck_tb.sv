@@ -3,7 +3,6 @@
 // Control outputs of the netlist after the shortest resets from an unknown state.
 module xcheck_tb;
 
-  localparam real WB_PERIOD   = 7.272;
   localparam real NB_PERIOD   = 10.0;
   localparam real PCLK_PERIOD = 20.0;
   localparam real SYS_PERIOD  = 8.0;
@@ -22,6 +21,17 @@ module xcheck_tb;
   localparam logic [11:0] IRQ_STATUS_ADDRESS  = 12'h024;
   localparam logic [11:0] PULSES_DONE_ADDRESS = 12'h040;
   localparam logic [31:0] ID_VALUE            = 32'h504E4131;
+
+  // CLOCK PERIOD
+  // Read in the variable's initializer, because the clock processes use it at time zero.
+  function automatic real plusarg_ns(input string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value) || value <= 0.0)
+      $fatal(1, "FAIL sim-xcheck: no +%s=NS given", name);
+    return value;
+  endfunction
+
+  real wb_period = plusarg_ns("wb_period_ns");
 
   // PORTS
   logic         clk_wb      = 1'b0;
@@ -107,7 +117,7 @@ module xcheck_tb;
     end
   endtask
 
-  initial run_clock(clk_wb, WB_PERIOD);
+  initial run_clock(clk_wb, wb_period);
   initial run_clock(clk_nb, NB_PERIOD);
   initial run_clock(pclk, PCLK_PERIOD);
   initial run_clock(clk_sys, SYS_PERIOD);
