@@ -22,7 +22,7 @@ MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V
 MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 DONT_USE_SYNTH := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_sdf* sg13g2_dl*
 
-export TOP FLOW_THREADS RTL_FILES SDC_DIR SDC_HELPER_DIR PLATFORM_DIR TECH_LEF STD_LEF \
+export TOP FLOW_THREADS RTL_FILES SDC_DIR SDC_HELPER_DIR FLOW_SETTINGS OUTLINE_DEF PLATFORM_DIR TECH_LEF STD_LEF \
   STD_LIB_SLOW STD_LIB_FAST MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST DONT_USE_SYNTH
 export BUILD_DIR = $(BUILD)
 
@@ -30,14 +30,15 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: all synth floorplan place timing picture ci-flow clean-flow FORCE \
-  cts grt route eco gds views picture-route clock-figures hold-report
+  cts grt route eco routed-repair gds views picture-route clock-figures hold-report
 all: place
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates: each stamp holds the sums of
-# the inputs and is rewritten only when these differ. Settings count by their sections.
+# the inputs and is rewritten only when these differ. Settings count by their sections, a speed grade's too.
 hash := \#
-settings_part = awk '/^$(hash) [A-Z ]+$$/ {part = substr($$0, 3); gsub(/ /, "_", part)} $(foreach name,$(1),part == "$(name)" ||) 0' flow/settings.tcl
+settings_part = awk '/^$(hash) [A-Z ]+$$/ {part = substr($$0, 3); gsub(/ /, "_", part)} $(foreach name,$(1),part == "$(name)" ||) 0' \
+  flow/settings.tcl $(FLOW_SETTINGS)
 define stamp
 @mkdir -p $(dir $@)
 @{ sha256sum $(sort $(1)); $(if $(2),$(call settings_part,SHARED $(2)) | sha256sum;) echo '$(3)'; } > $@.new
@@ -49,7 +50,7 @@ PNR_COMMON = flow/load.tcl $(PNR_PROCS) $(SDC_FILES)
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/tracks.tcl $(PNR_COMMON),FLOORPLAN PINS TRACKS SCAN)
+	$(call stamp,$< flow/floorplan.tcl flow/tracks.tcl $(PNR_COMMON) $(OUTLINE_DEF),FLOORPLAN PINS TRACKS SCAN)
 $(STAMPS)/scan_swap: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(PNR_COMMON),SCAN)
 $(STAMPS)/power_grid: $(BUILD)/2_2_scan_swap.odb FORCE
@@ -70,7 +71,8 @@ $(STAMPS)/equivalence: $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$(BUILD)/3_2_scan_stitch.v $(RTL_FILES) $(EQUIVALENCE) $(EQUIVALENCE_JOB))
 $(STAMPS)/floorplan_check: $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$(BUILD)/3_2_scan_stitch.def $(BUILD)/2_2_scan_swap.def scripts/check_floorplan \
-	  flow/settings.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad.expected)
+	  flow/settings.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad.expected $(FLOW_SETTINGS) \
+	  $(if $(OUTLINE_DEF),$(OUTLINE_DEF) tests/cases/outline_moved.py tests/cases/outline_moved.expected))
 
 $(STAMPS)/scan_clock: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/scan_clock.tcl $(PNR_COMMON),CLOCK_TREE DETAILED_PLACEMENT)
@@ -171,6 +173,19 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 # rules around nominal.
 RC_SLOW = 1.12
 RC_FAST = 0.88
+
+# ROUTED REPAIR
+# Repair on the routed database at its own extraction, scaled to the corners as sign-off scales it.
+routed-repair: $(BUILD)/routed_repair.odb
+$(STAMPS)/routed_repair: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/routed_extract.tcl flow/routed_repair.tcl scripts/scale_spef $(PNR_COMMON),\
+	  TIMING_REPAIR DETAILED_PLACEMENT GLOBAL_ROUTE DETAILED_ROUTE EXTRACTION ROUTED_REPAIR)
+$(BUILD)/routed_repair.odb: $(STAMPS)/routed_repair
+	$(call pnr_stage,routed_extract)
+	scripts/scale_spef --factor $(RC_SLOW) $(BUILD)/route_nominal.spef $(BUILD)/route_slow.spef
+	scripts/scale_spef --factor $(RC_FAST) $(BUILD)/route_nominal.spef $(BUILD)/route_fast.spef
+	$(call pnr_stage,routed_repair)
+	cat $(BUILD)/reports/routed_timing_before_repair.txt $(BUILD)/reports/routed_repair.txt
 $(BUILD)/final.odb: $(STAMPS)/final
 	FINAL_SOURCE=$(FINAL_STAGE) $(call pnr_stage,final)
 	scripts/scale_spef --factor $(RC_SLOW) $(BUILD)/final_nominal.spef $(BUILD)/final_slow.spef
@@ -264,15 +279,24 @@ $(BUILD)/ci/equivalence.ok: $(STAMPS)/equivalence
 	touch $@
 
 FLOORPLAN_CHECK = scripts/check_floorplan --def $(BUILD)/3_2_scan_stitch.def --floorplan-def $(BUILD)/2_2_scan_swap.def \
-  $(foreach lef,$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS),--lef $(lef)) --settings flow/settings.tcl
+  $(foreach lef,$(TECH_LEF) $(STD_LEF) $(MACRO_LEFS),--lef $(lef)) --settings flow/settings.tcl \
+  $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
 
-# The bad settings must fail exactly as expected, and not for want of an input.
+# The bad settings, or on a kept outline a copy of it with a moved pin and a wider die, must fail exactly as
+# expected, and not for want of an input.
+FLOORPLAN_BAD_SETTINGS = $(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad.tcl > $(BUILD)/reports/check_floorplan_bad.txt; \
+  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | diff - tests/cases/floorplan_bad.expected
+FLOORPLAN_BAD_OUTLINE = tests/cases/outline_moved.py $(OUTLINE_DEF) $(BUILD)/ci/outline_moved.def && \
+  { $(FLOORPLAN_CHECK) --outline-def $(BUILD)/ci/outline_moved.def > $(BUILD)/reports/check_floorplan_bad.txt; \
+  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | cut -d' ' -f1-3 | sort -u \
+  | diff - tests/cases/outline_moved.expected; }
 $(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
 	@mkdir -p $(dir $@)
-	$(FLOORPLAN_CHECK) > $(BUILD)/reports/check_floorplan.txt || { grep -v '^PASS' $(BUILD)/reports/check_floorplan.txt; exit 1; }
+	$(FLOORPLAN_CHECK) $(if $(OUTLINE_DEF),--outline-def $(OUTLINE_DEF)) > $(BUILD)/reports/check_floorplan.txt \
+	  || { grep -v '^PASS' $(BUILD)/reports/check_floorplan.txt; exit 1; }
+	grep '^NOTE' $(BUILD)/reports/check_floorplan.txt || true
 	tail -1 $(BUILD)/reports/check_floorplan.txt
-	$(FLOORPLAN_CHECK) --settings tests/cases/floorplan_bad.tcl > $(BUILD)/reports/check_floorplan_bad.txt; \
-	  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | diff - tests/cases/floorplan_bad.expected
+	$(if $(OUTLINE_DEF),$(FLOORPLAN_BAD_OUTLINE),$(FLOORPLAN_BAD_SETTINGS))
 	touch $@
 
 clean-flow:
@@ -307,9 +331,11 @@ SIGNOFF_OUT ?= build/signoff/pna
 # The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
-# Release 1.0 first, then the ECO of release 1.1 on its routed database.
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
+# on the outline of the routed 1.0 database.
 signoff: signoff-pna
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-grade
 signoff-pna: gds views check-views clock-figures hold-report picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
@@ -363,11 +389,12 @@ check-views:
 
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
-# run names the sign-off run that judged this database, and RELEASE chooses 1.0 or the ECO of 1.1.
+# run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1 or the speed
+# grade of 1.2.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 RELEASE ?= 1.0
-HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(BUILD))
+HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),$(BUILD)))
 HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
   $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
   $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
@@ -378,10 +405,13 @@ handoff-views:
 ifeq ($(RELEASE),1.1)
 	$(MAKE) --no-print-directory eco1
 	$(ECO_MAKE) check-views
+else ifeq ($(RELEASE),1.2)
+	$(MAKE) --no-print-directory grade-outline
+	$(MAKE) --no-print-directory grade-flow GRADE_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory gds views check-views
 else
-	@echo "FAIL handoff: RELEASE is 1.0 or 1.1"; exit 1
+	@echo "FAIL handoff: RELEASE is 1.0, 1.1 or 1.2"; exit 1
 endif
 handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)
@@ -514,3 +544,49 @@ signoff-eco1: eco1
 	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 
 include eco/bench.mk
+
+# RELEASE 1.2 SPEED GRADE
+# pna_150: the function of release 1.1 laid out afresh for clk_wb at 6.666 ns on the outline and pins of
+# release 1.0. Its sources are a copy with the 1.1 patches and then the speed grade's own patches in speed/;
+# its constraints stand in constraints/pna_150 and its flow settings in flow/settings_150.tcl.
+GRADE := pna_150
+GRADE_BUILD ?= build/$(GRADE)
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_PATCHES = $(ECO_PATCHES) $(sort $(wildcard speed/*.patch))
+GRADE_RTL_FILES = $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(RTL_FILES)))
+GRADE_SDC_DIR = constraints/$(GRADE)
+
+.PHONY: grade-source
+grade-source: $(GRADE_SRC)/design.json
+$(GRADE_BUILD)/stamps/source: FORCE
+	$(call stamp,$(GRADE_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/cells/*.v model/*.py) design.json scripts/eco_copy)
+$(GRADE_SRC)/design.json: $(GRADE_BUILD)/stamps/source
+	scripts/eco_copy $(GRADE_SRC) $(GRADE_PATCHES)
+
+# The speed grade's flow is the 1.0 flow in a build folder of its own, with its sources, constraints and
+# settings, on the outline of the routed 1.0 DEF.
+GRADE_OUTLINE_DEF ?= build/pna/final.def
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" \
+  SDC_DIR=$(GRADE_SDC_DIR) FLOW_SETTINGS=flow/settings_150.tcl OUTLINE_DEF=$(GRADE_OUTLINE_DEF) FINAL_STAGE=routed_repair
+GRADE_TARGET ?= place
+.PHONY: grade-flow grade-outline
+grade-outline: $(BUILD)/final.odb
+grade-flow: grade-source
+	$(GRADE_MAKE) $(GRADE_TARGET)
+
+# SIGN-OFF OF RELEASE 1.2
+# The speed grade's layout to GDS and views, the project's own checks on its routed netlist with its own
+# period and phase limit, the reset runs at both periods, then the sign-off command on its configuration.
+GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-grade
+signoff-grade: grade-outline
+	$(MAKE) --no-print-directory grade-flow GRADE_TARGET="gds views check-views clock-figures hold-report picture-route"
+	$(MAKE) --no-print-directory grade-sim-netlist grade-sim-reset-seeds
+	scripts/check_sram_controls $(GRADE_BUILD)/synth.v
+	scripts/ir_sources --def $(GRADE_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(GRADE_BUILD)/pna_power.toml
+	diff -q $(GRADE_BUILD)/pna_power.toml signoff/pna_power.toml || \
+	  { echo "the speed grade's supply sources differ from signoff/pna_power.toml"; exit 1; }
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS)
+include speed/bench.mk
