@@ -200,3 +200,25 @@ A stopped clk_core with a notice pending       The notice waits; a raised
 A clock switch with a notice pending           The notice completes on the new
                                                source
 =============================================  ================================
+
+Speed grade of release 1.2
+--------------------------
+
+The speed grade ``pna_150`` runs clk_wb at 150 MHz (6.666 ns) instead of
+137.5 MHz, so clk_core runs at 150 MHz in wideband. Precision mode and the
+other clocks are unchanged.
+
+============================  ======================  ======================
+Item                          Releases 1.0, 1.1       pna_150
+============================  ======================  ======================
+clk_wb                        137.5 MHz, 7.272 ns     150 MHz, 6.666 ns
+smp_* at the pin, wideband    0.3 to 3.272 ns         0.3 to 3.0 ns
+smp_* at the pin, precision   0.3 to 4.5 ns           0.3 to 4.5 ns
+============================  ======================  ======================
+
+The sample inputs are still timed from the clk_core edge, with at most 45% of
+the core period in either mode. Everything else that the top sees is identical
+to release 1.1: the port list, the pin shapes and pin order (which are those of
+release 1.0), the register map and the interrupt. The top can therefore take
+``pna_150`` into the slot of release 1.0 or 1.1 with no change other than the
+faster clk_wb and the tighter sample budget.

@@ -13,7 +13,8 @@ noise remains.
 The block is built flat in IHP SG13G2 as one level, top module ``pna``. The RTL
 is frozen at commit 9d61362; a later change needs a reason from a report, a
 review or a failing test. The core
-clock runs at 137.5 MHz in wideband mode and 100 MHz in precision mode. Ports,
+clock runs at 137.5 MHz in wideband mode (150 MHz in the speed grade) and
+100 MHz in precision mode. Ports,
 registers and access rules are in the interface description (*Pickering PNA
 interface*). Every figure below that the customer's requirements do not fix is
 ours, and the reason is given where it is not obvious.
@@ -540,6 +541,131 @@ applies to a copy, and ``make`` still rebuilds the 1.0 database first.
   the layout's own extraction, scaled by 1.12 for the slow corner and 0.88 for
   the fast one as for the hand-off parasitics, and repair may size or buffer
   only new cells.
+
+Speed grade of release 1.2
+--------------------------
+
+Release 1.2 adds the speed grade ``pna_150`` for a downconverter whose wideband
+ADC runs at 150 MHz. It has the function of release 1.1 and is synthesized,
+placed and routed afresh for clk_wb at 6.666 ns, on the die of release 1.0 with
+the same port list, pin shapes and pin order, so the top takes it into the same
+slot as 1.0 and 1.1, which are not changed. Its RTL is that of release 1.1 (the
+1.0 RTL with the patch of the ECO) with one further change, the record data
+stage below.
+
+=========  ======================  ===========  ==================
+Clock      Source                  Period (ns)  Setup uncert. (ns)
+=========  ======================  ===========  ==================
+clk_wb     port, west              6.666        0.2
+clk_nb     port, west              10.0         0.3
+clk_core   clock mux output        6.666, 10.0  0.2, 0.3
+clk_sys    port, south             8.0          0.24
+pclk       port, east              20.0         0.6
+scan_clk   port, west              40.0         1.2
+=========  ======================  ===========  ==================
+
+clk_wb is 6.666 ns in both functional modes. Setup uncertainty is 3% of the
+period, but it is written as 0.2 ns for the two 6.666 ns clocks, because 3% of
+6.666 ns (0.19998 ns) would fall under the speed grade's limit of 0.2 ns. The
+bounds that follow the wideband period change with it:
+
+* smp_* arrive 0.3 to 3.0 ns after the clk_core edge in wideband (45%). In
+  precision they keep 0.3 to 4.5 ns.
+* Crossing and reset bounds of one clk_wb period are 6.666 ns.
+* scan_in has 2.666 ns in the functional modes (40%).
+
+The clock mux keeps every clk_core phase at least as long as the shorter phase
+of the two sources, 3.333 ns here. In the clock switch simulation of 200
+switches no clk_core phase may be under 3.3 ns, 1% below that phase, as 3.6 ns
+is for 7.272 ns. The clk_core probe of the reset runs takes its limit from the
+run's periods as 0.99 x min(clk_wb period, clk_nb period) / 2, which is
+3.300 ns at 6.666 ns. Three clk_wb periods at 6.666 ns come within 2 ps of one
+pclk cycle (pclk / clk_wb = 3.0003), so a sweep in pclk cycles would meet
+clk_core at one offset only. The reset runs therefore also run at a clk_wb
+period of 6.9 ns, where the offset moves by 0.7 ns every pclk cycle.
+
+Budgets at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wideband path has 6.466 ns after uncertainty. For the SRAM reads we take the
+worst clock to DOUT entry of each macro's slow view (1.08 V, 125 C) and apply
+the late derate of 5%. The capture flop is a scan flop (sg13g2_sdfrbpq_1), whose
+setup at the slow corner is about 0.31 ns at a data slew of 0.08 ns and a clock
+slew of 0.19 ns. What is left must cover the DOUT wire and the skew from the
+macro's clock pin to its capture flops.
+
+===============================  ==================  ==========  =======  ====
+Macro                            Instances           Worst (ns)  Derated  Left
+===============================  ==================  ==========  =======  ====
+RM_IHPSG13_1P_256x32_c2_bm_bist  REC0 to REC3        5.435       5.707    0.45
+RM_IHPSG13_1P_256x16_c2_bm_bist  WIN                 5.303       5.568    0.59
+RM_IHPSG13_1P_64x64_c2_bm_bist   TW                  5.464       5.738    0.42
+RM_IHPSG13_2P_256x32_c2_bm_bist  DL0, DL1, ACR, ACI  5.567       5.845    0.31
+===============================  ==================  ==========  =======  ====
+
+Each worst entry is a rising DOUT at the corner of its table (0.595 ns clock
+slew, 64 fF), on either port of the two-port macro. At 0.19 ns and 5 fF the
+reads are about 0.23 ns faster. Even so, the capture flops must sit at the DOUT
+pins with no logic between, as the wrappers already register DOUT there, and a
+macro's clock pin must arrive no later than its capture flops. The clock tree
+of the flow puts the SRAM clock pins 0.1 to 0.15 ns ahead.
+
+The moment accumulates of the fit (two-operand 48-bit adds of feed-forward
+terms) and the 25-bit compare-and-add step of each unwrapper close in one
+cycle. A stage inside either loop would change its recurrence, so each must fit
+6.466 ns with its own flops' delays and gets no extra stage.
+
+The sample inputs leave 6.466 - 3.0 - 0.31 = 3.16 ns from the pin to the sample
+registers. The input delay counts from the mean clk_core arrival, so the west
+sample registers must stay near the mean of the clk_core tree.
+
+Record data stage
+~~~~~~~~~~~~~~~~~
+
+In run signoff-4 of release 1.0 the path from the REC0 read data register to
+the lane operand registers (``read_data[9]`` to ``g_lane[0].a_re[15]``) used
+6.61 ns of its 7.054 ns after the routed repair had already sized it. Most of
+it is about 0.72 mm of wire from REC0 to the lanes, and the lane adder. At
+6.666 ns it needs 0.15 ns more, which sizing cannot give.
+
+In pna_150 the cross-spectrum pass therefore registers the two record read
+words (bank 0 and bank 1 read data) once more in the gated clock, ahead of the
+bin issue and the lanes. The read descriptor (valid, kind, bank, zero flag and
+bin, and the Y bin of the paired path) takes one more stage to stay with the
+words, and the clock gate's busy term includes the new stage. A record word thus
+reaches the bin issue in cycle t + 3 of its read instead of t + 2 (section
+Memories and access schedules), and the pass takes one cycle more than in 1.0.
+It still ends within 1,024/m + 20 cycles, and the engine still sets the
+interval between spectra. The bench of pna_150 at 6.666 ns measures 4,667
+cycles between spectra against the 5,632 allowed at m = 1. The function at the
+ports is unchanged.
+
+Outline and what stays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan takes the die, the core, the rows and every signal pin's layer and
+box from the routed DEF of release 1.0 and fixes them. No pin is placed from the
+netlist and the core is not sized from utilization. The utilization is what the
+kept outline gives, 52.2% at the floorplan and 53.2% after scan stitching, as
+the floorplan check of pna_150 reports. The macros stand where release 1.0 has
+them. The eight chains are stitched by location as in 1.0, and each chain then
+takes the fixed scan_in and scan_out pair nearest its first and last flop, with
+the summed distance least over all assignments of chains to pairs.
+
+Every other target stands as for release 1.0:
+
+* setup and hold in all three modes at the slow and fast corners with 5% OCV,
+  and hold uncertainty of 50 ps,
+* clk_core skew of 0.6 ns and insertion of 3.0 ns from the pin in both
+  functional modes, and 0.5 ns and 2.7 ns for clk_sys,
+* static IR drop of at most 3% per rail,
+* one spectrum per 4,608 + 1,024 / m cycles,
+* the die of release 1.0, 3,070,248 um2, under the goal of 3,070,300 um2.
+
+The minimum reset lengths and the handshake bounds are counted in pclk cycles,
+so none of them changes. With the handshake idle, a drop at 6.666 ns sets
+IRQ_STATUS.dropped 46.7 to 66.7 ns after it. The register map and the interrupt
+are those of release 1.1.
 
 Scan
 ----
