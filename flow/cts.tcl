@@ -18,6 +18,53 @@ foreach root $small_clock_roots {
   }
 }
 
+# MUX-SIDE CLOCKS
+# The tree builder delays the functional input of each source's test mux to the arrival of clk_core. That
+# leaves the clock mux's enable flops, which launch on the falling edge, late for the gating check at the
+# AND gates half a cycle later, and nothing else that they clock meets clk_core. Where the settings ask, the
+# input moves up its branch while it arrives later than the limit.
+proc port_above {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] ni {buffer inverter}} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+if {[info exists mux_side_arrival_max]} {
+  estimate_parasitics -placement
+  set lift_report [open $report_dir/mux_side_clocks.txt w]
+  foreach root $small_clock_roots {
+    foreach iterm [[[block] findInst $root] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "S"} {
+        continue
+      }
+      set port [port_above [$iterm getNet]]
+      if {$port eq "" || $port eq $scan_clock_port} {
+        continue
+      }
+      set before [sink_arrival $iterm]
+      while {[sink_arrival $iterm] > $mux_side_arrival_max} {
+        set target [net_above $iterm]
+        if {$target eq "NULL"} {
+          break
+        }
+        move_load $iterm $target
+        estimate_parasitics -placement
+      }
+      puts $lift_report [format "%s/%s from %s arrival_ns %.3f to %.3f" $root [[$iterm getMTerm] getName] $port \
+        $before [sink_arrival $iterm]]
+    }
+  }
+  close $lift_report
+}
+
 # SRAM CLOCK LEAD
 # Each SRAM clock pin moves up its branch, above one buffer or two inverters at a time, while it leads the
 # mean flop arrival of clk_core by less than the target, and as long as the net above does not lead by more

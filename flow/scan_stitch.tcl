@@ -95,6 +95,57 @@ if {[llength $heads] > $scan_chain_count} {
   error "[llength $heads] domains with falling-edge flops for $scan_chain_count chains"
 }
 
+# STRIPS TO THE WEST EDGE
+# Where the scan pins are kept on the west edge, the largest domain, which comes last in the pool, is laid
+# out again in one horizontal strip for each chain's share of it. Each strip snakes through an even number
+# of bands, so the chain leaves and returns near the edge that holds its pins.
+proc location_key {inst index} {
+  return [lindex [$inst getLocation] $index]
+}
+
+if {[info exists scan_pins_fixed] && $scan_pins_fixed && [llength $pool_domains] > 0} {
+  set largest [lindex [lsort -integer -index 0 $pool_domains] end 1]
+  set offset [expr {[llength $pool] - [llength $largest]}]
+  set total [expr {[llength $pool] + [llength [join $heads]]}]
+  set by_height {}
+  foreach inst $largest {
+    lappend by_height [list [location_key $inst 1] [location_key $inst 0] $inst]
+  }
+  set by_height [lsort -integer -index 0 [lsort -integer -index 1 $by_height]]
+  set strips {}
+  set start 0
+  set used 0
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set length [expr {$total / $scan_chain_count + ($chain < $total % $scan_chain_count ? 1 : 0)}]
+    set take [expr {$length - [llength [lindex $heads $chain]]}]
+    set share [expr {min($start + $take, [llength $pool]) - max($start, $offset)}]
+    incr start $take
+    if {$share <= 0} {
+      continue
+    }
+    set strip [lrange $by_height $used [expr {$used + $share - 1}]]
+    incr used $share
+    set height [um [expr {[lindex $strip end 0] - [lindex $strip 0 0]}]]
+    set bands [expr {2 * max(1, round($height / (2.0 * $scan_stripe_height)))}]
+    for {set band 0} {$band < $bands} {incr band} {
+      set first [expr {$band * [llength $strip] / $bands}]
+      set last [expr {($band + 1) * [llength $strip] / $bands - 1}]
+      set items {}
+      foreach item [lrange $strip $first $last] {
+        lappend items [list [lindex $item 1] [lindex $item 2]]
+      }
+      set order [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+      foreach item [lsort -integer $order -index 0 $items] {
+        lappend strips [lindex $item 1]
+      }
+    }
+  }
+  if {[llength $strips] != [llength $largest]} {
+    error "the strips hold [llength $strips] of [llength $largest] flops"
+  }
+  set pool [concat [lrange $pool 0 [expr {$offset - 1}]] $strips]
+}
+
 # BALANCED CHAINS
 set total [expr {[llength $pool] + [llength [join $heads]]}]
 set next 0

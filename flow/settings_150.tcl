@@ -6,7 +6,10 @@ set outline_def $::env(OUTLINE_DEF)
 set scan_pins_fixed 1
 
 # DETAILED PLACEMENT
-set place_setup_margin 0.0      ;# setup repair at placement, with the 0.3 ns margin kept for the tree stage
+set place_setup_margin 0.0      ;# placed paths repaired to zero slack ahead of the tree
+
+# CLOCK TREE
+set mux_side_arrival_max 0.5    ;# clock mux enable flops near clk_wb and clk_nb, not at the clk_core arrival
 
 # ROUTED REPAIR
 set routed_setup_margin 0.05    ;# flow against sign-off, as measured on the routed databases of 1.0 and 1.1
