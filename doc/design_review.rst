@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the customer's requirements alone, before any
 design work, by working concrete cases through it. A second reading of the plan
-added cases R2-1 to R2-5, and the plan of release 1.1 cases ECO-R1 to
-ECO-R6. Every fault below was shown with a failing case, and the
+added cases R2-1 to R2-5, the plan of release 1.1 cases ECO-R1 to
+ECO-R6, and the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6. Every fault below was shown with a failing case, and the
 specification carries the fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -89,4 +89,31 @@ ECO-R5  minor     A --release run of over 10,000 cells leaves     The extra rule
                   not close that 1.0 item so.
 ECO-R6  minor     The frozen check reads its start in OpenROAD,   The start is the routed 1.0 DEF as make         the ECO's frozen check
                   which cannot read the router's database.        rebuilds it.
+SG-R1   serious   The bench's clk_core probe holds every phase    A bench patch for 1.2 alone computes the limit  reset runs from random
+                  to 3.6 ns. At clk_wb 6.666 ns each wideband     as 0.99 x min(clk_wb, clk_nb period) / 2        starts at 6.666 ns in both
+                  phase is 3.333 ns, so every reset run with the  after the period is read (3.300 ns at 6.666     simulators; bad inputs
+                  probe fails, and the reset bad inputs fail      ns). The netlist testbenches take the period    speed_short_phase (3.293
+                  before their own check or pass for the wrong    and the limit as arguments.                     ns at 6.666 ns, 3.410 ns
+                  reason.                                                                                         at 6.9 ns); 1.0 and 1.1
+                                                                                                                  reset runs unchanged
+SG-R2   serious   Sizing the core from cell area at 52% and       The floorplan takes die, core, rows and every   frozen check (ports, pins,
+                  placing pins from the netlist give a fresh      signal pin's layer and box from the routed 1.0  pin order, outline) on the
+                  synthesis a die over the goal and moved pins,   DEF, fixed; no pin placement or sizing from     floorplan DEF and in
+                  and scan stitching moves scan_in and            utilization; chains run between the fixed       sign-off; floorplan check
+                  scan_out, so the frozen checks fail.            scan pins.                                      of pna_150; die goal
+SG-R3   serious   A copied design description keeps clk_wb at     The description, model and case data are        sign-off lock and bench of
+                  7.272 ns, so the bench runs at 137.5 MHz while  locked with the bench, and the speed grade's    pna_150; the bench log's
+                  timing is held to 6.666 ns, and a run or a      own description gives clk_wb at 6.666 ns with   clk_wb period line; bad
+                  rounding can change unseen.                     the runs of 1.1.                                input speed_period_default
+SG-R4   minor     Uncertainty computed as 3% of 6.666 ns is       Uncertainty and input delays written as         sign-off sdc and
+                  0.19998 ns, under the 0.2 ns limit, and bounds  literal numbers; crossing and reset bounds      exceptions of pna_150
+                  of one clk_wb period and scan_in's 2.909 ns     6.666 ns; scan_in 2.666 ns.
+                  keep reasons false at 6.666 ns.
+SG-R5   minor     The SRAM budget left out the two-port macro's   Budgets corrected (specification, section       placed and signed-off
+                  worst entry and took a plain flop's setup, and  Speed grade of release 1.2); capture flops at   timing of the SRAM reads
+                  the worst 1.0 path (record read data to the     the DOUT pins; a record data stage ahead of     and the record-to-lane
+                  lanes) was already sized.                       the lanes.                                      paths (runs/grade.rst)
+SG-R6   minor     pclk / clk_wb is 3.0003 at 6.666 ns, so the     The reset runs also run at clk_wb 6.9 ns,       reset runs from random
+                  W1C race and reset sweeps meet one clk_core     where the offset moves by 0.7 ns each pclk      starts at 6.9 ns; bad input
+                  edge offset.                                    cycle.                                          speed_short_phase_walk
 ======  ========  ==============================================  ==============================================  ==========================
