@@ -10,12 +10,6 @@ synth = "$grade/synth.v"
 def = "$def"
 gds = "$grade/final.gds"
 
-# DECKS
-# The kit's extra DRC rules run on one core for over half an hour at this size; they are left out as a
-# release of over 10,000 cells leaves them out.
-[decks]
-extra_rules = false
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
