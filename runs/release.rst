@@ -71,3 +71,32 @@ they had run in eco1-signoff-1 with no marker. The summary::
 ``make handoff RELEASE=1.1 HANDOFF_RUN=eco1-signoff-1`` in that checkout ran the
 view check again (133 passed, 0 failed) and wrote the 15 files with a manifest
 that names release 1.1.
+
+Release 1.2 (release-3)
+-----------------------
+
+Run release-3 is ``signoff run signoff/pna_150.toml --release`` on the
+database of grade-signoff-1 (commit 525052d), in the same checkout after
+``make signoff``. The kit's extra DRC rules, which grade-signoff-1 ran, are
+left out here as for every release of over 10,000 cells. The summary::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        19 of 19 items passed, 65 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  electrical   28 of 28 items passed, 217 s
+    PASS  slack        69 of 69 items passed, 219 s
+    PASS  frozen       4 of 4 items passed, 266 s
+    PASS  coverage     3 of 3 items passed, 267 s
+    PASS  clocks       27 of 27 items passed, 401 s
+    PASS  lvs          13 of 13 items passed, 596 s
+    PASS  ir           2 of 2 items passed, 630 s
+    PASS  mutants      2 of 2 items passed, 691 s
+    PASS  drc          3 of 3 items passed, 691 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_150: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff RELEASE=1.2 HANDOFF_RUN=grade-signoff-1`` in that checkout ran
+the view check again (133 passed, 0 failed) and wrote the 15 files with a
+manifest that names release 1.2.

@@ -18,3 +18,12 @@ eco1-3,c465fc6,release 1.1 ECO,0.442,0.000,0.114,2,0,2989155,eco1.rst
 signoff-5,c518180,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.rst
 eco1-signoff-1,c518180,sign-off (release 1.1),0.445,0.000,0.085,2,0,2989155,signoff.rst
 release-2,c518180,release (1.1),0.445,0.000,0.085,2,0,2989155,release.rst
+grade-place-1,34aaf75,release 1.2 placement (working tree; no placement repair or record data stage),-1.512,-2.814,,,,2989155,grade.rst
+grade-route-1,096bbb7,release 1.2 routed repair (view check failed),0.190,0.000,0.054,1,0,2989155,grade.rst
+grade-route-2,096bbb7,release 1.2 routed repair (working tree; overflow),0.345,0.000,0.096,169,0,2989155,grade.rst
+grade-route-3,096bbb7,release 1.2 routed repair (working tree; gating check 0.08 ns),0.085,0.000,0.088,1,0,2989155,grade.rst
+grade-route-4,74f4c6d,release 1.2 routed repair,0.418,0.000,0.097,8,0,2989155,grade.rst
+signoff-6,525052d,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.rst
+eco1-signoff-2,525052d,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,signoff.rst
+grade-signoff-1,525052d,sign-off (release 1.2 pna_150),0.493,0.000,0.090,8,0,2989155,signoff.rst
+release-3,525052d,release (1.2 pna_150),0.493,0.000,0.090,8,0,2989155,release.rst

@@ -15,6 +15,22 @@ pna,spectrum_cycles_over_target,-965
 pna,synth_cells,55284
 pna,timed_endpoints,28684
 pna,wire_length_um,2.90494e+06
+pna_150,bench_multipliers,1
+pna_150,bench_spectrum_cycles,4667
+pna_150,cell_area_um2,972085
+pna_150,core_area_um2,2.98916e+06
+pna_150,die_area_um2,3.07025e+06
+pna_150,excepted_endpoints,2546
+pna_150,exceptions,61
+pna_150,hold_slack_ns,0.090363
+pna_150,max_delays_ns,64.666
+pna_150,period_ns,6.666
+pna_150,power_mw,87.9702
+pna_150,setup_slack_ns,0.492673
+pna_150,spectrum_cycles_over_target,-965
+pna_150,synth_cells,56135
+pna_150,timed_endpoints,29046
+pna_150,wire_length_um,2.87669e+06
 pna_eco1,bench_multipliers,1
 pna_eco1,bench_spectrum_cycles,4667
 pna_eco1,cell_area_um2,963938

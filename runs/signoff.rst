@@ -252,3 +252,83 @@ utilization 54.1% with the tree and repair cells, 63,106 placed cells,
 coverage 99.0% of lines and 97.0% of branches, mutants 29 of 30 and 17 of 20.
 The kit's extra DRC rules were left out of this run, as a release of this size
 leaves them out ([decks] extra_rules = false); they passed at m = 2.
+
+Release 1.2 (signoff-6, eco1-signoff-2, grade-signoff-1)
+--------------------------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 GRADE_SIGNOFF_ARGS=--record``
+from a clean checkout of commit 525052d rebuilt release 1.0 and signed it off
+unrecorded (signoff-6), applied the ECO of release 1.1 and signed it off
+unrecorded (eco1-signoff-2), then built the speed grade ``pna_150`` on the
+outline of that 1.0 database and signed off ``signoff/pna_150.toml``, recorded
+(grade-signoff-1). The whole make took 84 minutes, 29 of them in each DRC with
+the kit's extra rules (1.1 and 1.2).
+
+Summaries of signoff-6 and eco1-signoff-2, whose record checks compared every
+figure with signoff-4 and eco1-signoff-1::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's checks on the speed grade's routed netlist and views, with its
+period of 6.666 ns and phase limit of 3.3 ns::
+
+    views: 133 passed, 0 failed
+    PASS every clock figure within its limit
+    PASS sim-scan: 8 chains shifted by their lengths, clk_core phases at least 3.300 ns after scan exit
+    PASS sim-clock-switch: 200 switches, clk_core phases at least 3.300 ns
+    PASS sim-xcheck: apb_pready, apb_pslverr, irq, apb_prdata, trc_out and scan_out known after the resets
+    87 SRAM inputs and gate enables checked, 0 reached by an asynchronous clear
+
+The shortest clk_core phase over 200 switches was 3.330 ns (the netlist
+testbenches keep time to 10 ps, so clk_wb runs at 6.66 ns there). The reset
+runs from random starts passed 36 of 36 (three runs, seeds 3, 17 and 101, both
+simulators, at clk_wb 6.666 ns and 6.9 ns), with every clk_core phase at least
+3.333 ns and 3.450 ns.
+
+Summary of grade-signoff-1::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        19 of 19 items passed, 62 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  electrical   28 of 28 items passed, 177 s
+    PASS  slack        69 of 69 items passed, 179 s
+    PASS  frozen       4 of 4 items passed, 218 s
+    PASS  coverage     3 of 3 items passed, 239 s
+    PASS  clocks       27 of 27 items passed, 347 s
+    PASS  rtl          7 of 7 items passed, 390 s
+    PASS  ir           2 of 2 items passed, 496 s
+    PASS  lvs          13 of 13 items passed, 691 s
+    PASS  mutants      2 of 2 items passed, 746 s
+    PASS  drc          3 of 3 items passed, 1760 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pna_150: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The DRC ran 862 rules of the kit's deck with the extra rules and found no
+marker. The frozen check kept ports, pins, pin order and outline against the
+routed 1.0 DEF that the same make had rebuilt. Nothing is pending.
+
+Slack of pna_150 from sign-off's own extraction and timing (ns):
+
+=========  ======  =====  =====
+Mode       Corner  Setup  Hold
+=========  ======  =====  =====
+wideband   slow    0.493  0.223
+wideband   fast    2.484  0.093
+precision  slow    2.001  0.223
+precision  fast    2.689  0.093
+shift      slow    2.175  0.319
+shift      fast    2.529  0.090
+=========  ======  =====  =====
+
+The flow's final timing read 0.418 ns of setup and 0.097 ns of hold, so the
+flow is 75 ps pessimistic on setup and 4 to 7 ps optimistic on hold against
+sign-off, inside the 50 ps hold margin of the routed repair. Other figures:
+static drop 0.55% (6.59 mV) on VDD and 0.45% (5.43 mV) on VSS, power 88.0 mW
+on the workload run, utilization 54.7% with the tree and repair cells,
+64,273 placed cells, coverage 99.1% of lines and 97.0% of branches, mutants 29
+of 30 and 17 of 20 in control, clk_core skew 0.337 ns and insertion 2.543 ns
+at the slow corner.
