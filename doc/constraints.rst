@@ -218,3 +218,33 @@ Not checked yet:
 * Slack, clock latency, the spread of port registers about the mean arrival
   and pulse width need a whole run on a routed layout.
 * The crossings check was not run on the stitched netlist.
+
+Speed grade pna_150
+-------------------
+
+The speed grade of release 1.2 has its own three files in
+``constraints/pna_150/``, arranged as those above. They differ only where the
+wideband period moves from 7.272 ns to 6.666 ns:
+
+==============================  ==================  ==================
+Item                            Releases 1.0, 1.1   pna_150
+==============================  ==================  ==================
+clk_wb period                   7.272               6.666
+clk_core period, wideband       7.272               6.666
+Setup unc. of clk_wb, clk_core  0.218 (3%)          0.2
+smp_* input, wideband (max)     3.272               3.0
+scan_in input, functional       2.909               2.666
+Bounds of one clk_wb period     7.272               6.666
+==============================  ==================  ==================
+
+Every uncertainty and input delay is written as a number rather than computed
+from the period, because 3% of 6.666 ns is 0.19998 ns, under the 0.2 ns of the
+speed grade's limits. The reasons of every exception above still hold at
+6.666 ns: each crossing is bounded by the shorter period of its two clocks,
+which is now 6.666 ns wherever clk_wb or the wideband clk_core is one of them,
+and the resets are bounded by one clk_wb period. The precision file keeps
+clk_core at 10.0 ns and the shift file is that of 1.0. On the speed grade's
+synthesized netlist the early sign-off checks passed in every mode (sdc 33 of
+33, constrained 26 of 26, exceptions 3 of 3), as CI runs them on every
+landing, and grade-signoff-1 passed the same checks and crossings (12 of 12)
+on the routed layout.

@@ -9,9 +9,12 @@ each corner, the constraints of each mode, these notes and a manifest of their
 SHA-256 sums. ``make handoff RELEASE=1.1`` does the same for release 1.1, the
 ECO of 1.0 that adds the dropped-pulse interrupt, and the manifest names the
 release. Release 1.1 keeps the outline, pins, port list, macros, power grid
-and every placed cell of 1.0. Figures below come from run signoff-4 (commit
-a57d8a9) for 1.0 and from run eco1-signoff-1 (commit c518180) for 1.1 unless
-another run is named.
+and every placed cell of 1.0. ``make handoff RELEASE=1.2`` collects the speed
+grade ``pna_150``, laid out afresh for clk_wb at 150 MHz on the same die, pins
+and pin order, so its LEF footprint and pin table are those of 1.0. Figures
+below come from run signoff-4 (commit a57d8a9) for 1.0, from run
+eco1-signoff-1 (commit c518180) for 1.1 and from run grade-signoff-1 (commit
+525052d) for 1.2 unless another run is named.
 
 Views
 -----
@@ -112,8 +115,11 @@ clk_core    wideband   1.0      2.434         0.307       1.007         0.145
 clk_core    wideband   1.1      2.433         0.306       1.007         0.145
 clk_core    precision  1.0      2.249         0.307       0.929         0.145
 clk_core    precision  1.1      2.248         0.306       0.929         0.145
+clk_core    wideband   1.2      2.543         0.337       1.037         0.130
+clk_core    precision  1.2      2.531         0.337       1.032         0.130
 clk_sys     both       1.0      1.247         0.045       0.516         0.016
 clk_sys     both       1.1      1.246         0.045       0.516         0.016
+clk_sys     both       1.2      1.196         0.064       0.507         0.040
 ==========  =========  =======  ============  ==========  ============  ==========
 
 The ECO of release 1.1 joined its nine flops to leaves of their own ungated
@@ -122,36 +128,41 @@ them, so the trees and their figures are those of 1.0 within 1 ps.
 
 The SRAM clock pins lead the mean register arrival of clk_core by 0.14 to
 0.22 ns, which gives the read paths the lead and the SRAM inputs hold margin.
+In 1.2 the trees were built again. The clock mux's enable flops take clk_wb
+and clk_nb from near the source roots (0.42 and 0.40 ns at the slow corner
+against about 1.9 ns in 1.0), because they launch on the falling edge into the
+gating check at the mux's AND gates.
 
 Port budgets count from the mean clock arrival at the block's registers. A top
 that writes its own constraints for the block's ports should take these
 arrivals as the clock latency of each clock at the block, in ns (sign-off's
 own extraction and timing). The registers at each port group lie within
 0.07 ns of these figures for clk_core, 0.02 ns for pclk and clk_sys and 0.39 ns
-for scan_clk at the slow corner (sign-off's port skew):
+for scan_clk at the slow corner (sign-off's port skew), and every group within
+0.21 ns in 1.2:
 
-==========  =========  =======  =======
-Clock       Mode       Slow     Fast
-==========  =========  =======  =======
-clk_core    wideband   2.300    0.989
-clk_core    precision  2.124    0.914
-pclk        both       0.961    0.433
-clk_sys     both       1.181    0.524
-scan_clk    shift      2.090    0.898
-==========  =========  =======  =======
+==========  =========  =======  =======  ===========  ===========
+Clock       Mode       Slow     Fast     Slow (1.2)   Fast (1.2)
+==========  =========  =======  =======  ===========  ===========
+clk_core    wideband   2.300    0.989    2.368        1.016
+clk_core    precision  2.124    0.914    2.356        1.013
+pclk        both       0.961    0.433    1.152        0.529
+clk_sys     both       1.181    0.524    1.142        0.514
+scan_clk    shift      2.090    0.898    2.132        0.918
+==========  =========  =======  =======  ===========  ===========
 
 The budgets are:
 
 * smp_data, smp_valid and smp_gate arrive at most 45% of the core period after
-  the clk_core edge (3.272 ns in wideband, 4.5 ns in precision), and at least
-  0.3 ns after it. The downconverter must launch them on the clock that
+  the clk_core edge (3.272 ns in wideband, 3.0 ns in wideband for pna_150,
+  4.5 ns in precision), and at least 0.3 ns after it. The downconverter must launch them on the clock that
   CLOCK_SELECT has chosen.
 * APB inputs arrive at most 8 ns after the pclk edge, and the outputs are
   valid 8 ns after it (50 MHz).
 * trc_in arrives at most 4.0 ns after the clk_sys edge, and trc_out leaves
   within 8.0 - 4.4 ns of it.
-* In shift mode scan_in has 2.909 ns and the functional ports are bounded at
-  40 ns without clock latency.
+* In the functional modes scan_in has 2.909 ns (2.666 ns for pna_150), and in
+  shift mode the functional ports are bounded at 40 ns without clock latency.
 
 The hold slack that the block keeps at its inputs at the fast corner is at
 least 0.297 ns for the sample inputs, 0.144 ns for APB and 0.114 ns for the
@@ -166,7 +177,8 @@ and poll STATUS until the switch pending bit is clear and only the new source's
 bit is set. A switch takes about 12 pclk cycles. Writes to CLOCK_SELECT while a
 run is active are refused with PSLVERR. No clk_core phase is shorter than the
 shorter phase of the two sources: the switch simulation on the routed netlist
-gave a shortest phase of 3.640 ns over 200 switches.
+gave a shortest phase of 3.640 ns over 200 switches, and 3.330 ns for pna_150
+at clk_wb 6.66 ns.
 
 A stopped source: if the selected source has stopped, the mux cannot see it
 turn off. Hold rst_n low for at least 200 ns with pclk running. After 4 pclk
@@ -194,7 +206,7 @@ order. At power-up all three are held low together until pclk and clk_sys
 run. A core access in the first pclk cycles after rst_n rises ends with
 PSLVERR until clk_core has restarted. The specification gives the outcome of a
 reset in each cycle of a clock switch and of a start (section Resets and
-crossings). The reset lengths are the same in release 1.1.
+crossings). The reset lengths are the same in releases 1.1 and 1.2.
 
 Interrupt
 ---------
@@ -216,22 +228,24 @@ Shift mode holds scan_mode and scan_en high and clocks every flop from
 scan_clk (25 MHz). There are eight chains from ``scan_in[k]`` to
 ``scan_out[k]``:
 
-=====  ============  ============  =======
-Chain  Flops (1.0)   Flops (1.1)   Lockups
-=====  ============  ============  =======
-0      832           837           3
-1      832           835           1
-2      832           833           0
-3      832           832           0
-4      831           831           0
-5      831           831           0
-6      831           831           0
-7      831           831           0
-=====  ============  ============  =======
+=====  ============  ============  ============  =======
+Chain  Flops (1.0)   Flops (1.1)   Flops (1.2)   Lockups
+=====  ============  ============  ============  =======
+0      832           837           843           3
+1      832           835           843           1
+2      832           833           842           0
+3      832           832           842           0
+4      831           831           842           0
+5      831           831           842           0
+6      831           831           842           0
+7      831           831           842           0
+=====  ============  ============  ============  =======
 
 In release 1.1 the five new pclk flops are in chain 0 and the four new clk_core
 flops in chains 1 and 2, each between two flops of its own clock branch, so no
-lockup latch was added.
+lockup latch was added. The chains of 1.2 were stitched afresh between the
+scan pins that 1.0 placed, so the same scan_in and scan_out pins serve chains
+of other flops.
 
 Four lockup latches (sg13g2_dllrq_1) join the clock domains within chains 0
 and 1. Chains 0 and 1 begin with a falling-edge flop, so their scan_in is
@@ -253,7 +267,8 @@ above it, and joined to ours where they cross. The static drop within the
 block is judged with the supply applied at those crossings and reads
 0.49% (5.9 mV) on the workload run, at 80.9 mW, in both releases (5.91 mV in
 1.0 and 5.93 mV in 1.1). The requirements allow 3% for the rail, so at least
-2.51% remains for the top's own grid and package.
+2.51% remains for the top's own grid and package. The speed grade has the same
+grid and reads 0.55% (6.6 mV) at 88.0 mW, so at least 2.45% remains.
 
 Routing over the block
 ----------------------

@@ -130,6 +130,14 @@ and a four-phase request and acknowledge from clk_core to pclk for the notice
 table of where requests meet). The outline, pins, port list, macros, power
 grid and every placed cell of 1.0 are kept.
 
+.. image:: pna_eco1.png
+   :alt: The cells of release 1.1 in the corner of the APB registers and the sequencer
+
+The picture shows the corner of the APB registers (right) and the sequencer
+(left) after the ECO, 407 x 300 um, with 132 of the 134 new cells in red, the
+1.0 cells in grey and fill in light grey. It is drawn by ``make picture-eco1``
+from the database of run eco1-signoff-1.
+
 Method
 ~~~~~~
 
@@ -206,3 +214,107 @@ Known limits of 1.1
   drop request into its pclk synchronizer, against 0.123 ns in 1.0
   (eco1-signoff-1). The flow reads that path 34 ps better than sign-off.
 * The other limits of 1.0 stand, with 63,875 placed instances.
+
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade ``pna_150``: the function of release 1.1 for a
+downconverter whose wideband ADC runs at 150 MHz, synthesized, placed and
+routed afresh for clk_wb at 6.666 ns on the die, rows, pins and pin order of
+release 1.0 (specification, section Speed grade of release 1.2). The top takes
+it into the slot of 1.0 or 1.1 with a faster clk_wb and a sample budget of
+0.3 to 3.0 ns in wideband (interface, section Speed grade of release 1.2).
+Releases 1.0 and 1.1 are unchanged, and ``make signoff`` signs them off first.
+
+.. image:: pna_150.png
+   :alt: Routed layout of pna_150
+
+The routed layout of pna_150, drawn by ``make grade-flow
+GRADE_TARGET=picture-route`` from the database of run grade-signoff-1. The
+macros stand where 1.0 has them.
+
+Method
+~~~~~~
+
+* The sources are a copy in build/pna_150/src: the 1.0 RTL and testbench with
+  ``eco/*.patch``, then ``speed/design.patch`` (the grade's own design
+  description, clk_wb at 6.666 ns, the runs of 1.1), ``speed/rtl.patch`` (the
+  record data stage ahead of the cross-spectrum lanes) and ``speed/tb.patch``
+  (the clk_core probe's limit from the run's periods).
+* The constraints are ``constraints/pna_150``, written by clock and interface
+  as for 1.0 with the new period, uncertainty and input delays as numbers.
+* The flow is that of 1.0 with ``flow/settings_150.tcl``: the floorplan keeps
+  the die, rows and signal pins of the routed 1.0 DEF, the chains run between
+  the fixed scan pins, placement gets a setup repair, the clock mux's enable
+  flops are clocked near the source roots, and routed repair at each corner's
+  own extraction is the final stage. runs/grade.rst gives the runs that
+  decided these.
+
+The views are built and checked as for 1.0 (sections Contents and How the
+views were checked), from the grade's build, and ``make handoff RELEASE=1.2``
+collects them with the release in the manifest.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=============== ======== =========================================================
+Run             Commit   Result
+=============== ======== =========================================================
+signoff-6       525052d  ``make signoff``, release 1.0 rebuilt: SIGNOFF PASS, 30
+                         passed, every recorded figure of signoff-4 reproduced
+eco1-signoff-2  525052d  the same make, release 1.1 rebuilt: SIGNOFF PASS, 31
+                         passed, every recorded figure of eco1-signoff-1
+                         reproduced
+grade-signoff-1 525052d  the same make, ``signoff/pna_150.toml`` (recorded):
+                         SIGNOFF PASS, 30 passed, with the kit's extra DRC rules
+release-3       525052d  ``signoff run signoff/pna_150.toml --release`` on that
+                         database: SIGNOFF PASS, 31 passed
+=============== ======== =========================================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of ``signoff/pna_150.toml``: the grade's testbench at clk_wb
+  6.666 ns (the bench log's period line reads 6.666), gate simulation,
+  coverage and mutants; equivalence of the routed netlist with the grade's
+  synthesized netlist and with its RTL; crossings, the drop notice's included;
+  timing in all three modes at the slow and fast corners with the locked
+  pna_150 limits; the frozen check against the rebuilt 1.0 DEF (ports, pins,
+  pin order, outline); the die goal; electrical, layout, drop, DRC with the
+  extra rules (862 rules, no marker) and LVS.
+* The project's own checks on the routed netlist and views, with the period of
+  6.666 ns and the phase limit of 3.3 ns: scan shift through all eight chains,
+  the four-state run, the clock switch simulation (shortest clk_core phase
+  3.330 ns over 200 switches), the clock figures, the reset rule, the view
+  check (133 passed, 0 failed, every bad copy failing as expected), and the
+  reset runs from random starts at 6.666 ns and 6.9 ns in both simulators.
+* The frozen check on the floorplan DEF before placement (0 changes of ports,
+  pins, pin order and outline), and the grade's floorplan check against the
+  routed 1.0 DEF (runs/grade.rst).
+* In CI, on every landing: the grade's lock, design and bench checks, its
+  synthesis with the reset rule, the bad inputs of its bench patch and early
+  sign-off on its synthesized netlist.
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+* The grade's layout is not in CI, since its floorplan needs the routed 1.0
+  DEF. Its flow checks, equivalence of the stitched netlist and floorplan check
+  ran by hand on the same database (runs/grade.rst).
+* No top has been timed against the 1.2 views, as for 1.0 and 1.1.
+* The netlist testbenches keep time to 10 ps, so they run clk_wb at 6.66 ns
+  for 6.666 ns (and 7.28 ns for 7.272 ns).
+* The bench patch of 1.2 is not locked yet.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* Setup slack is 0.493 ns in wideband at the slow corner and hold slack
+  0.090 ns in shift mode at the fast corner (grade-signoff-1).
+* Size: 64,273 placed instances and 56,135 synthesized cells, with the 77
+  flops of the record data stage.
+* Global routing leaves 8 tracks over the adjusted capacity on 7 edges east of
+  the record row, which the router clears.
+* The scan pins stand where 1.0 put them, so a chain's end flop lies up to
+  204 um from its pin.
+* The other limits of 1.0 stand.
