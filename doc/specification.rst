@@ -608,7 +608,8 @@ slew, 64 fF), on either port of the two-port macro. At 0.19 ns and 5 fF the
 reads are about 0.23 ns faster. Even so, the capture flops must sit at the DOUT
 pins with no logic between, as the wrappers already register DOUT there, and a
 macro's clock pin must arrive no later than its capture flops. The clock tree
-of the flow puts the SRAM clock pins 0.1 to 0.15 ns ahead.
+of the flow moves each SRAM clock pin up its branch until it leads the mean
+flop arrival by 0.15 ns (0.157 to 0.176 ns in the tree of grade-signoff-1).
 
 The moment accumulates of the fit (two-operand 48-bit adds of feed-forward
 terms) and the 25-bit compare-and-add step of each unwrapper close in one
