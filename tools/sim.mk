@@ -210,3 +210,26 @@ sim-reset-cases:
 	  echo "PASS reset_run_no_probe: $$verdict"
 
 .DEFAULT_GOAL := $(sim_default_goal)
+
+# SWITCHING ACTIVITY
+# One testbench run on the RTL in Verilator with a SAIF dump of the design, for the flow's power estimate.
+ACTIVITY_DIR ?= $(BUILD)/activity
+ACTIVITY_RUN ?= workload
+ACTIVITY_RTL ?= $(RTL_FILES)
+ACTIVITY_VERILATOR = $(ACTIVITY_DIR)/verilator/Vpna_tb
+
+$(ACTIVITY_VERILATOR): $(ACTIVITY_RTL) $(TB_DIR)/pna_tb.sv tests/power/activity.sv
+	@mkdir -p $(dir $@)
+	@echo "building the bench with a SAIF dump in Verilator"
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --trace-saif \
+	  -j $(SIM_THREADS) --top-module pna_tb --Mdir $(dir $@) $(ACTIVITY_RTL) $(SRAM_MODELS) \
+	  $(wildcard $(TB_DIR)/cells/*.v) $(TB_DIR)/pna_tb.sv tests/power/activity.sv > $(ACTIVITY_DIR)/build.log 2>&1 \
+	  || { tail -20 $(ACTIVITY_DIR)/build.log; echo "FAIL the bench does not build"; exit 1; }
+
+.PHONY: sim-activity
+sim-activity: $(ACTIVITY_VERILATOR)
+	@status=0; $(ACTIVITY_VERILATOR) +test=$(ACTIVITY_RUN) +activity=$(ACTIVITY_DIR)/$(ACTIVITY_RUN).saif \
+	  > $(ACTIVITY_DIR)/$(ACTIVITY_RUN).log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(ACTIVITY_DIR)/$(ACTIVITY_RUN).log | tail -1)" != "BENCH PASS" ]; then \
+	    tail -5 $(ACTIVITY_DIR)/$(ACTIVITY_RUN).log; echo "FAIL activity run $(ACTIVITY_RUN) (exit $$status)"; exit 1; fi
+	scripts/saif_activity $(ACTIVITY_DIR)/$(ACTIVITY_RUN).saif --scope pna_tb/dut --output $(ACTIVITY_DIR)/$(ACTIVITY_RUN).tsv
