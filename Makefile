@@ -590,3 +590,67 @@ signoff-grade: grade-outline
 	  { echo "the speed grade's supply sources differ from signoff/pna_power.toml"; exit 1; }
 	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS)
 include speed/bench.mk
+
+# RELEASE 1.3 POWER RECOVERY
+# pna_lp: the function of release 1.1 at the clocks of release 1.0 with dropped-pulse clock gating, laid out
+# afresh on the outline and pins of release 1.0. Its sources are a copy with the 1.1 patches and then its own
+# patches in power/; its constraints are those of release 1.1, and its flow settings stand in
+# flow/settings_lp.tcl.
+LP := pna_lp
+LP_BUILD ?= build/$(LP)
+LP_SRC = $(LP_BUILD)/src
+LP_PATCHES = $(ECO_PATCHES) $(sort $(wildcard power/*.patch))
+LP_RTL_FILES = $(addprefix $(LP_SRC)/rtl/,$(notdir $(RTL_FILES)))
+
+.PHONY: lp-source lp-flow
+lp-source: $(LP_SRC)/design.json
+$(LP_BUILD)/stamps/source: FORCE
+	$(call stamp,$(LP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/cells/*.v model/*.py) design.json scripts/eco_copy)
+$(LP_SRC)/design.json: $(LP_BUILD)/stamps/source
+	scripts/eco_copy $(LP_SRC) $(LP_PATCHES)
+
+# The flow of release 1.2 on the kept outline, in a build folder of its own.
+LP_OUTLINE_DEF ?= build/pna/final.def
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
+  SDC_DIR=constraints FLOW_SETTINGS=flow/settings_lp.tcl OUTLINE_DEF=$(LP_OUTLINE_DEF) FINAL_STAGE=routed_repair
+LP_TARGET ?= place
+lp-flow: lp-source
+	$(LP_MAKE) $(LP_TARGET)
+
+# SIGN-OFF OF RELEASE 1.3
+# The layout to GDS and views, the project's own checks on its routed netlist, then the sign-off command on
+# its configuration.
+LP_SIGNOFF_OUT ?= build/signoff/$(LP)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-lp
+signoff-lp: grade-outline
+	$(MAKE) --no-print-directory lp-flow LP_TARGET="gds views check-views clock-figures hold-report picture-route"
+	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(LP_BUILD)/final.v \
+	  SIM_SCAN_CHAINS=$(LP_BUILD)/reports/scan_chains.txt SIM_DIR=$(LP_BUILD)/netlist_sim
+	$(MAKE) --no-print-directory lp-sim-reset-seeds
+	scripts/check_sram_controls $(LP_BUILD)/synth.v
+	scripts/ir_sources --def $(LP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(LP_BUILD)/pna_power.toml
+	diff -q $(LP_BUILD)/pna_power.toml signoff/pna_power.toml || \
+	  { echo "the supply sources of pna_lp differ from signoff/pna_power.toml"; exit 1; }
+	signoff run signoff/$(LP).toml -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
+
+# RELEASE 1.3 TESTBENCH
+LP_RESET_RUNS ?= table_reset resets clock_stop
+LP_SIM = BENCH_DESIGN=$(LP_SRC)/design.json BENCH_RTL="$(LP_RTL_FILES)" TB_DIR=$(LP_SRC)/tb
+.PHONY: lp-sim-reset-seeds
+lp-sim-reset-seeds: lp-source
+	$(MAKE) --no-print-directory sim-reset-seeds $(LP_SIM) RTL_FILES="$(LP_RTL_FILES)" \
+	  RESET_DIR=$(LP_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
+
+# POWER ESTIMATE
+# The flow's own estimate at the typical corner, from the activity of the workload run on the RTL.
+STD_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+POWER_STAGE ?= place
+.PHONY: power-estimate
+power-estimate:
+	POWER_LIBS="$(STD_LIB_TYP) $(MACRO_LIBS_TYP)" POWER_ODB=$(BUILD)/$(POWER_STAGE).odb \
+	  POWER_ACTIVITY=$(BUILD)/activity/workload.tsv POWER_REPORT=$(BUILD)/reports/power_$(POWER_STAGE).txt \
+	  $(PNR) -log $(BUILD)/logs/report_power_$(POWER_STAGE).log flow/report_power.tcl > /dev/null
+	head -14 $(BUILD)/reports/power_$(POWER_STAGE).txt

@@ -19,6 +19,47 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement
 
+# POWER RECOVERY
+# Only where the settings ask for it. Cells on paths with more setup slack than the margin are made smaller
+# in every mode at once; slew and hold are repaired again after, and the changed cells are counted.
+if {[info exists power_recover_margin]} {
+  estimate_parasitics -placement
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_scenes $report_dir/cts_timing_before_recovery.txt
+  repair_timing -recover_power 100 -setup_margin $power_recover_margin
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement -max_displacement $max_displacement
+  check_placement
+
+  set file [open $report_dir/power_recovery.txt w]
+  set smaller 0
+  set larger 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      continue
+    }
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} {
+      continue
+    }
+    set width_before [[[ord::get_db] findMaster $before] getWidth]
+    if {[[$inst getMaster] getWidth] < $width_before} {
+      incr smaller
+    } else {
+      incr larger
+    }
+    puts $file "$name $before $after"
+  }
+  close $file
+  puts "power recovery: $smaller cells made smaller, $larger larger, [llength [[block] getInsts]] cells"
+}
+
 estimate_parasitics -placement
 report_scenes $report_dir/cts_timing.txt
 foreach scene [scene_names] {
