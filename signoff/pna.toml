@@ -7,10 +7,9 @@ def = "build/pna/final.def"
 gds = "build/pna/final.gds"
 
 # DECKS
-# The kit's extra DRC rules run on one core for over half an hour at this size; they are left out as a
-# release of over 10,000 cells leaves them out.
+# The kit's extra DRC rules run on the 1.0 database too, as on those of releases 1.1 to 1.3.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # MACROS
 [[macro]]
