@@ -233,3 +233,9 @@ sim-activity: $(ACTIVITY_VERILATOR)
 	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(ACTIVITY_DIR)/$(ACTIVITY_RUN).log | tail -1)" != "BENCH PASS" ]; then \
 	    tail -5 $(ACTIVITY_DIR)/$(ACTIVITY_RUN).log; echo "FAIL activity run $(ACTIVITY_RUN) (exit $$status)"; exit 1; fi
 	scripts/saif_activity $(ACTIVITY_DIR)/$(ACTIVITY_RUN).saif --scope pna_tb/dut --output $(ACTIVITY_DIR)/$(ACTIVITY_RUN).tsv
+
+# UNIT TESTBENCHES
+# One module's own testbench in the four-state simulator, with the kit's cell and SRAM models.
+# $(call unit_sim,TOP,FILES)
+unit_sim = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
+  -f tests/netlist/cells.f --top $(1) $(2)
