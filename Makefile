@@ -332,10 +332,11 @@ SIGNOFF_OUT ?= build/signoff/pna
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
-# on the outline of the routed 1.0 database.
+# and the power-recovered level of release 1.3 on the outline of the routed 1.0 database.
 signoff: signoff-pna
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-grade
+	$(MAKE) --no-print-directory signoff-lp
 signoff-pna: gds views check-views clock-figures hold-report picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
@@ -389,12 +390,13 @@ check-views:
 
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
-# run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1 or the speed
-# grade of 1.2.
+# run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1, the speed
+# grade of 1.2 or the power-recovered level of 1.3.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 RELEASE ?= 1.0
-HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),$(BUILD)))
+HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),\
+  $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(BUILD))))
 HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
   $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
   $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
@@ -408,10 +410,13 @@ ifeq ($(RELEASE),1.1)
 else ifeq ($(RELEASE),1.2)
 	$(MAKE) --no-print-directory grade-outline
 	$(MAKE) --no-print-directory grade-flow GRADE_TARGET="gds views check-views"
+else ifeq ($(RELEASE),1.3)
+	$(MAKE) --no-print-directory grade-outline
+	$(MAKE) --no-print-directory lp-flow LP_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory gds views check-views
 else
-	@echo "FAIL handoff: RELEASE is 1.0, 1.1 or 1.2"; exit 1
+	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2 or 1.3"; exit 1
 endif
 handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)
@@ -654,3 +659,43 @@ power-estimate:
 	  POWER_ACTIVITY=$(BUILD)/activity/workload.tsv POWER_REPORT=$(BUILD)/reports/power_$(POWER_STAGE).txt \
 	  $(PNR) -log $(BUILD)/logs/report_power_$(POWER_STAGE).log flow/report_power.tcl > /dev/null
 	head -14 $(BUILD)/reports/power_$(POWER_STAGE).txt
+include power/bench.mk
+
+# RELEASE 1.3 BAD INPUTS
+# Each gating hazard written into the power-recovered copy must fail the run named with it, with every line of
+# its expected file, and the unchanged copy must pass the same run first.
+.PHONY: lp-sim-cases lp-sim-cases-run
+lp-sim-cases: lp-source
+	$(MAKE) --no-print-directory lp-sim-cases-run $(LP_SIM) RTL_FILES="$(LP_RTL_FILES)" \
+	  RESET_DIR=$(LP_BUILD)/reset_runs
+	$(MAKE) --no-print-directory lp-sim-front
+
+lp-sim-cases-run: export LP_RTL_DIR = $(LP_SRC)/rtl
+lp-sim-cases-run:
+	$(call expect_reset_pass,gate_latency)
+	$(call expect_reset_failure,power_close_without_count,gate_latency)
+	$(call expect_reset_failure,power_open_late,gate_latency)
+	$(call expect_reset_pass,gate_resets)
+	$(call expect_reset_failure,power_marks_gated,gate_resets)
+
+# The close stage and the gate state across rst_n, which no run at the ports can tell apart: a close only
+# lasts two cycles and every start opens the gate. The unit testbench looks at them inside the front end.
+LP_FRONT_DIR = $(LP_BUILD)/front_reset
+lp_front_sim = $(call unit_sim,front_reset_tb,$(1) tests/power/front_reset_tb.sv)
+.PHONY: lp-sim-front
+lp-sim-front: lp-source
+	@mkdir -p $(LP_FRONT_DIR)
+	@status=0; $(call lp_front_sim,$(LP_RTL_FILES)) > $(LP_FRONT_DIR)/unchanged.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(LP_FRONT_DIR)/unchanged.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS front_reset' $(LP_FRONT_DIR)/unchanged.log; then \
+	    echo "FAIL unchanged front_reset (exit $$status)"; exit 1; fi
+	LP_RTL_DIR=$(LP_SRC)/rtl tests/cases/power_close_survives_reset.py $(LP_FRONT_DIR)/power_close_survives_reset
+	@status=0; $(call lp_front_sim,$(LP_FRONT_DIR)/power_close_survives_reset/pna_front.v \
+	  $(filter-out %/pna_front.v,$(LP_RTL_FILES))) > $(LP_FRONT_DIR)/power_close_survives_reset.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^PASS front_reset' $(LP_FRONT_DIR)/power_close_survives_reset.log; then \
+	    echo "FAIL power_close_survives_reset: the bad input passed"; exit 1; fi; \
+	  while read -r expected; do \
+	    grep -Eq "$$expected" $(LP_FRONT_DIR)/power_close_survives_reset.log \
+	      || { echo "FAIL power_close_survives_reset: no line matches '$$expected'"; exit 1; }; \
+	  done < tests/cases/power_close_survives_reset.expected; \
+	  echo "PASS power_close_survives_reset: front_reset fails as expected"

@@ -77,7 +77,7 @@ foreach port [get_ports -quiet *] {
 
 set out $::env(POWER_REPORT)
 set file [open $out w]
-puts $file "registers with activity $annotated, without $missed; gated clocks $gated; inputs $inputs"
+puts $file "registers with activity $annotated, without $missed, gated clocks $gated, inputs $inputs"
 close $file
 report_power -digits 4 >> $out
 report_power -highest_power_instances 30 -digits 4 >> $out
