@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the customer's requirements alone, before any
 design work, by working concrete cases through it. A second reading of the plan
 added cases R2-1 to R2-5, the plan of release 1.1 cases ECO-R1 to
-ECO-R6, and the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6. Every fault below was shown with a failing case, and the
-specification carries the fix. The last column names the testbench run
+ECO-R6, the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6, and
+the plan of the power recovery of release 1.3 cases LP-R1 to LP-R5. Every fault
+below was shown with a failing case, and the specification carries the fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
 ======  ========  ==============================================  ==============================================  ==========================
@@ -116,4 +117,31 @@ SG-R5   minor     The SRAM budget left out the two-port macro's   Budgets correc
 SG-R6   minor     pclk / clk_wb is 3.0003 at 6.666 ns, so the     The reset runs also run at clk_wb 6.9 ns,       reset runs from random
                   W1C race and reset sweeps meet one clk_core     where the offset moves by 0.7 ns each pclk      starts at 6.9 ns; bad input
                   edge offset.                                    cycle.                                          speed_short_phase_walk
+LP-R1   serious   At N = 64 a close registered over two stages    The open wins; the close carries the writer's   gate_latency (g = 20 to 30
+                  lands after the next pulse's start has opened   count of starts and holds only while the front  at N = 64 and 512, both
+                  the gate, so 1.1 takes the pulse and the gated  end's count matches; the close stages clear     drop kinds); gate_resets;
+                  design loses its first samples. A close in      under the core's reset.                         bad input
+                  flight across rst_n does the same after the                                                     power_close_without_count;
+                  release.                                                                                        unit bench front_reset
+                                                                                                                  with
+                                                                                                                  power_close_survives_reset
+LP-R2   serious   The locked 1.1 bench has no run whose next      A bench patch for 1.3 alone adds three runs of  runs gate_latency,
+                  start falls inside the close's latency, so a    the gated stretches and changes no existing     gate_resets,
+                  design with LP-R1 passes it.                    run.                                            gate_clock_switch in the
+                                                                                                                  sign-off bench of pna_lp;
+                                                                                                                  over the design check's
+                                                                                                                  limit of twelve runs
+                                                                                                                  (signoff/pending)
+LP-R3   minor     A fit flop behind the idle gate, a dropped-     One gate per flop group with its enables        clock figures of the
+                  pulse gate and a bank gate would sit two gate   ANDed; the fit's idle gate takes the data       pna_lp routed netlist
+                  levels deeper, about 0.45 ns more insertion.    enable.                                         (clk_core insertion 2.526
+                                                                                                                  ns slow)
+LP-R4   minor     An open taken from the start mark, which rst_n  The open comes from flops without a reset that  reset rule on pna_lp (91
+                  clears, needs a retiming flop under the reset   sample smp_valid and smp_gate beside the        inputs and enables);
+                  rule and opens an edge late.                    sample registers.                               gate_latency; bad input
+                                                                                                                  power_open_late
+LP-R5   minor     Marks gated with the data freeze a valid        Only data is gated; the marks run ungated to    gate_latency (gaps of one
+                  residual after a drop and join the stale tail   the writer.                                     and two samples);
+                  to the next pulse.                                                                              gate_resets (aborts); bad
+                                                                                                                  input power_marks_gated
 ======  ========  ==============================================  ==============================================  ==========================

@@ -668,6 +668,188 @@ so none of them changes. With the handshake idle, a drop at 6.666 ns sets
 IRQ_STATUS.dropped 46.7 to 66.7 ns after it. The register map and the interrupt
 are those of release 1.1.
 
+Power recovery of release 1.3
+-----------------------------
+
+Release 1.3 adds the level ``pna_lp``, the function of release 1.1 at the
+clocks of release 1.0 with a lower workload power. It is synthesized, placed
+and routed afresh on the die, port list, pin shapes and pin order of release
+1.0. Its goal is a workload power of 68.8 mW or less, 15% below the 80.9 mW of
+release 1.1, measured as for 1.1: the sign-off power check on the testbench's
+workload run, over the whole run, in wideband at the typical corner
+(1.20 V, 25 C). Every other target of release 1.1 stands. The RTL is that of
+release 1.1 with one further change, the dropped-pulse gating below.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We measured release 1.1 with the sign-off power check on its rebuilt database
+(run eco1-power-1, 80.919 mW, the same as eco1-signoff-1). The workload run lasts 123,633 clk_core cycles.
+The run is active for 61.8% of them, and 116 pulses arrive in it, of which the
+writer takes 16 and drops 100. Each taken record is transformed once, so the
+run holds 16 spectra.
+
+=============  ===========
+Group          Power (mW)
+=============  ===========
+Sequential     39.45
+Combinational  14.53
+Clock          12.68
+Macro          14.26
+Leakage        0.01
+Total          80.92
+=============  ===========
+
+Internal power is 61.08 mW and switching power 19.83 mW. The sequential figure
+is mostly the clock pins of the flops. Summed by unit from the instance table,
+registers and macros only (the combinational cells and clock buffers of a flat
+netlist carry no unit in their names, 27.2 mW together):
+
+===================================  ==========  =================
+Unit                                 Power (mW)  Of which macros
+===================================  ==========  =================
+Delay line (DL0, DL1 and registers)  11.11       7.75
+Fit, two channels                    10.92
+CORDICs, two channels                8.42
+Unwrappers, six                      1.80
+Front end registers                  1.18
+Record buffers (REC0 to REC3)        5.64        4.83
+Cross-spectrum                       4.19        0.47
+Transform engine with TW             3.51        1.03
+Trace outputs                        3.02
+Window with WIN                      2.27        0.17
+Sequencer, APB and the rest          1.65
+===================================  ==========  =================
+
+The front end (sample registers to residual) takes 33.4 mW of the 53.7 mW that
+carry a unit name. In 1.1 its CORDICs, delay line and unwrappers are clocked in
+every cycle, and the fit in every cycle of a run, whether the writer takes the
+pulse or not. The macro accesses of the workload run, from the RTL's activity
+in the same run:
+
+=========  =============  =====================
+Macro      Accesses, 1.1  Accesses per spectrum
+=========  =============  =====================
+DL0, DL1   113,616 to     7,101 to 7,158
+           114,528
+REC0-3     about 40,960   2,560
+TW         36,992         2,312
+WIN        8,448          528
+ACR, ACI   8,993          562
+=========  =============  =====================
+
+Delay line accesses follow the pulses, dropped ones included. The others follow
+the records and are needed by the transform and the cross-spectrum.
+
+Dropped-pulse gating
+~~~~~~~~~~~~~~~~~~~~
+
+Once the writer has dropped a pulse, nothing downstream takes that pulse's
+samples. The data stages from the CORDICs to the residual, and the delay line,
+are then clock-gated until the next pulse starts, and also while no run is
+active, because the marks are flushed then. We expected this to recover most of
+the front end's clocked power and the delay line's accesses of dropped pulses,
+about 25 mW in the workload, where the data stages are needed in about 17% of
+the cycles.
+
+Only data is gated. The valid, gate, start and end marks run ungated from the
+sample registers to the writer, so the writer sees the mark sequence of 1.1
+cycle for cycle, and the gated stages' stale contents never reach it as a
+residual. Each flop group has one gate, and the fit's idle gate of 1.0 takes
+the new enable as well, so no clock passes two gates.
+
+===========  ====================================  ===========================
+Gate         Flops                                 Enable
+===========  ====================================  ===========================
+CORDIC 0, 1  both CORDIC pipelines                 data enable
+Delay line   write data, pointers, taps, outputs   data enable
+Unwrappers   six unwrappers, residual position     data enable
+Fit          both fit channels                     data enable (run included)
+===========  ====================================  ===========================
+
+The data enable is run_enable AND (NOT closed OR open). Every gate has its test
+enable on scan_mode, and every gated flop stays on its scan chain. The delay
+line's SRAM enables are ANDed with the data enable, so a dropped pulse neither
+writes nor reads DL0 and DL1. Its SRAM port registers and its step and start
+delays stay on the ungated clock.
+
+Closing and opening
+~~~~~~~~~~~~~~~~~~~
+
+The open comes from three flops without a reset beside the sample registers.
+They take smp_valid and smp_gate and hold the gate of the last valid sample,
+and open is a valid high-gate sample after a low one. Every pulse start is such
+a sample, so the stage behind the sample registers is clocked on the edge that
+takes the first sample of every pulse. Open wins over a close in the same
+cycle, and it clears the closed state.
+
+The writer registers each drop as a close request, with the count of pulse
+starts that it has seen, this start included. The front end counts the starts
+taken at the sample registers (start_count) and the starts that have left the
+pipeline or been flushed with the run (res_count, which travels with res_start).
+The close is registered once more in the front end and sets the closed state
+only while its count still equals start_count, that is, while no start has been
+taken since the writer's decision. Starts are at least two valid samples apart
+and at most 26 cycles pass from a start to the close that could miss it, so a
+5-bit count never wraps onto itself. The close stages and the counts are
+cleared while the core's synchronized reset is asserted.
+
+Counted from the clk_core edge E0 that takes the deciding sample from the
+ports (the first sample of a pulse that finds no free buffer, or the first
+gate-low sample after a taken pulse that ended early):
+
+==============  =============================================================
+Edge            Event
+==============  =============================================================
+E0 + 23         the deciding mark reaches the writer, which drops the pulse
+E0 + 24         close request registered in the writer
+E0 + 25         close registered in the front end
+E0 + 26         closed state set if the counts match
+==============  =============================================================
+
+A next pulse whose first sample is taken at E0 + g keeps the gate open through
+the count for g <= 24, wins by its open for g = 25, and opens the closed gate
+in time for g >= 26.
+
+Hazards
+~~~~~~~
+
+* A close that lands after the next start has opened the gate would shut it on
+  the new pulse, which 1.1 takes. The count check prevents this.
+* An open taken from a flop that rst_n clears would need a retiming flop under
+  the reset rule and open one edge late, so the first sample would be lost.
+  The open flops have no reset.
+* Marks gated with the data would freeze a valid residual after a drop and
+  join the next pulse to the stale tail. The marks are never gated.
+* A close in flight across rst_n could meet reset counts. The close stages are
+  cleared under the core's reset. A close is a one-cycle event that drains
+  within two cycles in any case, and every start opens the gate.
+
+Weighed and not kept
+~~~~~~~~~~~~~~~~~~~~
+
+The plan also weighed register-bank clock gating of flops with load enables,
+fewer twiddle reads, and SRAM enables held low on cycles without an access. We
+measured what each could still reach once the gating was in (trial sign-off
+lp-trial-1, 42.84 mW):
+
+* The flops with load enables draw 4.36 mW in 1,497 flops, most of them in the
+  cross-spectrum unit and the engine, which are already behind their own unit
+  gates. Bank gates could save a part of their clock-pin power only.
+* TW draws 1.03 mW for 2,312 reads per spectrum, about one per butterfly, so
+  halving its reads would save at most about 0.5 mW.
+* The enables of the other SRAMs were not examined further.
+
+With the goal already met by about 26 mW, none of these was kept.
+
+Power recovery in repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the clock tree the flow's repair makes cells smaller wherever the path
+keeps at least the 0.3 ns of setup slack that is held ahead of routing, in
+every mode at once. Slew and hold are repaired again after it. The routed
+repair then runs as for release 1.2.
+
 Scan
 ----
 
