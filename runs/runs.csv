@@ -27,3 +27,9 @@ signoff-6,525052d,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.r
 eco1-signoff-2,525052d,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,signoff.rst
 grade-signoff-1,525052d,sign-off (release 1.2 pna_150),0.493,0.000,0.090,8,0,2989155,signoff.rst
 release-3,525052d,release (1.2 pna_150),0.493,0.000,0.090,8,0,2989155,release.rst
+eco1-power-1,68da8fd,sign-off power only (1.1 rebuilt; 80.919 mW),,,,,,2989155,power.rst
+signoff-drc-extra-1,68da8fd,sign-off DRC only with the extra rules (1.0 rebuilt; working tree),,,,,,2989155,power.rst
+lp-place-1,68da8fd,release 1.3 placement (working tree; data enable without the run),0.362,0.000,,,,2989155,power.rst
+lp-route-1,3bdf9c4,release 1.3 routed repair (working tree settings),0.371,0.000,0.056,1,0,2989155,power.rst
+lp-norec-1,3bdf9c4,release 1.3 clock tree without power recovery (working tree),0.494,0.000,0.100,,,2989155,power.rst
+lp-trial-1,3bdf9c4,sign-off (release 1.3 pna_lp; working tree; 42.84 mW),0.438,0.000,0.062,1,0,2989155,power.rst
