@@ -11,10 +11,13 @@ ECO of 1.0 that adds the dropped-pulse interrupt, and the manifest names the
 release. Release 1.1 keeps the outline, pins, port list, macros, power grid
 and every placed cell of 1.0. ``make handoff RELEASE=1.2`` collects the speed
 grade ``pna_150``, laid out afresh for clk_wb at 150 MHz on the same die, pins
-and pin order, so its LEF footprint and pin table are those of 1.0. Figures
-below come from run signoff-4 (commit a57d8a9) for 1.0, from run
-eco1-signoff-1 (commit c518180) for 1.1 and from run grade-signoff-1 (commit
-525052d) for 1.2 unless another run is named.
+and pin order, so its LEF footprint and pin table are those of 1.0. ``make
+handoff RELEASE=1.3`` collects the power-recovered level ``pna_lp``, the
+function of 1.1 at the clocks of 1.0 laid out afresh on the same die, pins and
+pin order. Figures below come from run signoff-4 (commit a57d8a9) for 1.0, from
+run eco1-signoff-1 (commit c518180) for 1.1, from run grade-signoff-1 (commit
+525052d) for 1.2 and from run lp-signoff-1 (commit ac55df9) for 1.3 unless
+another run is named.
 
 Views
 -----
@@ -120,6 +123,9 @@ clk_core    precision  1.2      2.531         0.337       1.032         0.130
 clk_sys     both       1.0      1.247         0.045       0.516         0.016
 clk_sys     both       1.1      1.246         0.045       0.516         0.016
 clk_sys     both       1.2      1.196         0.064       0.507         0.040
+clk_core    wideband   1.3      2.526         0.315       1.022         0.129
+clk_core    precision  1.3      2.505         0.315       1.014         0.129
+clk_sys     both       1.3      0.988         0.040       0.410         0.008
 ==========  =========  =======  ============  ==========  ============  ==========
 
 The ECO of release 1.1 joined its nine flops to leaves of their own ungated
@@ -138,18 +144,19 @@ that writes its own constraints for the block's ports should take these
 arrivals as the clock latency of each clock at the block, in ns (sign-off's
 own extraction and timing). The registers at each port group lie within
 0.07 ns of these figures for clk_core, 0.02 ns for pclk and clk_sys and 0.39 ns
-for scan_clk at the slow corner (sign-off's port skew), and every group within
-0.21 ns in 1.2:
+for scan_clk at the slow corner (sign-off's port skew), every group within
+0.21 ns in 1.2, and within 0.50 ns in 1.3:
 
-==========  =========  =======  =======  ===========  ===========
-Clock       Mode       Slow     Fast     Slow (1.2)   Fast (1.2)
-==========  =========  =======  =======  ===========  ===========
-clk_core    wideband   2.300    0.989    2.368        1.016
-clk_core    precision  2.124    0.914    2.356        1.013
-pclk        both       0.961    0.433    1.152        0.529
-clk_sys     both       1.181    0.524    1.142        0.514
-scan_clk    shift      2.090    0.898    2.132        0.918
-==========  =========  =======  =======  ===========  ===========
+==========  =========  =======  =======  ======  ======  ======  ======
+Clock       Mode       Slow     Fast     Slow    Fast    Slow    Fast
+                                         (1.2)   (1.2)   (1.3)   (1.3)
+==========  =========  =======  =======  ======  ======  ======  ======
+clk_core    wideband   2.300    0.989    2.368   1.016   2.374   1.021
+clk_core    precision  2.124    0.914    2.356   1.013   2.356   1.014
+pclk        both       0.961    0.433    1.152   0.529   0.967   0.428
+clk_sys     both       1.181    0.524    1.142   0.514   0.965   0.433
+scan_clk    shift      2.090    0.898    2.132   0.918   2.169   0.933
+==========  =========  =======  =======  ======  ======  ======  ======
 
 The budgets are:
 
@@ -228,24 +235,24 @@ Shift mode holds scan_mode and scan_en high and clocks every flop from
 scan_clk (25 MHz). There are eight chains from ``scan_in[k]`` to
 ``scan_out[k]``:
 
-=====  ============  ============  ============  =======
-Chain  Flops (1.0)   Flops (1.1)   Flops (1.2)   Lockups
-=====  ============  ============  ============  =======
-0      832           837           843           3
-1      832           835           843           1
-2      832           833           842           0
-3      832           832           842           0
-4      831           831           842           0
-5      831           831           842           0
-6      831           831           842           0
-7      831           831           842           0
-=====  ============  ============  ============  =======
+=====  ============  ============  ============  ============  =======
+Chain  Flops (1.0)   Flops (1.1)   Flops (1.2)   Flops (1.3)   Lockups
+=====  ============  ============  ============  ============  =======
+0      832           837           843           837           3
+1      832           835           843           837           1
+2      832           833           842           837           0
+3      832           832           842           837           0
+4      831           831           842           836           0
+5      831           831           842           836           0
+6      831           831           842           836           0
+7      831           831           842           836           0
+=====  ============  ============  ============  ============  =======
 
 In release 1.1 the five new pclk flops are in chain 0 and the four new clk_core
 flops in chains 1 and 2, each between two flops of its own clock branch, so no
 lockup latch was added. The chains of 1.2 were stitched afresh between the
 scan pins that 1.0 placed, so the same scan_in and scan_out pins serve chains
-of other flops.
+of other flops, and so were those of 1.3.
 
 Four lockup latches (sg13g2_dllrq_1) join the clock domains within chains 0
 and 1. Chains 0 and 1 begin with a falling-edge flop, so their scan_in is
@@ -264,11 +271,20 @@ by Metal5 straps over them, joined to TopMetal1. TopMetal2 is free for the
 top. We assume the top's horizontal TopMetal2 straps at a pitch of 150 um for
 each net, VDD first at 75 um above the die's lower edge and VSS half a pitch
 above it, and joined to ours where they cross. The static drop within the
-block is judged with the supply applied at those crossings and reads
-0.49% (5.9 mV) on the workload run, at 80.9 mW, in both releases (5.91 mV in
-1.0 and 5.93 mV in 1.1). The requirements allow 3% for the rail, so at least
-2.51% remains for the top's own grid and package. The speed grade has the same
-grid and reads 0.55% (6.6 mV) at 88.0 mW, so at least 2.45% remains.
+block is judged with the supply applied at those crossings on the workload
+run, in wideband at the typical corner. Every release has the same grid:
+
+=======  =========  ==============  ===============  ===============
+Release  Level      Workload power  Static drop      Run
+=======  =========  ==============  ===============  ===============
+1.0      pna        80.9 mW         0.49% (5.91 mV)  signoff-4
+1.1      pna_eco1   80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
+1.2      pna_150    88.0 mW         0.55% (6.59 mV)  grade-signoff-1
+1.3      pna_lp     42.8 mW         0.48% (5.74 mV)  lp-signoff-1
+=======  =========  ==============  ===============  ===============
+
+The requirements allow 3% for the rail, so at least 2.45% remains for the top's
+own grid and package with any release.
 
 Routing over the block
 ----------------------

@@ -318,3 +318,107 @@ Known limits of 1.2
 * The scan pins stand where 1.0 put them, so a chain's end flop lies up to
   204 um from its pin.
 * The other limits of 1.0 stand.
+
+Release 1.3
+-----------
+
+Release 1.3 is the power-recovered level ``pna_lp``: the function of release
+1.1 at the clocks of release 1.0, with the front end's data stages clock-gated
+while the writer has dropped a pulse and while no run is active
+(specification, section Power recovery of release 1.3). It is synthesized,
+placed and routed afresh on the die, rows, pins and pin order of release 1.0,
+so the top takes it into the same slot with the ports, budgets and register map
+of 1.1. Its workload power is 42.8 mW against 80.9 mW for 1.1. Releases 1.0 to
+1.2 are unchanged, and ``make signoff`` signs them off first.
+
+.. image:: pna_lp.png
+   :alt: Routed layout of pna_lp
+
+The routed layout of pna_lp, drawn by ``make lp-flow
+LP_TARGET=picture-route`` from the database of run lp-signoff-1. The macros
+stand where 1.0 has them.
+
+pna_lp is not signed off. Every check passes but one: the sign-off's design
+check takes at most twelve bench runs, and the description of release 1.3 holds
+the twelve runs of 1.1 and the three runs of the gated stretches. This is a
+limit of the sign-off command, listed in signoff/pending as a tool row, and
+the release run therefore cannot pass.
+
+Method
+~~~~~~
+
+* The sources are a copy in build/pna_lp/src: the 1.0 RTL and testbench with
+  ``eco/*.patch``, then ``power/rtl.patch`` (the gating), ``power/tb.patch``
+  (three runs of the gated stretches, no existing run changed) and
+  ``power/design.patch`` (those runs in the copy's description). Their cases
+  are ``tests/cases/power_*``, written with the model by
+  ``power/gen_cases.py``.
+* The constraints are those of release 1.1 (``constraints/``), unchanged. The
+  gating adds no exception.
+* The flow is that of release 1.2 with ``flow/settings_lp.tcl``: the kept
+  outline, the chains between the fixed scan pins, setup repair at placement,
+  power recovery after the clock tree's repair, and routed repair at each
+  corner's own extraction. runs/power.rst gives the runs that decided these.
+
+The views are built and checked as for 1.0, from build/pna_lp, and ``make
+handoff RELEASE=1.3`` collects them with the release in the manifest.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=============== ======== =========================================================
+Run             Commit   Result
+=============== ======== =========================================================
+signoff-7       ac55df9  ``make signoff``, release 1.0 rebuilt, with the extra DRC
+                         rules: SIGNOFF PASS, 30 passed, every recorded figure
+eco1-signoff-3  ac55df9  the same make, release 1.1: SIGNOFF PASS, 31 passed,
+                         every recorded figure
+grade-signoff-2 ac55df9  the same make, release 1.2: SIGNOFF PASS, 31 passed,
+                         every recorded figure
+lp-signoff-1    ac55df9  the same make, ``signoff/pna_lp.toml`` (recorded):
+                         SIGNOFF OPEN, 29 passed, open: design (run limit)
+release-4       ac55df9  ``signoff run signoff/pna_lp.toml --release``: SIGNOFF
+                         FAIL, 30 passed, failed: design (run limit) alone
+=============== ======== =========================================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of ``signoff/pna_lp.toml``: the testbench's 15 runs at 7.272 ns,
+  gate simulation, coverage and mutants; equivalence of the routed netlist
+  with the synthesized netlist and the RTL; crossings; timing in all three
+  modes at the slow and fast corners; the frozen check against the rebuilt 1.0
+  DEF (ports, pins, pin order, outline); the die and power goals; electrical,
+  layout, drop, DRC with the extra rules and LVS.
+* The project's own checks on the routed netlist and views: scan shift through
+  all eight chains, the four-state run, the clock switch simulation (shortest
+  clk_core phase 3.640 ns over 200 switches), the clock figures, the reset rule
+  with the four new gate enables, the view check (133 passed, 0 failed) and the
+  reset runs from random starts in both simulators (18 of 18).
+* The three runs of the gated stretches in Verilator and the four-state
+  simulator, on the 1.3 copy and on a 1.1 copy with the same bench, and the
+  gating bad inputs (``make lp-sim-cases``): each hazard fails its run after
+  the unchanged copy has passed it. These stand in for the design check's run
+  limit, and run in CI.
+
+Not checked in 1.3
+~~~~~~~~~~~~~~~~~~
+
+* ``signoff run signoff/pna_lp.toml --release`` cannot pass while the design
+  check's run limit stands.
+* A close that survives rst_n cannot be told apart at the ports, so its bad
+  input runs against a unit testbench that looks at the gate state, not the
+  sign-off bench.
+* The bench patch and design patch of 1.3 are not locked yet.
+* The layout of pna_lp is not in CI, since its floorplan needs the routed 1.0
+  DEF, and no top has been timed against its views.
+
+Known limits of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* Setup slack is 0.438 ns in wideband at the slow corner and hold slack
+  0.062 ns in the functional modes at the fast corner (lp-signoff-1).
+* The data stages' stale contents stay in their flops while the gate is closed,
+  so the gated flops are not a view of the last pulse after a drop.
+* Power recovery in repair saved about 0.16 mW in the flow's estimate.
+* The other limits of 1.1 stand.

@@ -850,6 +850,34 @@ keeps at least the 0.3 ns of setup slack that is held ahead of routing, in
 every mode at once. Slew and hold are repaired again after it. The routed
 repair then runs as for release 1.2.
 
+Figures after
+~~~~~~~~~~~~~
+
+Sign-off of pna_lp (run lp-signoff-1) reads 42.84 mW on the workload run,
+47% below release 1.1 and 26.0 mW under the goal.
+
+=============  ==========  ==========
+Group (mW)     1.1         1.3
+=============  ==========  ==========
+Sequential     39.45       20.51
+Combinational  14.53       5.89
+Clock          12.68       7.76
+Macro          14.26       8.69
+Leakage        0.01        0.01
+Total          80.92       42.84
+=============  ==========  ==========
+
+The data stages are clocked in 16.6% of the workload's cycles, as the fit is,
+against every cycle for the CORDICs, delay line and unwrappers in 1.1. DL0 and
+DL1 take 31,526 and 28,915 accesses in the run against 114,528 and 113,616.
+The front end's registers and delay line fall from 33.4 mW to 9.2 mW. The
+other units are within 0.2 mW of 1.1, apart from the trace outputs and the
+window (0.1 mW less each). Power recovery in repair changed 1,080 cells and
+saved about 0.16 mW in the flow's own estimate. Timing, clocks and drop stay
+within every target of release 1.1: setup slack 0.438 ns in wideband at the
+slow corner, hold slack 0.062 ns at the fast corner, clk_core skew 0.315 ns and
+insertion 2.526 ns, and a static drop of 0.48%.
+
 Scan
 ----
 

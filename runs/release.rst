@@ -100,3 +100,32 @@ left out here as for every release of over 10,000 cells. The summary::
 ``make handoff RELEASE=1.2 HANDOFF_RUN=grade-signoff-1`` in that checkout ran
 the view check again (133 passed, 0 failed) and wrote the 15 files with a
 manifest that names release 1.2.
+
+Release 1.3 (release-4)
+-----------------------
+
+Run release-4 is ``signoff run signoff/pna_lp.toml --release`` on the
+database of lp-signoff-1 (commit ac55df9), in the same checkout after ``make
+signoff``. At a release a pending row does not count, so the design check's
+limit of twelve bench runs fails it, and it ends in SIGNOFF FAIL with every
+other check passed. The record check compared every figure with the row that
+lp-signoff-1 had just written. The summary::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/runs: 15 runs (at most 12) [open: tool: ...]
+    PASS  bench        22 of 22 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  slack        69 of 69 items passed, 191 s
+    PASS  frozen       4 of 4 items passed, 232 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  power        6 of 6 items passed, 566 s
+    PASS  drc          3 of 3 items passed, 639 s
+    PASS  mutants      2 of 2 items passed, 701 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL pna_lp (not signed off): 30 passed; failed: design; not applicable: rebuilt, levels, faults
+
+``make handoff RELEASE=1.3 HANDOFF_RUN=lp-signoff-1`` on the clean checkout
+ran the view check again (133 passed, 0 failed) and wrote the 15 files with a
+manifest that names release 1.3 and commit ac55df9.

@@ -33,3 +33,8 @@ lp-place-1,68da8fd,release 1.3 placement (working tree; data enable without the 
 lp-route-1,3bdf9c4,release 1.3 routed repair (working tree settings),0.371,0.000,0.056,1,0,2989155,power.rst
 lp-norec-1,3bdf9c4,release 1.3 clock tree without power recovery (working tree),0.494,0.000,0.100,,,2989155,power.rst
 lp-trial-1,3bdf9c4,sign-off (release 1.3 pna_lp; working tree; 42.84 mW),0.438,0.000,0.062,1,0,2989155,power.rst
+signoff-7,ac55df9,sign-off (1.0 rebuilt; extra DRC rules),0.445,0.000,0.113,2,0,2989155,signoff.rst
+eco1-signoff-3,ac55df9,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,signoff.rst
+grade-signoff-2,ac55df9,sign-off (1.2 pna_150 rebuilt),0.493,0.000,0.090,8,0,2989155,signoff.rst
+lp-signoff-1,ac55df9,sign-off (release 1.3 pna_lp; open: design check's run limit; 42.84 mW),0.438,0.000,0.062,1,0,2989155,signoff.rst
+release-4,ac55df9,release (1.3 pna_lp; fails only on the design check's run limit),0.438,0.000,0.062,1,0,2989155,release.rst

@@ -47,3 +47,19 @@ pna_eco1,spectrum_cycles_over_target,-965
 pna_eco1,synth_cells,55208
 pna_eco1,timed_endpoints,28738
 pna_eco1,wire_length_um,2.91007e+06
+pna_lp,bench_multipliers,1
+pna_lp,bench_spectrum_cycles,4667
+pna_lp,cell_area_um2,958852
+pna_lp,core_area_um2,2.98916e+06
+pna_lp,die_area_um2,3.07025e+06
+pna_lp,excepted_endpoints,2550
+pna_lp,exceptions,61
+pna_lp,hold_slack_ns,0.0624
+pna_lp,max_delays_ns,65.272
+pna_lp,period_ns,7.272
+pna_lp,power_mw,42.8435
+pna_lp,setup_slack_ns,0.437526
+pna_lp,spectrum_cycles_over_target,-965
+pna_lp,synth_cells,55462
+pna_lp,timed_endpoints,28874
+pna_lp,wire_length_um,2.80415e+06

@@ -332,3 +332,86 @@ on the workload run, utilization 54.7% with the tree and repair cells,
 64,273 placed cells, coverage 99.1% of lines and 97.0% of branches, mutants 29
 of 30 and 17 of 20 in control, clk_core skew 0.337 ns and insertion 2.543 ns
 at the slow corner.
+
+Release 1.3 (signoff-7, eco1-signoff-3, grade-signoff-2, lp-signoff-1)
+----------------------------------------------------------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 SIM_THREADS=4
+LP_SIGNOFF_ARGS=--record`` from a clean checkout of commit ac55df9 rebuilt
+release 1.0 and signed it off unrecorded, now with the kit's extra DRC rules
+(signoff-7), applied the ECO of release 1.1 (eco1-signoff-3), built the speed
+grade (grade-signoff-2), and then built ``pna_lp`` on the outline of the same
+1.0 database and signed off ``signoff/pna_lp.toml``, recorded (lp-signoff-1).
+The whole make took 149 minutes, 29 to 32 of them in each of the four DRC runs.
+
+The record checks of the first three compared every figure with signoff-4,
+eco1-signoff-1 and grade-signoff-1::
+
+    PASS  drc          3 of 3 items passed, 1719 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_150: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.0 thus passes the extra rules too (862 rules, no marker), as the trial
+run signoff-drc-extra-1 had shown.
+
+The project's checks on the routed netlist and views of pna_lp::
+
+    views: 133 passed, 0 failed
+    PASS every clock figure within its limit
+    PASS sim-scan: 8 chains shifted by their lengths, clk_core phases at least 3.600 ns after scan exit
+    PASS sim-clock-switch: 200 switches, clk_core phases at least 3.600 ns
+    PASS sim-xcheck: apb_pready, apb_pslverr, irq, apb_prdata, trc_out and scan_out known after the resets
+    91 SRAM inputs and gate enables checked, 0 reached by an asynchronous clear
+
+The shortest clk_core phase over 200 switches was 3.640 ns. The reset rule
+counts the four new gate enables. The reset runs from random starts passed 18
+of 18 (three runs, seeds 3, 17 and 101, both simulators).
+
+Summary of lp-signoff-1::
+
+    OPEN  design       13 of 14 items passed, 2 s
+            fail bench/runs: 15 runs (at most 12) [open: tool: the design check allows twelve bench runs ...]
+    PASS  bench        22 of 22 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  slack        69 of 69 items passed, 240 s
+    PASS  frozen       4 of 4 items passed, 302 s
+    PASS  coverage     3 of 3 items passed, 303 s
+    PASS  clocks       27 of 27 items passed, 437 s
+    PASS  power        6 of 6 items passed, 701 s
+    PASS  gatesim      30 of 30 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 913 s
+    PASS  mutants      2 of 2 items passed, 1021 s
+    PASS  drc          3 of 3 items passed, 1905 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pna_lp (not signed off): 29 passed; open: design; not applicable: rebuilt, levels, faults, record
+
+Every check of pna_lp passed but the design check's limit on bench runs, which
+stands in signoff/pending as a tool row. The bench check itself ran all 15 runs
+in 22 items, the three runs of the gated stretches included, and gate
+simulation and mutants ran them too. The power goal (68.8 mW at most) passed
+with 42.84 mW. Mutants reached 30 of 30 and 17 of 20 in control, coverage
+99.1% of lines and 97.1% of branches.
+
+Slack of pna_lp from sign-off's own extraction and timing (ns):
+
+=========  ======  =====  =====
+Mode       Corner  Setup  Hold
+=========  ======  =====  =====
+wideband   slow    0.438  0.193
+wideband   fast    2.768  0.062
+precision  slow    1.815  0.193
+precision  fast    2.804  0.062
+shift      slow    2.371  0.297
+shift      fast    2.621  0.084
+=========  ======  =====  =====
+
+The flow's final timing read 0.371 ns of setup and 0.056 ns of hold, so the
+flow is 67 ps pessimistic on setup and 6 ps pessimistic on hold against
+sign-off. Static drop 0.48% (5.74 mV), power 42.8 mW (clock 7.76, sequential
+20.51, combinational 5.89, macro 8.69), 63,521 placed cells, 55,462
+synthesized, 54.2% utilization.
