@@ -248,3 +248,13 @@ synthesized netlist the early sign-off checks passed in every mode (sdc 33 of
 33, constrained 26 of 26, exceptions 3 of 3), as CI runs them on every
 landing, and grade-signoff-1 passed the same checks and crossings (12 of 12)
 on the routed layout.
+
+Power-recovered level pna_lp
+----------------------------
+
+Release 1.3 uses the three files of releases 1.0 and 1.1 unchanged. The
+dropped-pulse gating adds four clock gates in clk_core whose enables come from
+flops of the same clock, which the tools time as gating checks, and no new
+exception. lp-signoff-1 passed sdc (33 of 33), constrained (26 of 26),
+exceptions (3 of 3) and crossings (12 of 12) on the routed layout, and CI runs
+early sign-off on the synthesized netlist.

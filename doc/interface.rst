@@ -222,3 +222,11 @@ to release 1.1: the port list, the pin shapes and pin order (which are those of
 release 1.0), the register map and the interrupt. The top can therefore take
 ``pna_150`` into the slot of release 1.0 or 1.1 with no change other than the
 faster clk_wb and the tighter sample budget.
+
+Power-recovered level of release 1.3
+------------------------------------
+
+``pna_lp`` has the ports, pin shapes, pin order, register map, interrupt and
+budgets of release 1.1 at the clocks of release 1.0. The function at the ports
+is that of 1.1 cycle for cycle, so the top can take it into the slot of 1.0 or
+1.1 with no change. It draws 42.8 mW on the workload run against 80.9 mW.
