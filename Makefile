@@ -327,23 +327,44 @@ check-sram-controls: $(BUILD)/synth.v
 # the sign-off command over every check.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT ?= build/signoff/pna
-.PHONY: signoff signoff-pna
+.PHONY: signoff signoff-pna signoff-pna-checks
 # The top's TopMetal2 straps feed the static drop where they cross ours (integration notes, Power).
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
-# and the power-recovered level of release 1.3 on the outline of the routed 1.0 database.
-signoff: signoff-pna
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory signoff-grade
-	$(MAKE) --no-print-directory signoff-lp
-signoff-pna: gds views check-views clock-figures hold-report picture-route check-sram-controls
+# and the power-recovered level of release 1.3 on the outline of the routed 1.0 database: each level's layout
+# and the project's own checks on it, one level after the other, as the later levels read the 1.0 build. Then
+# the sign-off commands of the four levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
+# copy side by side, each at SIGNOFF_LANE_THREADS, as they read the builds and write only their own folders.
+SIGNOFF_LANES ?= 5
+SIGNOFF_LANE_THREADS ?= 3
+SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-lp-bench
+.PHONY: signoff-checks signoff-runs signoff-lp-bench $(SIGNOFF_RUNS)
+signoff:
+	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory signoff-runs
+signoff-checks:
+	$(MAKE) --no-print-directory signoff-pna-checks
+	$(MAKE) --no-print-directory signoff-eco1-checks
+	$(MAKE) --no-print-directory signoff-grade-checks
+	$(MAKE) --no-print-directory signoff-lp-checks
+signoff-runs:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_LANES) \
+	    SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) SIM_THREADS=$(SIGNOFF_LANE_THREADS) $(SIGNOFF_RUNS); status=$$?; \
+	  echo "sign-off runs side by side: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+signoff-lp-bench:
+	$(MAKE) --no-print-directory lp-sim-bench lp-sim-bench-base
+signoff-pna: signoff-pna-checks
+	$(MAKE) --no-print-directory signoff-pna-run
+signoff-pna-run:
+	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+signoff-pna-checks: gds views check-views clock-figures hold-report picture-route check-sram-controls
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml
 	diff -q $(BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "signoff/pna_power.toml is stale: copy $(BUILD)/pna_power.toml over it"; exit 1; }
-	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # VIEW CHECK
 # The hand-off views against the routed layout and flat timing, then bad copies of the views. A copy must add
@@ -536,8 +557,12 @@ $(ECO_BUILD)/eco1.png: $(ECO_BUILD)/final.def scripts/picture_eco
 # configuration. The kit's extra DRC rules run here, as the configuration leaves them on.
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
 ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-.PHONY: signoff-eco1
-signoff-eco1: eco1
+.PHONY: signoff-eco1 signoff-eco1-checks
+signoff-eco1: signoff-eco1-checks
+	$(MAKE) --no-print-directory signoff-eco1-run
+signoff-eco1-run:
+	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
+signoff-eco1-checks: eco1
 	$(ECO_MAKE) check-views clock-figures hold-report
 	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(ECO_BUILD)/final.v \
 	  SIM_SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt SIM_DIR=$(ECO_BUILD)/netlist_sim
@@ -546,7 +571,6 @@ signoff-eco1: eco1
 	  --output $(ECO_BUILD)/pna_power.toml
 	diff -q $(ECO_BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "the ECO's supply sources differ from signoff/pna_power.toml"; exit 1; }
-	signoff run signoff/$(ECO).toml -j $(SIGNOFF_THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS)
 
 include eco/bench.mk
 
@@ -584,8 +608,12 @@ grade-flow: grade-source
 # period and phase limit, the reset runs at both periods, then the sign-off command on its configuration.
 GRADE_SIGNOFF_OUT ?= build/signoff/$(GRADE)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-.PHONY: signoff-grade
-signoff-grade: grade-outline
+.PHONY: signoff-grade signoff-grade-checks
+signoff-grade: signoff-grade-checks
+	$(MAKE) --no-print-directory signoff-grade-run
+signoff-grade-run:
+	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS)
+signoff-grade-checks: grade-outline
 	$(MAKE) --no-print-directory grade-flow GRADE_TARGET="gds views check-views clock-figures hold-report picture-route"
 	$(MAKE) --no-print-directory grade-sim-netlist grade-sim-reset-seeds
 	scripts/check_sram_controls $(GRADE_BUILD)/synth.v
@@ -593,7 +621,6 @@ signoff-grade: grade-outline
 	  --output $(GRADE_BUILD)/pna_power.toml
 	diff -q $(GRADE_BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "the speed grade's supply sources differ from signoff/pna_power.toml"; exit 1; }
-	signoff run signoff/$(GRADE).toml -j $(SIGNOFF_THREADS) --out $(GRADE_SIGNOFF_OUT) $(GRADE_SIGNOFF_ARGS)
 include speed/bench.mk
 
 # RELEASE 1.3 POWER RECOVERY
@@ -627,8 +654,12 @@ lp-flow: lp-source
 # its configuration.
 LP_SIGNOFF_OUT ?= build/signoff/$(LP)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-.PHONY: signoff-lp
-signoff-lp: grade-outline
+.PHONY: signoff-lp signoff-lp-checks
+signoff-lp: signoff-lp-checks
+	$(MAKE) --no-print-directory signoff-lp-run
+signoff-lp-run:
+	signoff run signoff/$(LP).toml -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
+signoff-lp-checks: grade-outline
 	$(MAKE) --no-print-directory lp-flow LP_TARGET="gds views check-views clock-figures hold-report picture-route"
 	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(LP_BUILD)/final.v \
 	  SIM_SCAN_CHAINS=$(LP_BUILD)/reports/scan_chains.txt SIM_DIR=$(LP_BUILD)/netlist_sim
@@ -638,7 +669,6 @@ signoff-lp: grade-outline
 	  --output $(LP_BUILD)/pna_power.toml
 	diff -q $(LP_BUILD)/pna_power.toml signoff/pna_power.toml || \
 	  { echo "the supply sources of pna_lp differ from signoff/pna_power.toml"; exit 1; }
-	signoff run signoff/$(LP).toml -j $(SIGNOFF_THREADS) --out $(LP_SIGNOFF_OUT) $(LP_SIGNOFF_ARGS)
 
 # RELEASE 1.3 TESTBENCH
 LP_RESET_RUNS ?= table_reset resets clock_stop
@@ -682,13 +712,9 @@ lp-sim-cases-run:
 # lasts two cycles and every start opens the gate. The unit testbench looks at them inside the front end.
 LP_FRONT_DIR = $(LP_BUILD)/front_reset
 lp_front_sim = $(call unit_sim,front_reset_tb,$(1) tests/power/front_reset_tb.sv)
-.PHONY: lp-sim-front
+.PHONY: lp-sim-front lp-front-unit
 lp-sim-front: lp-source
-	@mkdir -p $(LP_FRONT_DIR)
-	@status=0; $(call lp_front_sim,$(LP_RTL_FILES)) > $(LP_FRONT_DIR)/unchanged.log 2>&1 || status=$$?; \
-	  grep -E '^(PASS|FAIL)' $(LP_FRONT_DIR)/unchanged.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^PASS front_reset' $(LP_FRONT_DIR)/unchanged.log; then \
-	    echo "FAIL unchanged front_reset (exit $$status)"; exit 1; fi
+	$(MAKE) --no-print-directory lp-front-unit
 	LP_RTL_DIR=$(LP_SRC)/rtl tests/cases/power_close_survives_reset.py $(LP_FRONT_DIR)/power_close_survives_reset
 	@status=0; $(call lp_front_sim,$(LP_FRONT_DIR)/power_close_survives_reset/pna_front.v \
 	  $(filter-out %/pna_front.v,$(LP_RTL_FILES))) > $(LP_FRONT_DIR)/power_close_survives_reset.log 2>&1 || status=$$?; \
@@ -699,3 +725,27 @@ lp-sim-front: lp-source
 	      || { echo "FAIL power_close_survives_reset: no line matches '$$expected'"; exit 1; }; \
 	  done < tests/cases/power_close_survives_reset.expected; \
 	  echo "PASS power_close_survives_reset: front_reset fails as expected"
+
+# The unit testbench on the power-recovered copy as it stands, with no dependence on its patches: the command
+# of a sign-off fault, and the unchanged run of lp-sim-front.
+lp-front-unit:
+	@mkdir -p $(LP_FRONT_DIR)
+	@status=0; $(call lp_front_sim,$(LP_RTL_FILES)) > $(LP_FRONT_DIR)/unchanged.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(LP_FRONT_DIR)/unchanged.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS front_reset' $(LP_FRONT_DIR)/unchanged.log; then \
+	    echo "FAIL front_reset on $(LP_SRC) (exit $$status)"; exit 1; fi
+
+# SIGN-OFF FAULTS OF RELEASE 1.3
+# The build of each [[fault]] of the pna_lp configuration: it writes one gating hazard of tests/cases into the
+# power-recovered copy in place. The fault's command then runs the copy as it stands, the gated-stretch runs in
+# Verilator (lp-gate-verilator) or the front end's unit testbench (lp-front-unit), and must fail.
+LP_FAULT ?=
+LP_FAULT_DIR = $(LP_BUILD)/faults/$(LP_FAULT)
+.PHONY: lp-fault-build
+lp-fault-build:
+	@case "$(LP_FAULT)" in power_*) test -x tests/cases/$(LP_FAULT).py ;; *) false ;; esac \
+	  || { echo "FAIL LP_FAULT='$(LP_FAULT)' is not a power case of tests/cases"; exit 1; }
+	@test -f $(LP_SRC)/design.json || { echo "FAIL $(LP_SRC) is not built"; exit 1; }
+	rm -rf $(LP_FAULT_DIR)
+	LP_RTL_DIR=$(LP_SRC)/rtl tests/cases/$(LP_FAULT).py $(LP_FAULT_DIR)
+	cp $(LP_FAULT_DIR)/*.v $(LP_SRC)/rtl/

@@ -122,3 +122,32 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 [frozen]
 start = "build/pna/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# GATING FAULTS
+# The bench check and the gate simulation run the description's twelve runs of release 1.1, and a release
+# counts coverage and mutants from them alone, but no run of 1.1 reaches the edge of a gated stretch. So each
+# hazard of the dropped-pulse gating is written into the power-recovered copy, and the runs of the gated
+# stretches in Verilator, or the front end's unit testbench for the close stage under rst_n, must then fail.
+[[fault]]
+name = "close_without_count"
+build = "make lp-fault-build LP_FAULT=power_close_without_count"
+command = "make lp-gate-verilator SIM_THREADS=4"
+says = "no end of the run"
+
+[[fault]]
+name = "open_late"
+build = "make lp-fault-build LP_FAULT=power_open_late"
+command = "make lp-gate-verilator SIM_THREADS=4"
+says = "spectrum values differ from the model"
+
+[[fault]]
+name = "marks_gated"
+build = "make lp-fault-build LP_FAULT=power_marks_gated"
+command = "make lp-gate-verilator SIM_THREADS=4"
+says = "PULSES_DROPPED reads"
+
+[[fault]]
+name = "close_survives_reset"
+build = "make lp-fault-build LP_FAULT=power_close_survives_reset"
+command = "make lp-front-unit SIM_THREADS=4"
+says = "FAIL front_reset: under rst_n: closed 1"
