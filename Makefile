@@ -58,7 +58,7 @@ $(STAMPS)/power_grid: $(BUILD)/2_2_scan_swap.odb FORCE
 $(STAMPS)/global_place: $(BUILD)/2_3_power_grid.odb FORCE
 	$(call stamp,$< flow/global_place.tcl $(PNR_COMMON),GLOBAL_PLACEMENT)
 $(STAMPS)/scan_stitch: $(BUILD)/3_1_global_place.odb FORCE
-	$(call stamp,$< flow/scan_stitch.tcl $(PNR_COMMON),SCAN PINS)
+	$(call stamp,$< flow/scan_stitch.tcl flow/spare_cells.tcl $(PNR_COMMON),SCAN PINS)
 $(STAMPS)/detail_place: $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$< flow/detail_place.tcl $(PNR_COMMON),DETAILED_PLACEMENT)
 $(STAMPS)/timing: $(BUILD)/place.odb FORCE
@@ -72,7 +72,8 @@ $(STAMPS)/equivalence: $(BUILD)/3_2_scan_stitch.odb FORCE
 $(STAMPS)/floorplan_check: $(BUILD)/3_2_scan_stitch.odb FORCE
 	$(call stamp,$(BUILD)/3_2_scan_stitch.def $(BUILD)/2_2_scan_swap.def scripts/check_floorplan \
 	  flow/settings.tcl tests/cases/floorplan_bad.tcl tests/cases/floorplan_bad.expected $(FLOW_SETTINGS) \
-	  $(if $(OUTLINE_DEF),$(OUTLINE_DEF) tests/cases/outline_moved.py tests/cases/outline_moved.expected))
+	  $(if $(OUTLINE_DEF),$(OUTLINE_DEF) tests/cases/outline_moved.py tests/cases/outline_moved.expected) \
+	  $(if $(FLOORPLAN_LIMITS),$(FLOORPLAN_LIMITS) tests/cases/compact_pins_swapped.py tests/cases/compact_pins_swapped.expected))
 
 $(STAMPS)/scan_clock: $(BUILD)/place.odb FORCE
 	$(call stamp,$< flow/scan_clock.tcl $(PNR_COMMON),CLOCK_TREE DETAILED_PLACEMENT)
@@ -290,13 +291,22 @@ FLOORPLAN_BAD_OUTLINE = tests/cases/outline_moved.py $(OUTLINE_DEF) $(BUILD)/ci/
   { $(FLOORPLAN_CHECK) --outline-def $(BUILD)/ci/outline_moved.def > $(BUILD)/reports/check_floorplan_bad.txt; \
   test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | cut -d' ' -f1-3 | sort -u \
   | diff - tests/cases/outline_moved.expected; }
+# A new outline is held to the die goals of its locked limits and keeps the pin edges and order of OUTLINE_DEF.
+# Its case grows the die and swaps two west pins.
+FLOORPLAN_LIMITS ?=
+FLOORPLAN_ARGS = $(if $(FLOORPLAN_LIMITS),--pin-source $(OUTLINE_DEF) --limits $(FLOORPLAN_LIMITS),\
+  $(if $(OUTLINE_DEF),--outline-def $(OUTLINE_DEF)))
+FLOORPLAN_BAD_COMPACT = tests/cases/compact_pins_swapped.py $(BUILD)/3_2_scan_stitch.def $(BUILD)/ci/compact_pins_swapped.def && \
+  { $(FLOORPLAN_CHECK) $(FLOORPLAN_ARGS) --def $(BUILD)/ci/compact_pins_swapped.def > $(BUILD)/reports/check_floorplan_bad.txt; \
+  test $$? -eq 1 && grep '^FAIL' $(BUILD)/reports/check_floorplan_bad.txt | cut -d' ' -f1-3 | sort -u \
+  | diff - tests/cases/compact_pins_swapped.expected; }
 $(BUILD)/ci/floorplan.ok: $(STAMPS)/floorplan_check
 	@mkdir -p $(dir $@)
-	$(FLOORPLAN_CHECK) $(if $(OUTLINE_DEF),--outline-def $(OUTLINE_DEF)) > $(BUILD)/reports/check_floorplan.txt \
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_ARGS) > $(BUILD)/reports/check_floorplan.txt \
 	  || { grep -v '^PASS' $(BUILD)/reports/check_floorplan.txt; exit 1; }
 	grep '^NOTE' $(BUILD)/reports/check_floorplan.txt || true
 	tail -1 $(BUILD)/reports/check_floorplan.txt
-	$(if $(OUTLINE_DEF),$(FLOORPLAN_BAD_OUTLINE),$(FLOORPLAN_BAD_SETTINGS))
+	$(if $(FLOORPLAN_LIMITS),$(FLOORPLAN_BAD_COMPACT),$(if $(OUTLINE_DEF),$(FLOORPLAN_BAD_OUTLINE),$(FLOORPLAN_BAD_SETTINGS)))
 	touch $@
 
 clean-flow:
@@ -332,13 +342,15 @@ SIGNOFF_OUT ?= build/signoff/pna
 IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
-# and the power-recovered level of release 1.3 on the outline of the routed 1.0 database: each level's layout
+# and the power-recovered level of release 1.3 on the outline of the routed 1.0 database, and the compact
+# derivative of release 1.4 with the pin order of that database: each level's layout
 # and the project's own checks on it, one level after the other, as the later levels read the 1.0 build. Then
-# the sign-off commands of the four levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
-# copy side by side, each at SIGNOFF_LANE_THREADS, as they read the builds and write only their own folders.
-SIGNOFF_LANES ?= 5
+# the sign-off commands of the five levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
+# copy, SIGNOFF_LANES at a time and each at SIGNOFF_LANE_THREADS, as they read the builds and write only their
+# own folders.
+SIGNOFF_LANES ?= 4
 SIGNOFF_LANE_THREADS ?= 3
-SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-lp-bench
+SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-compact-run signoff-lp-bench
 .PHONY: signoff-checks signoff-runs signoff-lp-bench $(SIGNOFF_RUNS)
 signoff:
 	$(MAKE) --no-print-directory signoff-checks
@@ -348,6 +360,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory signoff-eco1-checks
 	$(MAKE) --no-print-directory signoff-grade-checks
 	$(MAKE) --no-print-directory signoff-lp-checks
+	$(MAKE) --no-print-directory signoff-compact-checks
 signoff-runs:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_LANES) \
@@ -749,3 +762,55 @@ lp-fault-build:
 	rm -rf $(LP_FAULT_DIR)
 	LP_RTL_DIR=$(LP_SRC)/rtl tests/cases/$(LP_FAULT).py $(LP_FAULT_DIR)
 	cp $(LP_FAULT_DIR)/*.v $(LP_SRC)/rtl/
+
+# RELEASE 1.4 COMPACT DERIVATIVE
+# pna_compact: the function of release 1.3 laid out afresh on a die 15% smaller than release 1.0's, with the
+# pins on the edges and in the order of the routed 1.0 database. Its sources are the power-recovered copy.
+COMPACT := pna_compact
+COMPACT_BUILD ?= build/$(COMPACT)
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
+  SDC_DIR=constraints FLOW_SETTINGS=flow/settings_compact.tcl OUTLINE_DEF=$(LP_OUTLINE_DEF) FINAL_STAGE=routed_repair \
+  FLOORPLAN_LIMITS=signoff/$(COMPACT).limits.toml
+COMPACT_TARGET ?= place
+.PHONY: compact-flow
+compact-flow: lp-source grade-outline
+	$(COMPACT_MAKE) $(COMPACT_TARGET)
+
+# AREA BREAKDOWN
+# Standard-cell area by unit and kind, and core area by region, of a routed database.
+.PHONY: area-breakdown
+area-breakdown: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/reports
+	scripts/area_breakdown --def $(BUILD)/final.def $(foreach lef,$(STD_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --netlist $(BUILD)/final.v --floorplan $(BUILD)/reports/floorplan.txt --settings flow/settings.tcl \
+	  $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) --tsv $(BUILD)/reports/area_breakdown.tsv \
+	  > $(BUILD)/reports/area_breakdown.txt
+	cat $(BUILD)/reports/area_breakdown.txt
+	scripts/area_breakdown --def tests/cases/area_breakdown_missing_macro.def \
+	  $(foreach lef,$(STD_LEF) $(MACRO_LEFS),--lef $(lef)) --netlist $(BUILD)/final.v \
+	  --floorplan $(BUILD)/reports/floorplan.txt --settings flow/settings.tcl > /dev/null 2> $(BUILD)/reports/area_breakdown_bad.txt; \
+	  test $$? -eq 1 && grep -Eq -f tests/cases/area_breakdown_missing_macro.expected $(BUILD)/reports/area_breakdown_bad.txt
+
+# SIGN-OFF OF RELEASE 1.4
+# The layout with the floorplan, scan and equivalence checks, to GDS and views, the project's own checks on
+# its routed netlist, its own supply sources, then the sign-off command on its configuration. The reset runs
+# from random starts are those of the power-recovered copy, which it shares.
+COMPACT_SIGNOFF_OUT ?= build/signoff/$(COMPACT)
+COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-compact signoff-compact-checks signoff-compact-run
+signoff-compact: signoff-compact-checks
+	$(MAKE) --no-print-directory signoff-compact-run
+signoff-compact-run:
+	signoff run signoff/$(COMPACT).toml -j $(SIGNOFF_THREADS) --out $(COMPACT_SIGNOFF_OUT) $(COMPACT_SIGNOFF_ARGS)
+signoff-compact-checks: lp-source grade-outline
+	$(MAKE) --no-print-directory compact-flow \
+	  COMPACT_TARGET="ci-flow gds views check-views clock-figures hold-report picture-route area-breakdown"
+	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(COMPACT_BUILD)/final.v \
+	  SIM_SCAN_CHAINS=$(COMPACT_BUILD)/reports/scan_chains.txt SIM_DIR=$(COMPACT_BUILD)/netlist_sim
+	$(MAKE) --no-print-directory sim-reset-seeds $(LP_SIM) RTL_FILES="$(LP_RTL_FILES)" \
+	  RESET_DIR=$(COMPACT_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
+	scripts/check_sram_controls $(COMPACT_BUILD)/synth.v
+	scripts/ir_sources --def $(COMPACT_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(COMPACT_BUILD)/pna_power.toml
+	diff -q $(COMPACT_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
+	  { echo "signoff/pna_compact_power.toml is stale: copy $(COMPACT_BUILD)/pna_power.toml over it"; exit 1; }

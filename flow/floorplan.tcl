@@ -114,15 +114,9 @@ set row_height [um [$core_site getHeight]]
 set record_row [expr {[macro_width REC0] + [macro_width REC1] + [macro_width REC2] + [macro_width REC3] \
   + $throat_width + $corridor_width}]
 
-if {[info exists outline_def]} {
-  set outline [read_outline $outline_def]
+# The rows of a routed DEF are cut around its macros, so its core is their envelope.
+proc outline_core {outline} {
   set unit [dict get $outline unit]
-  if {$unit != [[block] getDbUnitsPerMicron]} {
-    error "$outline_def has $unit units per micron"
-  }
-  set die_box [lmap value [dict get $outline die] {expr {$value / double($unit)}}]
-
-  # The rows of the routed DEF are cut around its macros, so the core is their envelope.
   set row_x0 {}
   set row_y0 {}
   set row_x1 {}
@@ -132,22 +126,41 @@ if {[info exists outline_def]} {
     lappend row_x0 $x
     lappend row_y0 $y
     lappend row_x1 [expr {$x + $count * $step}]
-    lappend row_y1 [expr {$y + [$core_site getHeight]}]
+    lappend row_y1 [expr {$y + [$::core_site getHeight]}]
   }
-  set core_x0 [expr {[tcl::mathfunc::min {*}$row_x0] / double($unit)}]
-  set core_y0 [expr {[tcl::mathfunc::min {*}$row_y0] / double($unit)}]
-  set core_x1 [expr {[tcl::mathfunc::max {*}$row_x1] / double($unit)}]
-  set core_y1 [expr {[tcl::mathfunc::max {*}$row_y1] / double($unit)}]
+  return [list [expr {[tcl::mathfunc::min {*}$row_x0] / double($unit)}] [expr {[tcl::mathfunc::min {*}$row_y0] / double($unit)}] \
+    [expr {[tcl::mathfunc::max {*}$row_x1] / double($unit)}] [expr {[tcl::mathfunc::max {*}$row_y1] / double($unit)}]]
+}
+
+if {[info exists outline_def]} {
+  set outline [read_outline $outline_def]
+  set unit [dict get $outline unit]
+  if {$unit != [[block] getDbUnitsPerMicron]} {
+    error "$outline_def has $unit units per micron"
+  }
+  set die_box [lmap value [dict get $outline die] {expr {$value / double($unit)}}]
+  lassign [outline_core $outline] core_x0 core_y0 core_x1 core_y1
   initialize_floorplan -site $site -die_area $die_box -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 } else {
   # CORE SIZE
-  set core_area [expr {($std_area + $macro_area) / $target_utilization}]
-  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-  if {$core_width < $record_row + $row_spare_min} {
-    set core_width [expr {$record_row + $row_spare_min}]
+  if {[info exists die_area_max]} {
+    # The widest die of the aspect under the area goal, on whole sites and rows, so the core follows the die.
+    set die_width [expr {sqrt($die_area_max * $die_aspect)}]
+    set site_count [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
+    set die_width [expr {$site_count * $site_width + 2 * $core_margin}]
+    set row_count [expr {int(floor(($die_area_max / $die_width - 2 * $core_margin) / $row_height))}]
+    if {$site_count * $site_width < $record_row + $row_spare_min} {
+      error "a die of [format %.0f $die_area_max] um2 at $die_aspect : 1 leaves a core narrower than the record row"
+    }
+  } else {
+    set core_area [expr {($std_area + $macro_area) / $target_utilization}]
+    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+    if {$core_width < $record_row + $row_spare_min} {
+      set core_width [expr {$record_row + $row_spare_min}]
+    }
+    set site_count [expr {int(ceil($core_width / $site_width))}]
+    set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
   }
-  set site_count [expr {int(ceil($core_width / $site_width))}]
-  set row_count [expr {int(ceil($core_area / ($site_count * $site_width) / $row_height))}]
   # The die starts at the origin, so that the abstract and the GDS cell have the die's size. The rows start on
   # the site grid counted from there, so the west margin is rounded up to a whole site and the east margin is
   # the smaller by the difference.
@@ -219,11 +232,16 @@ put_macro TW $throat_x1 $core_y0 MX
 # HALOS
 # The rows are cut around every macro, so the halo holds no cell, buffers included. Global placement does
 # not read cut rows, so each halo is also a hard blockage, or its cells land there and move far in legalization.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Every macro has its pins on a north or south edge, and the stacked rows face each other across the stack
+# channel, so a smaller halo on the east and west sides keeps the full one where pins and supply pins are.
+if {![info exists macro_side_halo]} {
+  set macro_side_halo $macro_halo
+}
+cut_rows -halo_width_x $macro_side_halo -halo_width_y $macro_halo
 foreach role [array names macro_box] {
   lassign $macro_box($role) x0 y0 x1 y1
-  create_blockage -region [list [expr {max($x0 - $macro_halo, $core_x0)}] [expr {max($y0 - $macro_halo, $core_y0)}] \
-    [expr {min($x1 + $macro_halo, $core_x1)}] [expr {min($y1 + $macro_halo, $core_y1)}]]
+  create_blockage -region [list [expr {max($x0 - $macro_side_halo, $core_x0)}] [expr {max($y0 - $macro_halo, $core_y0)}] \
+    [expr {min($x1 + $macro_side_halo, $core_x1)}] [expr {min($y1 + $macro_halo, $core_y1)}]]
 }
 
 # CHANNEL MOUTHS
@@ -278,30 +296,26 @@ proc port_names {patterns} {
   return $names
 }
 
-set clock_y [expr {($die_y0 + $die_y1) / 2.0}]
-if {[info exists outline_def]} {
-  # Each signal pin takes the layer and box that it has in the kept DEF, fixed.
-  set tech [$db getTech]
-  set kept 0
-  foreach pin [dict get $outline pins] {
-    set bterm [[block] findBTerm [dict get $pin name]]
-    if {$bterm eq "NULL"} {
-      error "pin [dict get $pin name] of $outline_def is no port of $top"
-    }
-    if {[dict get $pin orient] ne "N"} {
-      error "pin [dict get $pin name] of $outline_def has orientation [dict get $pin orient]"
-    }
-    foreach bpin [$bterm getBPins] {
-      odb::dbBPin_destroy $bpin
-    }
-    set bpin [odb::dbBPin_create $bterm]
-    lassign [dict get $pin origin] x y
-    lassign [dict get $pin box] x0 y0 x1 y1
-    odb::dbBox_create $bpin [$tech findLayer [dict get $pin layer]] \
-      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-    $bpin setPlacementStatus FIRM
-    incr kept
+# Each pin of a DEF takes its layer and box at an origin in database units, fixed.
+proc fix_pin {pin x y source} {
+  set bterm [[block] findBTerm [dict get $pin name]]
+  if {$bterm eq "NULL"} {
+    error "pin [dict get $pin name] of $source is no port of $::top"
   }
+  if {[dict get $pin orient] ne "N"} {
+    error "pin [dict get $pin name] of $source has orientation [dict get $pin orient]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  lassign [dict get $pin box] x0 y0 x1 y1
+  odb::dbBox_create $bpin [[$::db getTech] findLayer [dict get $pin layer]] \
+    [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+  $bpin setPlacementStatus FIRM
+}
+
+proc check_pin_count {kept source} {
   set signal_ports 0
   foreach bterm [[block] getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -309,8 +323,73 @@ if {[info exists outline_def]} {
     }
   }
   if {$kept != $signal_ports} {
-    error "$outline_def places $kept pins for $signal_ports signal ports"
+    error "$source places $kept pins for $signal_ports signal ports"
   }
+}
+
+set clock_y [expr {($die_y0 + $die_y1) / 2.0}]
+if {[info exists outline_def]} {
+  # Each signal pin takes the layer and box that it has in the kept DEF, fixed.
+  set kept 0
+  foreach pin [dict get $outline pins] {
+    fix_pin $pin {*}[dict get $pin origin] $outline_def
+    incr kept
+  }
+  check_pin_count $kept $outline_def
+} elseif {[info exists pin_source_def]} {
+  # Every signal pin keeps the edge, layer and box that it has in the source DEF. The south and north pins
+  # keep their pitch and move with the corridor at the east edge. The west and east pins keep their order
+  # and are spaced again over the shorter edge, on the track grid and never closer than before.
+  set source [read_outline $pin_source_def]
+  if {[dict get $source unit] != [[block] getDbUnitsPerMicron]} {
+    error "$pin_source_def has [dict get $source unit] units per micron"
+  }
+  lassign [dict get $source die] source_x0 source_y0 source_x1 source_y1
+  lassign [lmap value [outline_core $source] {dbu $value}] source_core_x0 source_core_y0 source_core_x1 source_core_y1
+  set pitch_x [dbu $track_pitch_x]
+  set pitch_y [dbu $track_pitch_y]
+  set pin_shift [expr {round(double([dbu $core_x1] - $source_core_x1) / $pitch_x) * $pitch_x}]
+  set pin_scale [expr {double([dbu $core_height]) / ($source_core_y1 - $source_core_y0)}]
+  set side_pins {west {} east {}}
+  set kept 0
+  foreach pin [dict get $source pins] {
+    lassign [dict get $pin origin] x y
+    if {$x <= $source_x0 + [dbu 1.0]} {
+      dict lappend side_pins west [list $y $x $pin]
+    } elseif {$x >= $source_x1 - [dbu 1.0]} {
+      dict lappend side_pins east [list $y [expr {[dbu $die_x1] - ($source_x1 - $x)}] $pin]
+    } elseif {$y <= $source_y0 + [dbu 1.0]} {
+      fix_pin $pin [expr {$x + $pin_shift}] $y $pin_source_def
+      incr kept
+    } else {
+      fix_pin $pin [expr {$x + $pin_shift}] [expr {[dbu $die_y1] - ($source_y1 - $y)}] $pin_source_def
+      incr kept
+    }
+  }
+  set pin_gap_min {}
+  foreach side {west east} {
+    set pins [lsort -integer -index 0 [dict get $side_pins $side]]
+    set gap [expr {$pitch_y * 1000}]
+    foreach a [lrange $pins 0 end-1] b [lrange $pins 1 end] {
+      set gap [expr {min($gap, [lindex $b 0] - [lindex $a 0])}]
+    }
+    set previous ""
+    foreach item $pins {
+      lassign $item y x pin
+      set y [expr {round(([dbu $core_y0] + ($y - $source_core_y0) * $pin_scale) / $pitch_y) * $pitch_y}]
+      if {$previous ne "" && $y < $previous + $gap} {
+        set y [expr {$previous + $gap}]
+      }
+      if {$y > [dbu $core_y1]} {
+        error "the $side pins do not fit the edge at a spacing of [um $gap] um"
+      }
+      fix_pin $pin $x $y $pin_source_def
+      set previous $y
+      incr kept
+    }
+    lappend pin_gap_min $side [um $gap]
+  }
+  check_pin_count $kept $pin_source_def
 } else {
   # trace pins in the corridor, trc_out above trc_in bit for bit
   set corridor_x0 $record_east
@@ -337,12 +416,16 @@ set_routing_layers -signal $signal_layers
 # the pclk logic pulls them to the far edge and both source clocks cross the die before the tree starts.
 set region [odb::dbRegion_create [block] clock_root]
 $region setRegionType INCLUSIVE
-set region_box [list $core_x0 [expr {$clock_y - $clock_root_size / 2.0}] \
-  [expr {$core_x0 + $clock_root_size}] [expr {$clock_y + $clock_root_size / 2.0}]]
+if {![info exists clock_root_offset]} {
+  set clock_root_offset 0.0
+}
+set root_y [expr {$clock_y + $clock_root_offset}]
+set region_box [list $core_x0 [expr {$root_y - $clock_root_size / 2.0}] \
+  [expr {$core_x0 + $clock_root_size}] [expr {$root_y + $clock_root_size / 2.0}]]
 foreach role [array names macro_box] {
   lassign $macro_box($role) mx0 my0 mx1 my1
   lassign $region_box rx0 ry0 rx1 ry1
-  if {$rx0 < $mx1 + $macro_halo && $mx0 - $macro_halo < $rx1 && $ry0 < $my1 + $macro_halo && $my0 - $macro_halo < $ry1} {
+  if {$rx0 < $mx1 + $macro_side_halo && $mx0 - $macro_side_halo < $rx1 && $ry0 < $my1 + $macro_halo && $my0 - $macro_halo < $ry1} {
     error "the clock root region meets the halo of $role"
   }
 }
@@ -377,6 +460,16 @@ puts $figures [format "record_row_um %.2f" $record_row]
 puts $figures [format "row_spare_um %.2f" [expr {$core_width - $record_row}]]
 puts $figures [format "throat_um %.2f" [expr {$throat_x1 - $throat_x0}]]
 puts $figures [format "corridor_um %.2f" [expr {$core_x1 - $record_east}]]
+puts $figures [format "die_area_um2 %.1f" [expr {$die_x1 * $die_y1}]]
+puts $figures [format "die_aspect %.4f" [expr {$die_x1 / $die_y1}]]
+puts $figures [format "macro_halo_um %.2f %.2f" $macro_side_halo $macro_halo]
+if {[info exists pin_source_def]} {
+  puts $figures [format "pin_shift_um %.2f" [um $pin_shift]]
+  puts $figures [format "pin_scale %.4f" $pin_scale]
+  foreach {side gap} $pin_gap_min {
+    puts $figures [format "pin_gap_min_um %s %.2f" $side $gap]
+  }
+}
 foreach role [lsort [array names macro_box]] {
   puts $figures "macro $role [$macro($role) getName] [$macro($role) getOrient] [lmap value $macro_box($role) {format %.2f $value}]"
 }

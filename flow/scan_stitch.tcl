@@ -423,6 +423,11 @@ puts $report "flops $total"
 puts $report "lockups $lockups"
 close $report
 
+# SPARE CELLS
+if {[info exists spare_pitch]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # The lockup latches, their ties and the scan output gates join the supplies.
 global_connect
 

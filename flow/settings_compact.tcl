@@ -1,0 +1,44 @@
+# FLOORPLAN
+set die_area_max 2609700.0      ;# 15% under the 3,070,248 um2 of release 1.0
+set die_aspect 1.6
+set pin_source_def $::env(OUTLINE_DEF)
+set macro_side_halo 10.0        ;# east and west sides, which have no signal or facing supply pins
+# The strip beside the record row's east end is the only way between the bands east of the throat, and the
+# trace bits share it, so the corridor takes the width that the record row leaves beyond a 60 um west spare.
+set corridor_width 190.0
+set clock_root_size 100.0
+set clock_root_offset 20.0      ;# clear of the record row's halo below the clock pins
+
+# GLOBAL PLACEMENT
+set place_density 0.70
+
+# SCAN
+set scan_pins_fixed 1
+set spare_pitch 150.0           ;# spare groups for metal-only fixes, grid in x and y
+set spare_group_cells {
+  flop       sg13g2_sdfrbpq_1
+  nand       sg13g2_nand2_1
+  nor        sg13g2_nor2_1
+  and        sg13g2_and2_1
+  or         sg13g2_or2_1
+  xor        sg13g2_xor2_1
+  mux        sg13g2_mux2_1
+  inverter_0 sg13g2_inv_1
+  inverter_1 sg13g2_inv_1
+  buffer     sg13g2_buf_1
+}
+set spare_tie_low_cell sg13g2_tielo
+set spare_tie_high_cell sg13g2_tiehi
+
+# DETAILED PLACEMENT
+set place_setup_margin 0.0      ;# placed paths repaired to zero slack ahead of the tree
+
+# CLOCK TREE
+set mux_side_arrival_max 0.5    ;# clock mux enable flops near clk_wb and clk_nb, not at the clk_core arrival
+
+# TIMING REPAIR
+set power_recover_margin 0.3    ;# cells made smaller only on paths that keep the margin held ahead of routing
+
+# ROUTED REPAIR
+set routed_setup_margin 0.05    ;# flow against sign-off, as measured on the routed databases of 1.0 and 1.1
+set routed_hold_margin 0.05
