@@ -425,12 +425,12 @@ check-views:
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
 # run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1, the speed
-# grade of 1.2 or the power-recovered level of 1.3.
+# grade of 1.2, the power-recovered level of 1.3 or the compact derivative of 1.4.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 RELEASE ?= 1.0
 HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),\
-  $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(BUILD))))
+  $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(if $(filter 1.4,$(RELEASE)),$(COMPACT_BUILD),$(BUILD)))))
 HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
   $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
   $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
@@ -447,10 +447,12 @@ else ifeq ($(RELEASE),1.2)
 else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory grade-outline
 	$(MAKE) --no-print-directory lp-flow LP_TARGET="gds views check-views"
+else ifeq ($(RELEASE),1.4)
+	$(MAKE) --no-print-directory compact-flow COMPACT_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory gds views check-views
 else
-	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2 or 1.3"; exit 1
+	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4"; exit 1
 endif
 handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)

@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the customer's requirements alone, before any
 design work, by working concrete cases through it. A second reading of the plan
 added cases R2-1 to R2-5, the plan of release 1.1 cases ECO-R1 to
-ECO-R6, the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6, and
-the plan of the power recovery of release 1.3 cases LP-R1 to LP-R5. Every fault
-below was shown with a failing case, and the specification carries the fix. The last column names the testbench run
+ECO-R6, the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6, the
+plan of the power recovery of release 1.3 cases LP-R1 to LP-R5 and its sign-off
+case LP-R6, and the plan of the compact derivative of release 1.4 cases CP-R1
+to CP-R6. Every fault below was shown with a failing case, and the
+specification carries the fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
 ======  ========  ==============================================  ==============================================  ==========================
@@ -144,4 +146,35 @@ LP-R5   minor     Marks gated with the data freeze a valid        Only data is g
                   residual after a drop and join the stale tail   the writer.                                     and two samples);
                   to the next pulse.                                                                              gate_resets (aborts); bad
                                                                                                                   input power_marks_gated
+LP-R6   minor     The description of release 1.3 held the twelve  The description keeps the twelve runs of 1.1.   design check; extra bench
+                  runs of 1.1 and the three runs of the gated     The three runs form an extra bench, which the   in coverage and mutants;
+                  stretches, fifteen in all, where the sign-off   locked limits of pna_lp hold, and each gating   faults check of
+                  command takes twelve at most. Found at          hazard is a sign-off fault.                     lp-signoff-2 and release-5
+                  sign-off (lp-trial-1, lp-signoff-1), which
+                  failed the design check.
+CP-R1   serious   The plan's area budget left out most of the 40  The die goal is 15% (2,609,700 um2). The halos  area breakdown in the
+                  um halos round the ten SRAMs, so the logic      are 40 um on the north and south sides and 10   specification; global
+                  area at a die 20% smaller would have been       um on the east and west sides, which have no    route overflow of
+                  filled to about 82% by the routed cells of      signal pins and face no supply pins. The        compact-grt-1 and
+                  pna_lp.                                         breakdown is measured first.                    compact-grt-2;
+                                                                                                                  die_area_um2 goal
+CP-R2   serious   A die limit that bounds area alone passes a     The die goal is 15% below 1.0 or better, and a  die_area_um2 and
+                  die of 1.97 : 1 or one with the long side       die_aspect goal holds 1.5 to 1.7.               die_aspect goals;
+                  north-south.                                                                                    floorplan check
+CP-R3   serious   With the gated-stretch runs in an extra bench,  Each gating hazard is a fault of the            faults check of every
+                  a release counts coverage and mutants from the  configurations of pna_lp and pna_compact,       pna_lp and pna_compact
+                  twelve runs of 1.1 alone, so a copy with the    whose command runs the gated-stretch runs or    sign-off and release run
+                  close without the count check passes a          the unit testbench and must fail.
+                  release.
+CP-R4   minor     The floorplan check held utilization to 52%,    The check holds a new outline to the die goals  floorplan check; bad input
+                  the rule of release 1.0, so a compact           of its locked limits and to the pin edges and   compact_pins_swapped
+                  floorplan would fail it.                        order of the routed 1.0 database, and reports
+                                                                  its utilization.
+CP-R5   minor     A spare flop with tied inputs and no load       Spare flops are named spare_*, left off the     floorplan and scan check;
+                  breaks the rule that every flop is a scan flop  chains and counted as the one exception.        scan shift simulation of
+                  on a chain.                                                                                     pna_compact
+CP-R6   minor     Spreading every edge's pins over the new edge   The trace pins, clk_sys and sys_rst_n keep      frozen pin order check;
+                  lengths would put about 72 of the 138 south     their pitch and move with the corridor. Only    floorplan check; trace
+                  pins in front of WIN and TW, away from the      the west and east groups are spaced again, in   port timing at sign-off
+                  trace corridor.                                 the same order.
 ======  ========  ==============================================  ==============================================  ==========================

@@ -293,3 +293,65 @@ The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die but for
 pin access. The top may route signals on TopMetal2 over the block, beside its
 own supply straps. The block's clock and reset inputs expect the drive of a
 sg13g2_buf_4 and sg13g2_buf_2 at the pin (the constraints' driving cells).
+
+Compact derivative
+------------------
+
+Release 1.4 (level ``pna_compact``) is a smaller block with the port list,
+modes, constraints and views of release 1.3. Its die is 2043.00 x 1273.86 um
+(2,602,496 um2, 1.604 : 1), 15.2% smaller than release 1.0's. The core is
+2020.32 x 1251.18 um, 11.52 um from the west edge, 11.16 um from the east edge
+and 11.34 um from the north and south edges.
+
+Every pin keeps its edge, layer, shape and place in the order of its edge. The
+trace pins, clk_sys and sys_rst_n keep their pitch and lie 164.16 um further
+west than in 1.0, so the corridor stays at the east end. The west and east
+pins are spaced again over the shorter edge.
+
+================  =========  =====  ======  ==================  ============
+Pin               Direction  Edge   Layer   Position (um)       Order
+================  =========  =====  ======  ==================  ============
+apb_paddr[11:0]   input      east   Metal3  2.94 to 213.78      by placement
+apb_penable       input      east   Metal3  4.62
+apb_prdata[31:0]  output     east   Metal3  162.96 to 208.74    by placement
+apb_pready        output     east   Metal3  217.98
+apb_psel          input      east   Metal3  218.82
+apb_pslverr       output     east   Metal3  215.04
+apb_pstrb[3:0]    input      east   Metal3  121.38 to 176.40    bit 0 last
+apb_pwdata[31:0]  input      east   Metal3  134.40 to 183.54    by placement
+apb_pwrite        input      east   Metal3  207.06
+clk_nb            input      west   Metal3  609.84
+clk_sys           input      south  Metal2  1891.68
+clk_wb            input      west   Metal3  610.68
+irq               output     east   Metal3  207.90
+pclk              input      east   Metal3  269.22
+presetn           input      east   Metal3  264.18
+rst_n             input      west   Metal3  254.94
+scan_clk          input      west   Metal3  611.52
+scan_en           input      west   Metal3  9.24
+scan_in[7:0]      input      west   Metal3  244.86 to 1042.44   by placement
+scan_mode         input      west   Metal3  394.80
+scan_out[7:0]     output     west   Metal3  125.16 to 1241.10   bit 0 first
+smp_data[63:0]    input      west   Metal3  734.16 to 1123.50   by placement
+smp_gate          input      west   Metal3  408.24
+smp_valid         input      west   Metal3  400.68
+sys_rst_n         input      south  Metal2  1888.80
+trc_in[135:0]     input      south  Metal2  1899.36 to 2028.96  bit 0 first
+trc_out[135:0]    output     north  Metal2  1899.36 to 2028.96  bit 0 first
+================  =========  =====  ======  ==================  ============
+
+The power pins are 27 TopMetal1 straps for each net, 2.2 um wide at a pitch
+of 75.6 um, VSS from x = 25.12 um and VDD from x = 62.92 um, as in 1.0 and cut
+at the new east edge. The static drop is judged with the same TopMetal2
+straps of the top (150 um for each net, VDD first at 75 um), so the supply
+sources of pna_compact are its own (``signoff/pna_compact_power.toml``, from
+its routed DEF).
+
+The die carries 86 groups of spare cells on a grid of 150 um (8 rows by 13
+columns, 18 points left out under the macro rows), 1,032 cells and
+13,887 um2 in all. Each group holds a scan flop with reset, NAND, NOR, AND, OR,
+XOR, a 2:1 mux, two inverters, a buffer and its two ties, named
+``spare_ROW_COLUMN_KIND``. Their inputs are tied and their outputs unloaded, so
+a fix in the metal layers cuts the ties it needs. The spare flops are on no
+scan chain. The chains hold 837, 837, 837, 837, 836, 836, 836 and 836 flops
+with the lockup latches of 1.3.

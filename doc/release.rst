@@ -338,21 +338,27 @@ The routed layout of pna_lp, drawn by ``make lp-flow
 LP_TARGET=picture-route`` from the database of run lp-signoff-1. The macros
 stand where 1.0 has them.
 
-pna_lp is not signed off. Every check passes but one: the sign-off's design
-check takes at most twelve bench runs, and the description of release 1.3 holds
-the twelve runs of 1.1 and the three runs of the gated stretches. This is a
-limit of the sign-off command, listed in signoff/pending as a tool row, and
-the release run therefore cannot pass.
+pna_lp is signed off by run lp-signoff-2 (``make signoff`` on a clean checkout
+of commit b053b88) and run release-5 (``signoff run signoff/pna_lp.toml
+--release`` on the same database). The three runs of the gated stretches are
+the extra bench of its locked limits, and each gating hazard is a sign-off
+fault. Runs lp-signoff-1 and release-4 of commit ac55df9 had failed only the
+design check's limit of twelve bench runs, with all fifteen runs in the
+description.
 
 Method
 ~~~~~~
 
 * The sources are a copy in build/pna_lp/src: the 1.0 RTL and testbench with
-  ``eco/*.patch``, then ``power/rtl.patch`` (the gating), ``power/tb.patch``
-  (three runs of the gated stretches, no existing run changed) and
-  ``power/design.patch`` (those runs in the copy's description). Their cases
-  are ``tests/cases/power_*``, written with the model by
-  ``power/gen_cases.py``.
+  ``eco/*.patch``, then ``power/rtl.patch`` (the gating) and ``power/tb.patch``
+  (three runs of the gated stretches, no existing run changed). The copy's
+  description holds the twelve runs of 1.1, and the locked limits hold the three
+  runs as an extra bench. Their cases are ``tests/cases/power_*``, written with
+  the model by ``power/gen_cases.py``, and the bench patch, its generator and its
+  cases are locked.
+* Each gating hazard is a fault of ``signoff/pna_lp.toml``: a build that writes
+  it into the copy and a command that runs the gated-stretch runs in Verilator,
+  or the front end's unit testbench, and must fail (runs/power.rst).
 * The constraints are those of release 1.1 (``constraints/``), unchanged. The
   gating adds no exception.
 * The flow is that of release 1.2 with ``flow/settings_lp.tcl``: the kept
@@ -379,6 +385,13 @@ lp-signoff-1    ac55df9  the same make, ``signoff/pna_lp.toml`` (recorded):
                          SIGNOFF OPEN, 29 passed, open: design (run limit)
 release-4       ac55df9  ``signoff run signoff/pna_lp.toml --release``: SIGNOFF
                          FAIL, 30 passed, failed: design (run limit) alone
+signoff-8       b053b88  ``make signoff``, release 1.0: SIGNOFF PASS, 30 passed,
+                         every recorded figure
+eco1-signoff-4  b053b88  the same make, release 1.1: SIGNOFF PASS, 31 passed
+grade-signoff-3 b053b88  the same make, release 1.2: SIGNOFF PASS, 31 passed
+lp-signoff-2    b053b88  the same make, pna_lp with the extra bench and the
+                         faults: SIGNOFF PASS, 32 passed, every recorded figure
+release-5       b053b88  ``signoff run signoff/pna_lp.toml --release``: RELEASE5
 =============== ======== =========================================================
 
 What was checked

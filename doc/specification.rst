@@ -878,6 +878,143 @@ within every target of release 1.1: setup slack 0.438 ns in wideband at the
 slow corner, hold slack 0.062 ns at the fast corner, clk_core skew 0.315 ns and
 insertion 2.526 ns, and a static drop of 0.48%.
 
+Compact derivative of release 1.4
+---------------------------------
+
+Release 1.4 adds the level ``pna_compact``, the function of release 1.3 on a
+die 15% smaller than release 1.0's, for a smaller slot. Its goals are a die of
+2,609,700 um2 or less and a width-to-height ratio of 1.5 to 1.7 with the long
+side east-west. It keeps the port list, clocks, modes and constraints of release
+1.3, and every pin keeps its edge and its place in the order of that edge. Every
+other target of release 1.3 stands, the workload power of 68.8 mW included.
+The RTL is that of release 1.3, unchanged. The die also carries spare cells for
+later fixes in the metal layers alone.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+We measured the routed pna_lp database (run compact-breakdown-1) with
+``scripts/area_breakdown``. Cells without a hierarchical name are charged to the
+unit of the named registers and macros that their outputs reach, so shared
+trees go to the unit with most loads.
+
+===========================  ===========  =======
+Kind of cell                 Area (um2)   Share
+===========================  ===========  =======
+Scan flops                   425,203      44.3%
+Other combinational logic    446,001      46.5%
+Repair buffers, inverters    48,880       5.1%
+Clock tree and clock gates   21,069       2.2%
+Tie cells                    11,678       1.2%
+Hold cells                   5,906        0.6%
+Lockup latches               116          0.0%
+Placed logic                 958,852      100%
+===========================  ===========  =======
+
+=========================  ===========  =======
+Unit                       Area (um2)   Share
+=========================  ===========  =======
+Fit, channel 0 and 1       378,985      39.5%
+Cross-spectrum             136,321      14.2%
+CORDIC, channel 0 and 1    140,035      14.6%
+Transform engine           77,604       8.1%
+Window writer              48,161       5.0%
+Delay line                 40,265       4.2%
+Unwrappers                 35,495       3.7%
+Others (9 units)           101,986      10.6%
+=========================  ===========  =======
+
+===========================  ===========  =======
+Region of the 1.0 core       Area (um2)   Share
+===========================  ===========  =======
+Macros                       661,637      22.1%
+Halos and stack channel      396,115      13.3%
+Trace corridor (135.36 um)   177,270      5.9%
+Throat between halos         2,414        0.1%
+Free band area               1,751,720    58.6%
+Core                         2,989,155    100%
+===========================  ===========  =======
+
+The logic fills the free band area to 50.6% in pna_lp. The halos of 40 um on
+every side take as much as the corridor and the throat together, though no
+macro has a signal pin on its east or west side.
+
+Area and density
+~~~~~~~~~~~~~~~~
+
+The widest die of 1.6 : 1 under the goal, on whole sites and rows, is
+2043.00 x 1273.86 um (2,602,496 um2, 1.604 : 1), with a core of
+2020.32 x 1251.18 um (2.528 mm2). The macros stay 661,637 um2. With today's
+cells and halos of 40 um on every side, the free band area would be about
+1.30 mm2 and the routed logic would fill it to about 73%, over the 68 to 70%
+that we take as routable with five signal layers and Metal5 shared with the
+straps over the macro rows.
+
+* Halos of 10 um on the east and west sides, which have no signal pins and face
+  no supply pins, and 40 um on the north and south sides, where the pins and
+  the facing supply pins of the stacked rows are, give back about 0.08 mm2.
+* Area recovery in the flow (repair buffers at 5.1% of the logic and hold cells
+  at 0.6%) could give back up to about 0.05 mm2 at a cost in timing margin.
+
+With the halos alone the logic fills the free band area to about 63%, so no
+recovery step is needed and none is applied.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is that of release 1.0, with the same two bands and macro
+orientations, on the new core.
+
+* The die is derived from the goal: the width of the aspect target on whole
+  sites, then the most whole rows under the area.
+* The record row is the widest: 1,666.56 um of macros and the 100.32 um throat.
+  The strip beside its east end is the only way between the bands east of the
+  throat, and the trace bits share it, so the corridor takes the width that the
+  row leaves beyond a west spare of at least 50 um. It is 190.56 um, and the
+  spare is 63.76 um.
+* The bands keep the share of 1.0 (band A 55% of the height that the macro rows
+  leave).
+* Halos are 40 um north and south of every macro and 10 um east and west. The
+  stack channel of 40 um between the record row and the DL1 and ACI row stays.
+* The clock root region is 100 um square, 20 um above the die's middle, so that
+  it clears the halo of REC0 below the clock pins.
+
+The utilization is 61.4% at the floorplan and 63.0% after scan stitching.
+
+Pins
+~~~~
+
+Every signal pin keeps the edge, layer and shape that it has in the routed 1.0
+DEF, fixed.
+
+* The trace pins, clk_sys and sys_rst_n keep their pitch and move with the
+  corridor, 164.16 um west (342 Metal2 tracks), so trc_out[i] stays above
+  trc_in[i] and stage 1 and stage 2 stay at their pins.
+* The west and east pins keep their order and are spaced again over the shorter
+  edge: each moves by the ratio of the core heights (0.9144) from the core's
+  south edge, on the Metal3 track grid and at least 0.84 um (two tracks) from
+  the one below, the least spacing of 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed after scan stitching in groups on a grid of 150 um over
+the core, starting half a pitch in from the core edges. A group that meets a
+macro, a halo, a blockage or the clock root region moves to the nearest free
+spot within half a pitch, or is left out. Each group holds a scan flop with
+reset (sg13g2_sdfrbpq_1), two-input NAND, NOR, AND and OR gates, an XOR, a 2:1
+mux, two inverters and a buffer, with a low and a high tie cell.
+
+* Every input is tied: the flop's reset to the high tie, every other input,
+  the flop's clock included, to the low tie. No output has a load.
+* The gates, ties and tie nets are dont-touch. The flops are left free, and
+  their tied clock pins keep them out of every tree.
+* Every instance is named ``spare_ROW_COLUMN_KIND``.
+
+The spare flops are the one exception to the rule that every flop is a scan
+flop on a chain. The floorplan and scan check counts them apart and fails if
+one is on a chain or has a load.
+
 Scan
 ----
 
@@ -886,7 +1023,8 @@ and after global placement the flops are stitched by location into 8 chains,
 ``scan_in[7:0]`` to ``scan_out[7:0]``. A chain stays within one clock tree or
 passes through a lockup latch, and never ends on a synchronizer's first stage.
 SRAM enables are held low under scan_mode. The RTL declares the scan ports and
-ties ``scan_out`` low; the flow rewires them.
+ties ``scan_out`` low; the flow rewires them. The spare flops of pna_compact
+(``spare_*``) are the one exception, left off the chains (section Spare cells).
 
 Floorplan
 ---------

@@ -104,11 +104,51 @@ testbench patch still being written. It read 42.84 mW (clock 7.76, sequential
 
 * design, ``bench/runs: 15 runs (at most 12)``. The sign-off takes twelve
   bench runs at most, and the plan puts three more into the description of
-  release 1.3. This stands in signoff/pending as a tool row, and our own runs of
-  the three stand in for it (``make lp-sim-bench``, ``make lp-sim-cases``).
+  release 1.3. This stood in signoff/pending as a tool row until the runs moved
+  to the extra bench (below).
 * record, as pna_lp had no row in runs/signoff.csv yet.
 
 The 1.0 database was signed off with the kit's extra DRC rules for the first
 time in run signoff-drc-extra-1 (``--only drc`` on the 1.0 GDS that make
 rebuilds, 68da8fd with the rules turned on). All three DRC items passed in
 1,491 s, so release 1.0 has no finding under those rules.
+
+Extra bench and faults
+----------------------
+
+The sign-off command's own help gives twelve runs as a bench's limit and an
+extra bench for further runs of the same top, so the limit was no fault of the
+command, and the tool row left signoff/pending. The locked limits of pna_lp
+now hold the three runs as an extra bench (``$lp/src/tb/pna_tb.sv``, top
+pna_tb), ``power/design.patch`` is gone and the description holds the twelve
+runs of 1.1. Each gating hazard is a fault of ``signoff/pna_lp.toml``: its build
+(``make lp-fault-build LP_FAULT=CASE``) writes the case of tests/cases into the
+copy, and its command runs the copy as it stands and must fail with the words
+named. Run lp-faults-1 (``--only faults`` on the working tree of b053b88) passed
+4 of 4 in 366 s, each after the clean copy had passed the same command.
+
+====================  ==========================  =======================================
+Fault                 Command                     Words
+====================  ==========================  =======================================
+close_without_count   ``make lp-gate-verilator``  no end of the run
+open_late             ``make lp-gate-verilator``  spectrum values differ from the model
+marks_gated           ``make lp-gate-verilator``  PULSES_DROPPED reads
+close_survives_reset  ``make lp-front-unit``      FAIL front_reset: under rst_n: closed 1
+====================  ==========================  =======================================
+
+In sign-off run lp-signoff-2, as its report shows:
+
+* the bench check ran the twelve runs of the description and no run of the
+  extra bench (19 items);
+* gate simulation ran the twelve runs alone (24 items);
+* coverage ran both benches, the three extra runs each to BENCH PASS, and read
+  99.1% of lines and 97.1% of branches, the same by the description's bench
+  alone, which is what a release counts;
+* mutants ran both benches and caught 30 of 30 and 17 of 20 in control, the
+  same by the description's bench alone;
+* the faults check ran all four faults, and it runs at a release too.
+
+The three runs also ran in Verilator and the four-state simulator, on the 1.3
+copy and on the 1.1 copy, in ``make signoff`` (``signoff-lp-bench``). CI runs
+them in Verilator on the 1.3 copy (``make lp-sim-gate``) with the bad inputs
+(``make lp-sim-cases``).

@@ -38,3 +38,13 @@ eco1-signoff-3,ac55df9,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,sign
 grade-signoff-2,ac55df9,sign-off (1.2 pna_150 rebuilt),0.493,0.000,0.090,8,0,2989155,signoff.rst
 lp-signoff-1,ac55df9,sign-off (release 1.3 pna_lp; open: design check's run limit; 42.84 mW),0.438,0.000,0.062,1,0,2989155,signoff.rst
 release-4,ac55df9,release (1.3 pna_lp; fails only on the design check's run limit),0.438,0.000,0.062,1,0,2989155,release.rst
+lp-faults-1,b053b88,sign-off faults only (1.3 pna_lp; working tree; 4 of 4),,,,,,2989155,power.rst
+signoff-8,b053b88,sign-off (1.0 rebuilt),0.445,0.000,0.113,2,0,2989155,signoff.rst
+eco1-signoff-4,b053b88,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,signoff.rst
+grade-signoff-3,b053b88,sign-off (1.2 pna_150 rebuilt),0.493,0.000,0.090,8,0,2989155,signoff.rst
+lp-signoff-2,b053b88,sign-off (release 1.3 pna_lp; extra bench and faults; 42.84 mW),0.438,0.000,0.062,1,0,2989155,signoff.rst
+compact-breakdown-1,679625b,area breakdown of the rebuilt pna_lp database,,,,,,2989155,compact.rst
+compact-grt-1,working tree,release 1.4 global route (corridor 135.36 um),0.384,0.000,0.100,52,,2527784,compact.rst
+compact-grt-2,working tree,release 1.4 global route (corridor 190.56 um),0.413,0.000,0.100,0,,2527784,compact.rst
+compact-route-2,working tree,release 1.4 routed repair (no spare cells),0.385,0.000,0.091,0,0,2527784,compact.rst
+compact-route-3,working tree,release 1.4 routed repair with spare cells,0.416,0.000,0.089,0,0,2527784,compact.rst

@@ -415,3 +415,67 @@ flow is 67 ps pessimistic on setup and 6 ps pessimistic on hold against
 sign-off. Static drop 0.48% (5.74 mV), power 42.8 mW (clock 7.76, sequential
 20.51, combinational 5.89, macro 8.69), 63,521 placed cells, 55,462
 synthesized, 54.2% utilization.
+
+Release 1.3 signed off
+----------------------
+
+The description of release 1.3 now holds the twelve runs of 1.1, and the three
+runs of the gated stretches are the extra bench of the locked limits of pna_lp.
+Each gating hazard is a fault of ``signoff/pna_lp.toml``. ``make signoff
+FLOW_THREADS=8 SIM_THREADS=4`` from a clean checkout of commit b053b88 rebuilt
+and signed off all four levels: release 1.0 (signoff-8), the ECO of release 1.1
+(eco1-signoff-4), the speed grade (grade-signoff-3) and pna_lp (lp-signoff-2),
+none recorded. The levels' layouts and own checks took 21 minutes one after
+the other, and the four sign-off commands and the gated-stretch runs then ran
+side by side, at most four at a time with three threads each, in 60 minutes
+(82 minutes in all, against 149 for ac55df9 one level at a time). Memory peaked
+at about 42 of 47 GB with four sign-off commands running, so four is the most
+that this machine takes side by side.
+
+::
+
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_lp: 32 passed; not applicable: rebuilt, levels
+    sign-off runs side by side: 3616 s, exit 0
+
+Every record check passed (18 of 18 for each level), so no figure moved: the
+four sign-off figure lines equal those of signoff-7, eco1-signoff-3,
+grade-signoff-2 and lp-signoff-1, pna_lp at 42.844 mW, 0.43753 ns of setup and
+0.0624 ns of hold. The part of lp-signoff-2 that changed::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 476 s
+    PASS  coverage     3 of 3 items passed, 341 s
+            note: lines: 99.1% by the design's own bench alone, which is what binds at a release
+            note: branches: 97.1% by the design's own bench alone, which is what binds at a release
+    PASS  gatesim      24 of 24 items passed, 3039 s
+    PASS  mutants      2 of 2 items passed, 3270 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 85.0% by the design's own bench alone, which is what binds at a release
+    PASS  faults       4 of 4 items passed, 343 s
+            pass close_without_count: the command exited with 2 and printed 'no end of the run'
+            pass open_late: the command exited with 2 and printed 'spectrum values differ from the model'
+            pass marks_gated: the command exited with 2 and printed 'PULSES_DROPPED reads'
+            pass close_survives_reset: the command exited with 2 and printed 'FAIL front_reset: under rst_n: closed 1'
+
+=========================  ===================  ===================
+Check of pna_lp            lp-signoff-1         lp-signoff-2
+=========================  ===================  ===================
+Design                     open: 15 runs        pass, 12 runs
+Bench (items)              22, all 15 runs      19, the 12 runs
+Gate simulation (items)    30                   24, the 12 runs
+Coverage, lines, branches  99.1%, 97.1%         99.1%, 97.1%
+Mutants, all, control      30 of 30, 17 of 20   30 of 30, 17 of 20
+Faults                     none                 4 of 4
+Verdict                    SIGNOFF OPEN         SIGNOFF PASS
+=========================  ===================  ===================
+
+The project's checks on the four routed netlists passed as before: the view
+check (133 passed, 0 failed each), the clock figures, scan shift, the clock
+switch simulation (3.640 ns shortest phase, 3.330 ns for pna_150), the
+four-state run, the reset rule (87 inputs and enables, 91 for pna_lp) and the
+reset runs from random starts (18 of 18 each, pna_150 at both periods). The
+three gated-stretch runs passed in Verilator and the four-state simulator on
+the 1.3 copy and on the 1.1 copy.
