@@ -355,3 +355,19 @@ XOR, a 2:1 mux, two inverters, a buffer and its two ties, named
 a fix in the metal layers cuts the ties it needs. The spare flops are on no
 scan chain. The chains hold 837, 837, 837, 837, 836, 836, 836 and 836 flops
 with the lockup latches of 1.3.
+
+The trees of pna_compact were built again on the new die. Insertion delay and
+skew from the clock pins, in ns (``make clock-figures``), and the mean clock
+arrival at the port registers that its port budgets count from (sign-off's own
+extraction and timing), with every port group within 0.26 ns of it:
+
+==========  =========  ============  ==========  ============  ==========  =======  =======
+Clock       Mode       Slow insert.  Slow skew   Fast insert.  Fast skew   Arrival  Arrival
+                                                                           slow     fast
+==========  =========  ============  ==========  ============  ==========  =======  =======
+clk_core    wideband   2.222         0.259       0.906         0.112       2.097    0.897
+clk_core    precision  2.220         0.259       0.904         0.112       2.096    0.896
+clk_sys     both       0.945         0.053       0.389         0.020       0.919    0.404
+pclk        both       -             -           -             -           1.010    0.474
+scan_clk    shift      -             -           -             -           1.883    0.811
+==========  =========  ============  ==========  ============  ==========  =======  =======

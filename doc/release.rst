@@ -391,14 +391,16 @@ eco1-signoff-4  b053b88  the same make, release 1.1: SIGNOFF PASS, 31 passed
 grade-signoff-3 b053b88  the same make, release 1.2: SIGNOFF PASS, 31 passed
 lp-signoff-2    b053b88  the same make, pna_lp with the extra bench and the
                          faults: SIGNOFF PASS, 32 passed, every recorded figure
-release-5       b053b88  ``signoff run signoff/pna_lp.toml --release``: RELEASE5
+release-5       b053b88  ``signoff run signoff/pna_lp.toml --release``: SIGNOFF
+                         PASS, 32 passed, the faults included
 =============== ======== =========================================================
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-* Sign-off of ``signoff/pna_lp.toml``: the testbench's 15 runs at 7.272 ns,
-  gate simulation, coverage and mutants; equivalence of the routed netlist
+* Sign-off of ``signoff/pna_lp.toml``: the description's twelve runs at 7.272
+  ns and gate simulation on them, coverage and mutants with the extra bench of
+  three, the four gating faults; equivalence of the routed netlist
   with the synthesized netlist and the RTL; crossings; timing in all three
   modes at the slow and fast corners; the frozen check against the rebuilt 1.0
   DEF (ports, pins, pin order, outline); the die and power goals; electrical,
@@ -411,18 +413,15 @@ What was checked
 * The three runs of the gated stretches in Verilator and the four-state
   simulator, on the 1.3 copy and on a 1.1 copy with the same bench, and the
   gating bad inputs (``make lp-sim-cases``): each hazard fails its run after
-  the unchanged copy has passed it. These stand in for the design check's run
-  limit, and run in CI.
+  the unchanged copy has passed it. The Verilator runs on the 1.3 copy and the
+  bad inputs run in CI, and all of them in ``make signoff``.
 
 Not checked in 1.3
 ~~~~~~~~~~~~~~~~~~
 
-* ``signoff run signoff/pna_lp.toml --release`` cannot pass while the design
-  check's run limit stands.
 * A close that survives rst_n cannot be told apart at the ports, so its bad
-  input runs against a unit testbench that looks at the gate state, not the
-  sign-off bench.
-* The bench patch and design patch of 1.3 are not locked yet.
+  input and its sign-off fault run a unit testbench that looks at the gate
+  state, not a run of the bench.
 * The layout of pna_lp is not in CI, since its floorplan needs the routed 1.0
   DEF, and no top has been timed against its views.
 
@@ -435,3 +434,92 @@ Known limits of 1.3
   so the gated flops are not a view of the last pulse after a drop.
 * Power recovery in repair saved about 0.16 mW in the flow's estimate.
 * The other limits of 1.1 stand.
+
+Release 1.4
+-----------
+
+Release 1.4 is the compact derivative ``pna_compact``: the function of release
+1.3 laid out afresh on a die of 2043.00 x 1273.86 um (2,602,496 um2, 15.2%
+under release 1.0's 3,070,248 um2, 1.604 : 1), with the port list, clocks,
+modes and constraints of 1.3 and every pin on its edge and in its order. The
+die carries 86 groups of spare cells. Releases 1.0 to 1.3 are unchanged, and
+``make signoff`` signs them off first.
+
+.. image:: pna_compact.png
+   :alt: Routed layout of pna_compact
+
+The routed layout of pna_compact, drawn by ``make compact-flow
+COMPACT_TARGET=picture-route`` from the database of run compact-signoff-1. The
+corridor at the east end is 190.56 um wide.
+
+Method
+~~~~~~
+
+* The sources are the copy of release 1.3 (``make lp-source``), unchanged, with
+  its description of twelve runs and the locked extra bench of three.
+* The constraints are those of release 1.3, unchanged. No exception is added.
+* The flow is that of release 1.3 with ``flow/settings_compact.tcl``: the die
+  from the area goal, halos of 40 um north and south and 10 um east and west, a
+  corridor of 190.56 um, the pins from the routed 1.0 DEF in their edges and
+  order, spare cells after scan stitching, and the repair settings of 1.3. The
+  specification (section Compact derivative of release 1.4) derives the sizes,
+  and runs/compact.rst gives the runs that decided them.
+* ``signoff/pna_compact.toml`` is that of pna_lp with its own supply sources
+  (``scripts/ir_sources`` on its routed DEF at the top's strap pitch), the
+  gating faults and the extra DRC rules, and ``[frozen]`` keeps the ports and
+  the pin order of the routed 1.0 DEF.
+
+The views are built and checked as for 1.0, from build/pna_compact, and ``make
+handoff RELEASE=1.4`` collects them with the release in the manifest.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=================  ========  =======================================================
+Run                Commit    Result
+=================  ========  =======================================================
+compact-trial-1    6ebf99d   ``signoff run signoff/pna_compact.toml`` on the main
+                             build: every check passed that it reached (TRIAL)
+signoff-9          5498fb0   ``make signoff``, release 1.0: FINAL10
+eco1-signoff-5     5498fb0   the same make, release 1.1: FINAL11
+grade-signoff-4    5498fb0   the same make, release 1.2: FINAL12
+lp-signoff-3       5498fb0   the same make, release 1.3: FINAL13
+compact-signoff-1  5498fb0   the same make, ``signoff/pna_compact.toml``
+                             (recorded): FINAL14
+release-6          5498fb0   ``signoff run signoff/pna_compact.toml --release``:
+                             RELEASE6
+=================  ========  =======================================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of ``signoff/pna_compact.toml``: the twelve runs of the description
+  at 7.272 ns, gate simulation, coverage and mutants with the extra bench, the
+  four gating faults, equivalence of the routed netlist with the synthesized
+  netlist and the RTL, crossings, timing in all three modes at the slow and fast
+  corners, the frozen ports and pin order against the rebuilt 1.0 DEF, the die
+  area, die aspect and power goals, electrical, layout, drop, DRC with the extra
+  rules and LVS.
+* The project's own checks on the routed netlist and views: the floorplan and
+  scan check with its bad input, equivalence of the stitched netlist with the
+  RTL, scan shift through all eight chains, the four-state run, the clock switch
+  simulation, the clock figures, the reset rule, the view check and the reset
+  runs from random starts.
+
+Not checked in 1.4
+~~~~~~~~~~~~~~~~~~
+
+* The spare cells have not been used in a fix, so no metal-only change has been
+  tried on this die.
+* No area recovery step was tried, because the die goal was met without one.
+* The layout of pna_compact is not in CI, since its pins come from the routed
+  1.0 DEF, and no top has been timed against its views.
+
+Known limits of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* Placed timing after legalization is about -1 ns, as in pna_lp, and the repair
+  after the clock tree closes it. Band A holds the fit units only in part.
+* The tightest routing area is the corridor beside ACI (108% of what detailed
+  routing can fill at global route, with no overflow).
+* The other limits of 1.3 stand.

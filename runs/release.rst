@@ -129,3 +129,40 @@ lp-signoff-1 had just written. The summary::
 ``make handoff RELEASE=1.3 HANDOFF_RUN=lp-signoff-1`` on the clean checkout
 ran the view check again (133 passed, 0 failed) and wrote the 15 files with a
 manifest that names release 1.3 and commit ac55df9.
+
+Release 1.3 signed off (release-5)
+----------------------------------
+
+Run release-5 is ``signoff run signoff/pna_lp.toml --release`` on the database
+of lp-signoff-2 (commit b053b88), in the same checkout after ``make signoff``.
+The description holds twelve runs, so the design check passes, and the gating
+faults run at the release too. It ended in SIGNOFF PASS::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        19 of 19 items passed, 163 s
+    PASS  coverage     3 of 3 items passed, 780 s
+    PASS  mutants      2 of 2 items passed, 1316 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 356 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pna_lp: 32 passed; not applicable: rebuilt, levels
+
+A release counts coverage and mutants from the description's bench alone:
+
+=====================  ===========================  ==========================
+Figure                 lp-signoff-2 (both benches)  release-5 (own bench)
+=====================  ===========================  ==========================
+Lines                  99.1%                        99.1% (1,285 of 1,297)
+Branches               97.1%                        97.1% (636 of 655)
+Mutants, all           30 of 30                     30 of 30 (bar 85%)
+Mutants, control       17 of 20                     17 of 20 (bar 70%)
+=====================  ===========================  ==========================
+
+No release bar is missed by the main bench alone. The three control survivors
+are the same in both runs: 94 (``part_phase == 2'd3`` inverted in the
+cross-spectrum lane), 96 (``u_apb.timeout_count`` never reset) and 100
+(``u_spectrum.u_fft.host_access`` never reset), which tb/README.rst explains.
+
+``make handoff RELEASE=1.3 HANDOFF_RUN=lp-signoff-2`` on the clean checkout
+ran the view check again (133 passed, 0 failed) and wrote the 15 files with a
+manifest that names release 1.3, commit b053b8875a0c and run lp-signoff-2.

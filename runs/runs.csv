@@ -48,3 +48,4 @@ compact-grt-1,working tree,release 1.4 global route (corridor 135.36 um),0.384,0
 compact-grt-2,working tree,release 1.4 global route (corridor 190.56 um),0.413,0.000,0.100,0,,2527784,compact.rst
 compact-route-2,working tree,release 1.4 routed repair (no spare cells),0.385,0.000,0.091,0,0,2527784,compact.rst
 compact-route-3,working tree,release 1.4 routed repair with spare cells,0.416,0.000,0.089,0,0,2527784,compact.rst
+release-5,b053b88,release (1.3 pna_lp),0.438,0.000,0.062,1,0,2989155,release.rst
