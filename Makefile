@@ -347,8 +347,9 @@ IR_STRAP_OFFSET ?= 75
 # and the project's own checks on it, one level after the other, as the later levels read the 1.0 build. Then
 # the sign-off commands of the five levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
 # copy, SIGNOFF_LANES at a time and each at SIGNOFF_LANE_THREADS, as they read the builds and write only their
-# own folders.
-SIGNOFF_LANES ?= 4
+# own folders. Each sign-off command takes up to about 10 GB, and four beside the bench builds ran out of the
+# 47 GB of the machine that signed off release 1.4, so three run at a time.
+SIGNOFF_LANES ?= 3
 SIGNOFF_LANE_THREADS ?= 3
 SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-compact-run signoff-lp-bench
 .PHONY: signoff-checks signoff-runs signoff-lp-bench $(SIGNOFF_RUNS)
