@@ -274,14 +274,15 @@ above it, and joined to ours where they cross. The static drop within the
 block is judged with the supply applied at those crossings on the workload
 run, in wideband at the typical corner. Every release has the same grid:
 
-=======  =========  ==============  ===============  ===============
-Release  Level      Workload power  Static drop      Run
-=======  =========  ==============  ===============  ===============
-1.0      pna        80.9 mW         0.49% (5.91 mV)  signoff-4
-1.1      pna_eco1   80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
-1.2      pna_150    88.0 mW         0.55% (6.59 mV)  grade-signoff-1
-1.3      pna_lp     42.8 mW         0.48% (5.74 mV)  lp-signoff-1
-=======  =========  ==============  ===============  ===============
+=======  ===========  ==============  ===============  =================
+Release  Level        Workload power  Static drop      Run
+=======  ===========  ==============  ===============  =================
+1.0      pna          80.9 mW         0.49% (5.91 mV)  signoff-4
+1.1      pna_eco1     80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
+1.2      pna_150      88.0 mW         0.55% (6.59 mV)  grade-signoff-1
+1.3      pna_lp       42.8 mW         0.48% (5.74 mV)  lp-signoff-1
+1.4      pna_compact  41.9 mW         0.44% (5.31 mV)  compact-signoff-1
+=======  ===========  ==============  ===============  =================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
 own grid and package with any release.

@@ -479,15 +479,17 @@ Sign-off runs
 Run                Commit    Result
 =================  ========  =======================================================
 compact-trial-1    6ebf99d   ``signoff run signoff/pna_compact.toml`` on the main
-                             build: every check passed that it reached (TRIAL)
-signoff-9          5498fb0   ``make signoff``, release 1.0: FINAL10
-eco1-signoff-5     5498fb0   the same make, release 1.1: FINAL11
-grade-signoff-4    5498fb0   the same make, release 1.2: FINAL12
-lp-signoff-3       5498fb0   the same make, release 1.3: FINAL13
+                             build: every check passed but record (no row yet)
+signoff-9          5498fb0   ``make signoff``, release 1.0: SIGNOFF PASS, 30 passed
+eco1-signoff-5     5498fb0   the same make, release 1.1: stopped out of memory,
+                             run again alone: SIGNOFF PASS, 31 passed
+grade-signoff-4    5498fb0   the same make, release 1.2: stopped out of memory,
+                             run again alone: SIGNOFF PASS, 31 passed
+lp-signoff-3       5498fb0   the same make, release 1.3: SIGNOFF PASS, 32 passed
 compact-signoff-1  5498fb0   the same make, ``signoff/pna_compact.toml``
-                             (recorded): FINAL14
+                             (recorded): SIGNOFF PASS, 31 passed
 release-6          5498fb0   ``signoff run signoff/pna_compact.toml --release``:
-                             RELEASE6
+                             SIGNOFF PASS, 32 passed
 =================  ========  =======================================================
 
 What was checked

@@ -1015,6 +1015,33 @@ The spare flops are the one exception to the rule that every flop is a scan
 flop on a chain. The floorplan and scan check counts them apart and fails if
 one is on a chain or has a load.
 
+Figures after
+~~~~~~~~~~~~~
+
+Sign-off of pna_compact (run compact-signoff-1) holds every target of release
+1.3 on the smaller die.
+
+==================================  ===============  ===============
+Figure                              pna_lp           pna_compact
+==================================  ===============  ===============
+Die                                 3,070,248 um2    2,602,496 um2
+Core                                2,989,155 um2    2,527,784 um2
+Placed logic, fill left out         958,852 um2      974,991 um2
+Logic density in the free band      50.6%            63.5%
+Utilization, routed                 54.2%            64.7%
+Workload power                      42.84 mW         41.92 mW
+Setup, wideband slow                0.438 ns         0.467 ns
+Hold, fast                          0.062 ns         0.090 ns
+clk_core skew and insertion, slow   0.315, 2.526 ns  0.259, 2.222 ns
+Static drop                         0.48%            0.44%
+Wire length                         2.80 m           2.79 m
+==================================  ===============  ===============
+
+The placed logic grows by the 13,887 um2 of spare cells and by the repair of
+a denser layout. Shorter clock trees and wires on the smaller die take about
+0.9 mW off the workload power, mostly in the clock group (6.84 mW against
+7.76 mW).
+
 Scan
 ----
 

@@ -135,3 +135,43 @@ and hold cells at 0.6% of the placed logic, and the die goal was met at 63.5%
 logic density in the free band area, under the 68 to 70% that we take as
 routable, with no overflow and met timing. Each recovery step would trade
 timing margin for area that the goal does not need, so none was tried.
+
+Sign-off
+--------
+
+Run compact-trial-1 signed off the main build's database (commit 6ebf99d) and
+passed every check that it reached, the record aside (pna_compact had no row
+yet). Run compact-signoff-1, in the ``make signoff`` of a clean checkout of
+commit 5498fb0, rebuilt the same database (its routed DEF equal to the trial's
+byte for byte) and ended in SIGNOFF PASS, recorded::
+
+    PASS  frozen       2 of 2 items passed, 333 s
+    PASS  power        6 of 6 items passed, 1201 s
+    PASS  slack        69 of 69 items passed, 2414 s
+    PASS  drc          3 of 3 items passed, 2646 s
+    PASS  mutants      2 of 2 items passed, 3007 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 379 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pna_compact: 31 passed; not applicable: rebuilt, levels, record
+
+The goals read a die of 2,602,496 um2 (at most 2,609,700), an aspect of 1.604
+(1.5 to 1.7) and 41.92 mW (at most 68.8 mW). Setup slack is 0.467 ns in
+wideband at the slow corner and hold slack 0.090 ns at the fast corner, the
+static drop 0.44% (5.31 mV). Coverage is 99.1% of lines and 97.1% of branches,
+and mutants 30 of 30 and 17 of 20 in control, as for pna_lp. The project's own
+checks in the same make passed: the floorplan check (0 failed, with its bad
+input), equivalence of the stitched netlist, the view check (133 passed, 0
+failed), the clock figures, scan shift through the 8 chains, the clock switch
+simulation (3.640 ns), the four-state run, the reset rule (91 inputs and
+enables) and the reset runs from random starts.
+
+Run release-6, ``signoff run signoff/pna_compact.toml --release`` on the same
+database in the same checkout, ended in SIGNOFF PASS with 32 checks passed, the
+faults (4 of 4) and the record (19 of 19) among them. By the description's bench
+alone, which a release counts, coverage is 99.1% of lines and 97.1% of branches
+and mutants 30 of 30 and 17 of 20 in control, so no release bar is missed.
+``make handoff RELEASE=1.4 HANDOFF_RUN=compact-signoff-1`` on the clean
+checkout ran the view check again (133 passed, 0 failed) and wrote the 15 files
+with a manifest that names release 1.4, commit 5498fb0e1a51 and run
+compact-signoff-1.

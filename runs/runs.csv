@@ -49,3 +49,10 @@ compact-grt-2,working tree,release 1.4 global route (corridor 190.56 um),0.413,0
 compact-route-2,working tree,release 1.4 routed repair (no spare cells),0.385,0.000,0.091,0,0,2527784,compact.rst
 compact-route-3,working tree,release 1.4 routed repair with spare cells,0.416,0.000,0.089,0,0,2527784,compact.rst
 release-5,b053b88,release (1.3 pna_lp),0.438,0.000,0.062,1,0,2989155,release.rst
+compact-trial-1,6ebf99d,sign-off (release 1.4 pna_compact; main build; no record row yet),0.467,0.000,0.090,0,0,2527784,compact.rst
+signoff-9,5498fb0,sign-off (1.0 rebuilt; five levels),0.445,0.000,0.113,2,0,2989155,signoff.rst
+lp-signoff-3,5498fb0,sign-off (1.3 pna_lp rebuilt),0.438,0.000,0.062,1,0,2989155,signoff.rst
+compact-signoff-1,5498fb0,sign-off (release 1.4 pna_compact; recorded; 41.92 mW),0.467,0.000,0.090,0,0,2527784,compact.rst
+release-6,5498fb0,release (1.4 pna_compact),0.467,0.000,0.090,0,0,2527784,compact.rst
+eco1-signoff-5,5498fb0,sign-off (1.1 rebuilt; run again after running out of memory),0.445,0.000,0.085,2,0,2989155,signoff.rst
+grade-signoff-4,5498fb0,sign-off (1.2 pna_150 rebuilt; run again after running out of memory),0.493,0.000,0.090,8,0,2989155,signoff.rst

@@ -479,3 +479,28 @@ four-state run, the reset rule (87 inputs and enables, 91 for pna_lp) and the
 reset runs from random starts (18 of 18 each, pna_150 at both periods). The
 three gated-stretch runs passed in Verilator and the four-state simulator on
 the 1.3 copy and on the 1.1 copy.
+
+Five levels
+-----------
+
+``make signoff FLOW_THREADS=8 SIM_THREADS=4 COMPACT_SIGNOFF_ARGS=--record``
+from a clean checkout of commit 5498fb0 rebuilt all five levels. Their layouts
+and own checks took 30 minutes one after the other. Then the sign-off commands
+ran four at a time with three threads each, and the machine ran out of memory:
+the kernel stopped the commands of the ECO (eco1-signoff-5) and of the speed
+grade (grade-signoff-4) partway, each at about 6.6 GB, while four commands and
+the bench builds were running. The other three ended in SIGNOFF PASS::
+
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_lp: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pna_compact: 31 passed; not applicable: rebuilt, levels, record
+    sign-off runs side by side: 4517 s, exit 2
+
+Runs signoff-9 (1.0) and lp-signoff-3 (1.3) reproduced every recorded figure.
+Run compact-signoff-1 wrote the figures of pna_compact to runs/signoff.csv. The
+two stopped commands ran again in the same checkout, on the same databases,
+with ``make signoff-eco1-run`` and ``make signoff-grade-run`` (eco1-signoff-5
+and grade-signoff-4), two side by side with the compact release run. Both
+ended in SIGNOFF PASS with 31 checks passed and every recorded figure (record
+18 of 18). ``make signoff`` now runs three sign-off commands at a time, a
+setting that has not yet run end to end.
