@@ -67,8 +67,8 @@ Closed:
   hazards are sign-off faults that run at every sign-off and release.
 * pna_compact meets the die goal at 2,602,496 um2 (15.2% under 1.0) with
   every other target of 1.3, and carries 86 spare cell groups.
-* CI runs in two lanes within 20 minutes on 8 threads (15 minutes for commit
-  5498fb0 with a `make signoff` running beside it).
+* CI passes 35 of 35 steps in two lanes in 954 s (16 minutes) on 8 threads
+  for commit 700569f, on an otherwise idle machine.
 
 Open:
 
@@ -97,19 +97,16 @@ Open:
     bash .ci/run
 
 is the test command that CI runs. Its steps run in two lanes of four threads,
-releases 1.0 and 1.2 in one and 1.1, 1.3 and 1.4 in the other, 904 s in all
-for commit 5498fb0 with a `make signoff` running beside it. In that run the
-model's test failed on a bytecode folder that the other lane's case scripts had
-just written into tests/cases; commit a02d19c keeps the scripts from writing it
-and the test from listing it. Every other step passed.
+releases 1.0 and 1.2 in one and 1.1, 1.3 and 1.4 in the other. For commit
+700569f all 35 steps passed in 954 s on an otherwise idle machine:
 
-| Level | CI steps | Time (commit 5498fb0, lanes of 4 threads) |
+| Level | CI steps | Step time (commit 700569f) |
 |---|---|---|
-| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 786 s |
-| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 578 s |
-| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 138 s |
-| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 325 s |
-| 1.4 | lock and design checks | 1 s |
+| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s |
+| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s |
+| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s |
+| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s |
+| 1.4 | lock and design checks | 2 s |
 
 `make signoff` rebuilds all five levels to GDS and views with the project's
 own checks, one level after the other, then runs the five sign-off commands
