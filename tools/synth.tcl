@@ -29,7 +29,9 @@ foreach sdc $sdc_files {
   read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
 }
 
-synthesize -stages $out_dir/stages
+# A level may ask for other options of the build (SYNTH_OPTIONS, set in tools.mk); the others take the defaults.
+set synth_options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synthesize {*}$synth_options -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/synth_results.txt

@@ -1,5 +1,10 @@
 # SYNTHESIS
 SYNTHESIZE = gatesyn tools/synth.tcl
+# Options of the build. The levels up to release 1.3 take the defaults. The compact level of release 1.4
+# searches longer and pays less area for the clock that the build misses by its own estimate, since the
+# layout repairs the paths that stay long.
+SYNTH_OPTIONS ?=
+COMPACT_SYNTH_OPTIONS = -effort high -goal area
 
 # PLACE AND ROUTE
 PNR = laypnr -threads $(FLOW_THREADS) -no_splash -exit
