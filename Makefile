@@ -23,7 +23,7 @@ MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V
 DONT_USE_SYNTH := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_sdf* sg13g2_dl*
 
 export TOP FLOW_THREADS RTL_FILES SDC_DIR SDC_HELPER_DIR FLOW_SETTINGS OUTLINE_DEF PLATFORM_DIR TECH_LEF STD_LEF \
-  STD_LIB_SLOW STD_LIB_FAST MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST DONT_USE_SYNTH
+  STD_LIB_SLOW STD_LIB_FAST MACRO_LEFS MACRO_LIBS_SLOW MACRO_LIBS_FAST DONT_USE_SYNTH SYNTH_OPTIONS
 export BUILD_DIR = $(BUILD)
 
 include tools/tools.mk
@@ -48,7 +48,7 @@ STAMPS := $(BUILD)/stamps
 PNR_COMMON = flow/load.tcl $(PNR_PROCS) $(SDC_FILES)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS)))
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
 	$(call stamp,$< flow/floorplan.tcl flow/tracks.tcl $(PNR_COMMON) $(OUTLINE_DEF),FLOORPLAN PINS TRACKS SCAN)
 $(STAMPS)/scan_swap: $(BUILD)/2_1_floorplan.odb FORCE
@@ -773,7 +773,7 @@ COMPACT := pna_compact
 COMPACT_BUILD ?= build/$(COMPACT)
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
   SDC_DIR=constraints FLOW_SETTINGS=flow/settings_compact.tcl OUTLINE_DEF=$(LP_OUTLINE_DEF) FINAL_STAGE=routed_repair \
-  FLOORPLAN_LIMITS=signoff/$(COMPACT).limits.toml
+  FLOORPLAN_LIMITS=signoff/$(COMPACT).limits.toml SYNTH_OPTIONS="$(COMPACT_SYNTH_OPTIONS)"
 COMPACT_TARGET ?= place
 .PHONY: compact-flow
 compact-flow: lp-source grade-outline

@@ -19,6 +19,65 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement
 
+# BUFFER CHAINS
+# Only where the settings ask for it. A repair buffer whose input net has no other load than itself, driven
+# by another repair buffer, is the second of a chain: the first can drive its loads. These are removed, and
+# slew, setup and hold are repaired again after, so that the repair puts back only the buffers it needs.
+proc repair_buffer {inst} {
+  if {[$inst isDoNotTouch] || ![string match $::repair_buffer_master [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pattern $::repair_buffer_names {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc placed_area {} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+if {[info exists remove_buffer_chains] && $remove_buffer_chains} {
+  set chain_buffers {}
+  foreach inst [[block] getInsts] {
+    if {![repair_buffer $inst]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [repair_buffer [$iterm getInst]]} {
+        lappend chain_buffers [$inst getName]
+      }
+    }
+  }
+  set area_before [placed_area]
+  set cells_before [llength [[block] getInsts]]
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $max_displacement
+    check_placement
+  }
+  puts [format "buffer chains: %d buffers removed, cells %d to %d, placed area %.1f to %.1f um2" \
+    [llength $chain_buffers] $cells_before [llength [[block] getInsts]] $area_before [placed_area]]
+}
+
 # POWER RECOVERY
 # Only where the settings ask for it. Cells on paths with more setup slack than the margin are made smaller
 # in every mode at once; slew and hold are repaired again after, and the changed cells are counted.
@@ -29,6 +88,7 @@ if {[info exists power_recover_margin]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   report_scenes $report_dir/cts_timing_before_recovery.txt
+  set recovery_area_before [placed_area]
   repair_timing -recover_power 100 -setup_margin $power_recover_margin
   repair_design
   repair_timing -hold -hold_margin $hold_margin
@@ -58,6 +118,7 @@ if {[info exists power_recover_margin]} {
   }
   close $file
   puts "power recovery: $smaller cells made smaller, $larger larger, [llength [[block] getInsts]] cells"
+  puts [format "power recovery: placed area %.1f to %.1f um2" $recovery_area_before [placed_area]]
 }
 
 estimate_parasitics -placement

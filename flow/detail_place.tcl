@@ -5,6 +5,9 @@ load_stage $build_dir/3_2_scan_stitch.odb $mission_sdc
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+if {[info exists tie_group_size]} {
+  source [file join [file dirname [info script]] tie_share.tcl]
+}
 global_connect
 
 # SETUP REPAIR

@@ -32,11 +32,20 @@ set spare_tie_high_cell sg13g2_tiehi
 
 # DETAILED PLACEMENT
 set place_setup_margin 0.0      ;# placed paths repaired to zero slack ahead of the tree
+# Electrical repair gives each tied SRAM pin a tie cell of its own; neighbouring pins of one macro with the
+# same constant share one again, up to the kit's fanout limit of 8 within 20 um.
+set tie_cells {sg13g2_tielo sg13g2_tiehi}
+set tie_group_size 8
+set tie_group_span 20.0
 
 # CLOCK TREE
 set mux_side_arrival_max 0.5    ;# clock mux enable flops near clk_wb and clk_nb, not at the clk_core arrival
 
 # TIMING REPAIR
+# Chains of repair buffers are taken out after the first repair, which then puts back only those it needs.
+set remove_buffer_chains 1
+set repair_buffer_master sg13g2_buf_*
+set repair_buffer_names {rebuffer* fanout* split* load_slew* max_cap* wire*}
 set power_recover_margin 0.3    ;# cells made smaller only on paths that keep the margin held ahead of routing
 
 # ROUTED REPAIR
