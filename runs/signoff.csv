@@ -33,21 +33,21 @@ pna_150,timed_endpoints,29046
 pna_150,wire_length_um,2.87669e+06
 pna_compact,bench_multipliers,1
 pna_compact,bench_spectrum_cycles,4667
-pna_compact,cell_area_um2,974991
+pna_compact,cell_area_um2,949006
 pna_compact,core_area_um2,2.52778e+06
 pna_compact,die_area_um2,2.6025e+06
 pna_compact,die_aspect,1.60379
-pna_compact,excepted_endpoints,2550
+pna_compact,excepted_endpoints,2546
 pna_compact,exceptions,61
-pna_compact,hold_slack_ns,0.090244
+pna_compact,hold_slack_ns,0.082681
 pna_compact,max_delays_ns,65.272
 pna_compact,period_ns,7.272
-pna_compact,power_mw,41.9174
-pna_compact,setup_slack_ns,0.467415
+pna_compact,power_mw,42.437
+pna_compact,setup_slack_ns,0.444576
 pna_compact,spectrum_cycles_over_target,-965
-pna_compact,synth_cells,55462
+pna_compact,synth_cells,53876
 pna_compact,timed_endpoints,28874
-pna_compact,wire_length_um,2.78882e+06
+pna_compact,wire_length_um,2.79187e+06
 pna_eco1,bench_multipliers,1
 pna_eco1,bench_spectrum_cycles,4667
 pna_eco1,cell_area_um2,963938
