@@ -156,8 +156,10 @@ CP-R1   serious   The plan's area budget left out most of the 40  The die goal i
                   um halos round the ten SRAMs, so the logic      are 40 um on the north and south sides and 10   specification; global
                   area at a die 20% smaller would have been       um on the east and west sides, which have no    route overflow of
                   filled to about 82% by the routed cells of      signal pins and face no supply pins. The        compact-grt-1 and
-                  pna_lp.                                         breakdown is measured first.                    compact-grt-2;
-                                                                                                                  die_area_um2 goal
+                  pna_lp.                                         breakdown is measured first, and logic area is  compact-grt-2;
+                                                                  recovered where it shows.                       die_area_um2 goal; area
+                                                                                                                  recovery runs
+                                                                                                                  compact-recovery-1 to -5
 CP-R2   serious   A die limit that bounds area alone passes a     The die goal is 15% below 1.0 or better, and a  die_area_um2 and
                   die of 1.97 : 1 or one with the long side       die_aspect goal holds 1.5 to 1.7.               die_aspect goals;
                   north-south.                                                                                    floorplan check

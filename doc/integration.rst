@@ -281,7 +281,7 @@ Release  Level        Workload power  Static drop      Run
 1.1      pna_eco1     80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
 1.2      pna_150      88.0 mW         0.55% (6.59 mV)  grade-signoff-1
 1.3      pna_lp       42.8 mW         0.48% (5.74 mV)  lp-signoff-1
-1.4      pna_compact  41.9 mW         0.44% (5.31 mV)  compact-signoff-1
+1.4      pna_compact  42.4 mW         0.45% (5.40 mV)  compact-signoff-2
 =======  ===========  ==============  ===============  =================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
@@ -360,15 +360,16 @@ with the lockup latches of 1.3.
 The trees of pna_compact were built again on the new die. Insertion delay and
 skew from the clock pins, in ns (``make clock-figures``), and the mean clock
 arrival at the port registers that its port budgets count from (sign-off's own
-extraction and timing), with every port group within 0.26 ns of it:
+extraction and timing, run compact-signoff-2), with every port group within
+0.07 ns of it:
 
 ==========  =========  ============  ==========  ============  ==========  =======  =======
 Clock       Mode       Slow insert.  Slow skew   Fast insert.  Fast skew   Arrival  Arrival
                                                                            slow     fast
 ==========  =========  ============  ==========  ============  ==========  =======  =======
-clk_core    wideband   2.222         0.259       0.906         0.112       2.097    0.897
-clk_core    precision  2.220         0.259       0.904         0.112       2.096    0.896
-clk_sys     both       0.945         0.053       0.389         0.020       0.919    0.404
-pclk        both       -             -           -             -           1.010    0.474
-scan_clk    shift      -             -           -             -           1.883    0.811
+clk_core    wideband   2.293         0.292       0.946         0.135       2.170    0.961
+clk_core    precision  2.284         0.292       0.942         0.135       2.160    0.957
+clk_sys     both       0.869         0.049       0.364         0.018       0.856    0.390
+pclk        both       -             -           -             -           1.161    0.524
+scan_clk    shift      -             -           -             -           1.938    0.862
 ==========  =========  ============  ==========  ============  ==========  =======  =======

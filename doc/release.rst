@@ -449,7 +449,7 @@ die carries 86 groups of spare cells. Releases 1.0 to 1.3 are unchanged, and
    :alt: Routed layout of pna_compact
 
 The routed layout of pna_compact, drawn by ``make compact-flow
-COMPACT_TARGET=picture-route`` from the database of run compact-signoff-1. The
+COMPACT_TARGET=picture-route`` from the database of run compact-signoff-2. The
 corridor at the east end is 190.56 um wide.
 
 Method
@@ -461,9 +461,14 @@ Method
 * The flow is that of release 1.3 with ``flow/settings_compact.tcl``: the die
   from the area goal, halos of 40 um north and south and 10 um east and west, a
   corridor of 190.56 um, the pins from the routed 1.0 DEF in their edges and
-  order, spare cells after scan stitching, and the repair settings of 1.3. The
-  specification (section Compact derivative of release 1.4) derives the sizes,
-  and runs/compact.rst gives the runs that decided them.
+  order, spare cells after scan stitching, and the repair settings of 1.3.
+* Logic area is recovered where the breakdown of the first compact layout shows
+  it: a longer synthesis search that weighs area more, tie cells shared at the
+  SRAM pins, buffer chains taken out after the first repair, and the sizing
+  down of 1.3. Placed logic fell from 974,991 to 949,006 um2. The
+  specification (section Compact derivative of release 1.4) derives the sizes
+  and gives what each step saved, and runs/compact.rst gives the runs that
+  decided them.
 * ``signoff/pna_compact.toml`` is that of pna_lp with its own supply sources
   (``scripts/ir_sources`` on its routed DEF at the top's strap pitch), the
   gating faults and the extra DRC rules, and ``[frozen]`` keeps the ports and
@@ -490,6 +495,12 @@ compact-signoff-1  5498fb0   the same make, ``signoff/pna_compact.toml``
                              (recorded): SIGNOFF PASS, 31 passed
 release-6          5498fb0   ``signoff run signoff/pna_compact.toml --release``:
                              SIGNOFF PASS, 32 passed
+signoff-10 to      27ce19f   ``make signoff``, releases 1.0 to 1.3, three commands
+lp-signoff-4                 at a time: SIGNOFF PASS each, every recorded figure
+compact-signoff-2  27ce19f   the same make, after the area recovery, record
+                             renewed: SIGNOFF PASS, 31 passed
+release-7          485b665   ``signoff run signoff/pna_compact.toml --release``:
+                             SIGNOFF PASS, 32 passed, record 19 of 19
 =================  ========  =======================================================
 
 What was checked
@@ -513,15 +524,19 @@ Not checked in 1.4
 
 * The spare cells have not been used in a fix, so no metal-only change has been
   tried on this die.
-* No area recovery step was tried, because the die goal was met without one.
+* The area recovery steps were judged at global route and, for the kept set,
+  to GDS and sign-off; the effect of each step alone after routing was not
+  measured.
 * The layout of pna_compact is not in CI, since its pins come from the routed
   1.0 DEF, and no top has been timed against its views.
 
 Known limits of 1.4
 ~~~~~~~~~~~~~~~~~~~
 
-* Placed timing after legalization is about -1 ns, as in pna_lp, and the repair
-  after the clock tree closes it. Band A holds the fit units only in part.
-* The tightest routing area is the corridor beside ACI (108% of what detailed
+* Band A holds the fit units only in part. Placed timing after legalization is
+  +0.53 ns since the area recovery (about -1 ns before).
+* The tightest routing area is the corridor beside ACI (107% of what detailed
   routing can fill at global route, with no overflow).
+* The workload power is 0.52 mW above the first compact layout's, in the clock
+  group.
 * The other limits of 1.3 stand.

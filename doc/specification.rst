@@ -953,11 +953,50 @@ straps over the macro rows.
 * Halos of 10 um on the east and west sides, which have no signal pins and face
   no supply pins, and 40 um on the north and south sides, where the pins and
   the facing supply pins of the stacked rows are, give back about 0.08 mm2.
-* Area recovery in the flow (repair buffers at 5.1% of the logic and hold cells
-  at 0.6%) could give back up to about 0.05 mm2 at a cost in timing margin.
+* Area recovery in the flow (repair buffers at 5.1% of the logic, tie cells at
+  1.2% and hold cells at 0.6%) could give back up to about 0.05 mm2 at a cost in
+  timing margin.
 
-With the halos alone the logic fills the free band area to about 63%, so no
-recovery step is needed and none is applied.
+With the halos alone the logic fills the free band area to about 63%, which
+meets the goal. The recovery below then takes the density under 62%.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Each step answers a line of the breakdown of the first compact layout (run
+compact-signoff-1: 974,991 um2 of placed logic, 63.5% of the free band area),
+and each was measured at global route in a run of its own (runs record
+"Release 1.4 compact derivative", section Area recovery).
+
+=====================================  ==========================  ======
+Step                                   Saved                       Kept
+=====================================  ==========================  ======
+Longer synthesis search, area goal     17,436 um2 (logic, repair)  yes
+Tie cells shared at SRAM pins          8,913 um2 (1,229 ties)      yes
+Buffer chains after the first repair   91 um2 (5 cells)            yes
+Sizing down off the critical paths     4,823 um2                   as 1.3
+Longer SRAM clock lead (0.4 ns limit)  none (6,521 um2 more)       no
+=====================================  ==========================  ======
+
+* Synthesis. The build's own estimate misses the clock by 1.45 ns, so it sizes
+  the logic for a period that layout repair reaches anyway. A longer search
+  that weighs area more took 13,938 um2 off the combinational logic and 3,498
+  um2 off the repair buffers at global route. Its options apply to the whole
+  design, and the wideband slack at global route fell from +0.459 to +0.400 ns.
+* Tie cells. Repair at placement gives each of the 1,616 tied SRAM inputs a tie
+  cell of its own. The shared tie cells drive at most 8 pins of one macro (the
+  kit's fanout limit) within 20 um, and they and their nets are kept from
+  repair.
+* Buffer chains. A repair buffer that is the only load of another drives
+  nothing that the first can't; such buffers are taken out after the first
+  repair behind the tree, and the repair runs again. Few chains are left at
+  that point.
+* Sizing down. Cells on paths with 0.3 ns in hand are made smaller, as in
+  release 1.3.
+* SRAM clock lead. 326 of the hold cells sit at SRAM inputs. A longer lead
+  raised the SRAM clock leads from 0.15 to 0.20 ns to 0.27 to 0.36 ns at the
+  slow corner but left the hold cells at global route at 443 against 445, so
+  the lead of release 1.3 stays.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -979,7 +1018,8 @@ orientations, on the new core.
 * The clock root region is 100 um square, 20 um above the die's middle, so that
   it clears the halo of REC0 below the clock pins.
 
-The utilization is 61.4% at the floorplan and 63.0% after scan stitching.
+The utilization is 61.0% at the floorplan and 62.6% after scan stitching
+(61.4% and 63.0% before the area recovery).
 
 Pins
 ~~~~
@@ -1018,29 +1058,33 @@ one is on a chain or has a load.
 Figures after
 ~~~~~~~~~~~~~
 
-Sign-off of pna_compact (run compact-signoff-1) holds every target of release
-1.3 on the smaller die.
+Sign-off of pna_compact (run compact-signoff-2, with the area recovery) holds
+every target of release 1.3 on the smaller die. The first compact layout
+(compact-signoff-1, without recovery) is shown beside it.
 
-==================================  ===============  ===============
-Figure                              pna_lp           pna_compact
-==================================  ===============  ===============
-Die                                 3,070,248 um2    2,602,496 um2
-Core                                2,989,155 um2    2,527,784 um2
-Placed logic, fill left out         958,852 um2      974,991 um2
-Logic density in the free band      50.6%            63.5%
-Utilization, routed                 54.2%            64.7%
-Workload power                      42.84 mW         41.92 mW
-Setup, wideband slow                0.438 ns         0.467 ns
-Hold, fast                          0.062 ns         0.090 ns
-clk_core skew and insertion, slow   0.315, 2.526 ns  0.259, 2.222 ns
-Static drop                         0.48%            0.44%
-Wire length                         2.80 m           2.79 m
-==================================  ===============  ===============
+==================================  ===============  ===============  ===============
+Figure                              pna_lp           First layout     pna_compact
+==================================  ===============  ===============  ===============
+Die                                 3,070,248 um2    2,602,496 um2    2,602,496 um2
+Core                                2,989,155 um2    2,527,784 um2    2,527,784 um2
+Synthesized cells                   55,462           55,462           53,876
+Placed logic, fill left out         958,852 um2      974,991 um2      949,006 um2
+Logic density in the free band      50.6%            63.5%            61.7%
+Utilization, routed                 54.2%            64.7%            63.7%
+Workload power                      42.84 mW         41.92 mW         42.44 mW
+Setup, wideband slow                0.438 ns         0.467 ns         0.445 ns
+Hold, fast                          0.062 ns         0.090 ns         0.083 ns
+clk_core skew and insertion, slow   0.315, 2.526 ns  0.259, 2.222 ns  0.292, 2.293 ns
+Static drop                         0.48%            0.44%            0.45%
+Wire length                         2.80 m           2.79 m           2.79 m
+==================================  ===============  ===============  ===============
 
-The placed logic grows by the 13,887 um2 of spare cells and by the repair of
-a denser layout. Shorter clock trees and wires on the smaller die take about
-0.9 mW off the workload power, mostly in the clock group (6.84 mW against
-7.76 mW).
+The placed logic of the first layout grew over pna_lp's by the 13,887 um2 of
+spare cells and by the repair of a denser layout; the recovery takes it 9,846
+um2 under pna_lp's, spare cells included. Shorter clock trees and wires on the
+smaller die take 0.4 mW off the workload power of pna_lp; the recovered
+layout's clock tree is 705 um2 larger than the first layout's, and its clock
+group 0.56 mW higher (7.40 mW against 6.84 mW).
 
 Scan
 ----

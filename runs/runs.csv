@@ -56,3 +56,19 @@ compact-signoff-1,5498fb0,sign-off (release 1.4 pna_compact; recorded; 41.92 mW)
 release-6,5498fb0,release (1.4 pna_compact),0.467,0.000,0.090,0,0,2527784,compact.rst
 eco1-signoff-5,5498fb0,sign-off (1.1 rebuilt; run again after running out of memory),0.445,0.000,0.085,2,0,2989155,signoff.rst
 grade-signoff-4,5498fb0,sign-off (1.2 pna_150 rebuilt; run again after running out of memory),0.493,0.000,0.090,8,0,2989155,signoff.rst
+compact-synth-1,working tree,synthesis estimate of pna_compact (longer search),-1.740,-494.656,,,,,compact.rst
+compact-synth-2,working tree,synthesis estimate of pna_compact (area goal),-1.279,-381.254,,,,,compact.rst
+compact-synth-3,working tree,synthesis estimate of pna_compact (longer search and area goal),-1.713,-635.615,,,,,compact.rst
+compact-recovery-1,working tree,release 1.4 global route (longer search),0.422,0.000,0.100,5,,2527784,compact.rst
+compact-recovery-2,working tree,release 1.4 global route (ties shared but split again; chains removed; lead target 0.25 ns),0.445,0.000,0.100,0,,2527784,compact.rst
+compact-recovery-3,working tree,release 1.4 global route (ties kept; chains removed; longer search),0.447,0.000,0.101,1,,2527784,compact.rst
+compact-recovery-4,working tree,release 1.4 routed repair (as -3 with the area goal; 0.400 ns at global route),0.339,0.000,0.094,0,0,2527784,compact.rst
+compact-recovery-4-slack,working tree,sign-off slack and electrical on compact-recovery-4,0.445,0.000,0.083,0,0,2527784,compact.rst
+compact-recovery-5,working tree,release 1.4 global route (SRAM lead limit 0.4 ns),0.719,0.000,0.100,0,,2527784,compact.rst
+compact-recovery-6,working tree,release 1.4 clock tree without the lead target (same tree as compact-recovery-4),,,,,,2527784,compact.rst
+signoff-10,27ce19f,sign-off (1.0 rebuilt; five levels three at a time),0.445,0.000,0.113,2,0,2989155,signoff.rst
+eco1-signoff-6,27ce19f,sign-off (1.1 rebuilt),0.445,0.000,0.085,2,0,2989155,signoff.rst
+grade-signoff-5,27ce19f,sign-off (1.2 pna_150 rebuilt),0.493,0.000,0.090,8,0,2989155,signoff.rst
+lp-signoff-4,27ce19f,sign-off (1.3 pna_lp rebuilt),0.438,0.000,0.062,1,0,2989155,signoff.rst
+compact-signoff-2,27ce19f,sign-off (release 1.4 pna_compact after area recovery; record renewed; 42.44 mW),0.445,0.000,0.083,0,0,2527784,compact.rst
+release-7,485b665,release (1.4 pna_compact after area recovery),0.445,0.000,0.083,0,0,2527784,compact.rst

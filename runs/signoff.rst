@@ -504,3 +504,33 @@ and grade-signoff-4), two side by side with the compact release run. Both
 ended in SIGNOFF PASS with 31 checks passed and every recorded figure (record
 18 of 18). ``make signoff`` now runs three sign-off commands at a time, a
 setting that has not yet run end to end.
+
+Five levels, three at a time
+----------------------------
+
+``make signoff COMPACT_SIGNOFF_ARGS=--record`` from a clean checkout of commit
+27ce19f rebuilt all five levels, pna_compact with its area recovery. The
+layouts and the project's own checks took 36 minutes one after the other, with
+a CI run and short layout runs beside them. The routed DEFs of releases 1.0 to
+1.3 are the same, byte for byte, as those of the make of 5498fb0. Then the five
+sign-off commands and the gated-stretch runs ran three at a time with three
+threads each (113 minutes, 150 in all), and none ran out of the machine's 47
+GB. Every command ended in SIGNOFF PASS::
+
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_compact: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS pna_lp: 32 passed; not applicable: rebuilt, levels
+    sign-off runs side by side: 6806 s, exit 0
+
+Runs signoff-10, eco1-signoff-6, grade-signoff-5 and lp-signoff-4 reproduced
+every recorded figure (record 18 of 18 each), and lp-signoff-4 caught its four
+faults. Run compact-signoff-2 renewed the record of pna_compact
+(runs/compact.rst, section Sign-off after area recovery). The gated-stretch
+runs passed in Verilator and the four-state simulator on the 1.3 copy and on
+the 1.1 copy. The project's checks on the five routed netlists passed as
+before: the view check (133 passed, 0 failed each), the clock figures, scan
+shift, the clock switch simulation (3.640 ns shortest phase, 3.330 ns for
+pna_150), the four-state run, the reset rule and the reset runs from random
+starts (18 of 18 each, pna_150 at both periods).

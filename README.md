@@ -31,50 +31,55 @@ runs, views and what was and was not checked. The design is described in
 ## Targets and results
 
 Figures are from `make signoff` on clean checkouts: runs eco1-signoff-4,
-grade-signoff-3 and lp-signoff-2 of commit b053b88, and compact-signoff-1 of
-commit 5498fb0, whose make also rebuilt and signed off releases 1.0 to 1.3 with
-the same figures (signoff-9, eco1-signoff-5, grade-signoff-4, lp-signoff-3). Clock figures are the flow's
-(`make clock-figures`) on the same databases. Release 1.0's figures are in
-doc/release.rst.
+grade-signoff-3 and lp-signoff-2 of commit b053b88, and compact-signoff-2 of
+commit 27ce19f, whose make also rebuilt and signed off releases 1.0 to 1.3 with
+the same figures (signoff-10, eco1-signoff-6, grade-signoff-5, lp-signoff-4).
+Clock figures are the flow's (`make clock-figures`) on the same databases.
+Release 1.0's figures are in doc/release.rst.
 
 | Target | Required | 1.1 | pna_150 (1.2) | pna_lp (1.3) | pna_compact (1.4) |
 |---|---|---|---|---|---|
 | Core clock, wideband / precision | 7.272 ns (pna_150 6.666 ns) / 10 ns | met | met | met | met |
-| Setup, every mode, slow and fast corner, 5% OCV | >= 0 | +0.445 ns | +0.493 ns | +0.438 ns | +0.467 ns |
-| Hold, every mode and corner | >= 0 | +0.085 ns | +0.090 ns | +0.062 ns | +0.090 ns |
-| clk_core skew / insertion, slow | <= 0.6 / 3.0 ns | 0.306 / 2.433 ns | 0.337 / 2.543 ns | 0.315 / 2.526 ns | 0.259 / 2.222 ns |
-| clk_sys skew / insertion, slow | <= 0.5 / 2.7 ns | 0.045 / 1.246 ns | 0.064 / 1.196 ns | 0.040 / 0.988 ns | 0.053 / 0.945 ns |
-| Static drop per rail | <= 3% | 0.49% | 0.55% | 0.48% | 0.44% |
-| Workload power | pna_lp, pna_compact <= 68.8 mW | 80.9 mW | 88.0 mW | 42.8 mW | 41.9 mW |
+| Setup, every mode, slow and fast corner, 5% OCV | >= 0 | +0.445 ns | +0.493 ns | +0.438 ns | +0.445 ns |
+| Hold, every mode and corner | >= 0 | +0.085 ns | +0.090 ns | +0.062 ns | +0.083 ns |
+| clk_core skew / insertion, slow | <= 0.6 / 3.0 ns | 0.306 / 2.433 ns | 0.337 / 2.543 ns | 0.315 / 2.526 ns | 0.292 / 2.293 ns |
+| clk_sys skew / insertion, slow | <= 0.5 / 2.7 ns | 0.045 / 1.246 ns | 0.064 / 1.196 ns | 0.040 / 0.988 ns | 0.049 / 0.869 ns |
+| Static drop per rail | <= 3% | 0.49% | 0.55% | 0.48% | 0.45% |
+| Workload power | pna_lp, pna_compact <= 68.8 mW | 80.9 mW | 88.0 mW | 42.8 mW | 42.4 mW |
 | Die | 1.0's slot; pna_compact <= 2,609,700 um2 at 1.5 to 1.7 : 1 | 2207.16 x 1391.04 um | same, frozen | same, frozen | 2043.00 x 1273.86 um, 2,602,496 um2, 1.604 : 1 |
 | Pins | 1.0's (pna_compact: edge and order) | 1.0's | frozen, 0 changes | frozen, 0 changes | edge and order, 0 changes |
-| Utilization (cells and macros over core) | reported | 51.9% (1.0) | 54.7% routed | 54.2% routed | 61.4% floorplan, 64.7% routed |
+| Utilization (cells and macros over core) | reported | 51.9% (1.0) | 54.7% routed | 54.2% routed | 61.0% floorplan, 63.7% routed |
 | Spectrum interval | <= 5,632 cycles | 4,667 | 4,667 | 4,667 | 4,667 |
 | Clock switch simulation, 200 switches | no clk_core phase under 3.6 ns (pna_150 3.3 ns) | 3.640 ns | 3.330 ns | 3.640 ns | 3.640 ns |
 | DRC (extra rules), LVS, antenna, router | clean | clean | clean | clean | clean |
 | Coverage, lines / branches | >= 90% | 99.1% / 97.0% | 99.1% / 97.0% | 99.1% / 97.1% | 99.1% / 97.1% |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 30 / 17 | 30 / 17 |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS (and release-5) | PASS (and release-6) |
+| Placed logic, fill left out | reported | 963,938 um2 | 972,085 um2 | 958,852 um2 | 949,006 um2 (974,991 before the area recovery) |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS (and release-5) | PASS (and release-7) |
 
 ## Closed and open
 
 Closed:
 
 * Every release from 1.0 to 1.4 ends in SIGNOFF PASS in `make signoff` from a
-  clean checkout, and pna_lp and pna_compact pass `--release` (release-5,
-  release-6).
+  clean checkout, three sign-off commands at a time (150 minutes for commit
+  27ce19f), and pna_lp and pna_compact pass `--release` (release-5,
+  release-7).
 * pna_lp's gated-stretch runs are the locked extra bench, and its four gating
   hazards are sign-off faults that run at every sign-off and release.
 * pna_compact meets the die goal at 2,602,496 um2 (15.2% under 1.0) with
-  every other target of 1.3, and carries 86 spare cell groups.
-* CI passes 35 of 35 steps in two lanes in 954 s (16 minutes) on 8 threads
-  for commit 700569f, on an otherwise idle machine.
+  every other target of 1.3, and carries 86 spare cell groups. Area recovery
+  (synthesis settings, shared tie cells, buffer chains, sizing down) took its
+  placed logic from 974,991 to 949,006 um2; a longer SRAM clock lead saved no
+  hold cells and was left out.
+* CI passes 35 of 35 steps in two lanes on 8 threads: 954 s (16 minutes) for
+  commit 700569f on an otherwise idle machine, and 1112 s for commit 27ce19f
+  beside a running `make signoff`.
 
 Open:
 
-* pna_compact's placed timing after legalization is about -1 ns, as in pna_lp,
-  and only the repair after the clock tree closes it. No area recovery step was
-  tried, and the spare cells have not been used in a fix.
+* The spare cells of pna_compact have not been used in a fix, and the area
+  recovery steps were judged alone only at global route.
 * The block is about twice the size that the requirements estimated (55,462
   synthesized cells against about 32,500 planned), mostly in the fit channels
   and the CORDICs. m is 1.
@@ -98,22 +103,24 @@ Open:
 
 is the test command that CI runs. Its steps run in two lanes of four threads,
 releases 1.0 and 1.2 in one and 1.1, 1.3 and 1.4 in the other. For commit
-700569f all 35 steps passed in 954 s on an otherwise idle machine:
+700569f all 35 steps passed in 954 s on an otherwise idle machine; for commit
+27ce19f in 1112 s, with a `make signoff` running beside it:
 
-| Level | CI steps | Step time (commit 700569f) |
-|---|---|---|
-| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s |
-| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s |
-| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s |
-| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s |
-| 1.4 | lock and design checks | 2 s |
+| Level | CI steps | Step time, 700569f (idle) | Step time, 27ce19f |
+|---|---|---|---|
+| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 725 s |
+| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 713 s |
+| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 173 s |
+| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 397 s |
+| 1.4 | lock and design checks | 2 s | 2 s |
 
 `make signoff` rebuilds all five levels to GDS and views with the project's
 own checks, one level after the other, then runs the five sign-off commands
 and the gated-stretch runs in both simulators, three at a time with three
-threads each. For commit 5498fb0 it ran four at a time and took 105 minutes,
-and two of the commands ran out of memory and were run again alone
-(runs/signoff.rst); 82 minutes for the four levels of commit b053b88. `make handoff RELEASE=1.x
+threads each. For commit 27ce19f it took 150 minutes: 36 for the layouts and
+checks (with a CI run beside them) and 113 for the sign-off commands
+(runs/signoff.rst). Four at a time, for commit 5498fb0, two commands ran out of
+memory. `make handoff RELEASE=1.x
 HANDOFF_RUN=RUN` collects a release's views with a manifest into
 build/handoff/. The flow of each later level runs with `make eco1`,
 `grade-flow GRADE_TARGET=...`, `lp-flow LP_TARGET=...` and `compact-flow
