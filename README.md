@@ -72,9 +72,9 @@ Closed:
   (synthesis settings, shared tie cells, buffer chains, sizing down) took its
   placed logic from 974,991 to 949,006 um2; a longer SRAM clock lead saved no
   hold cells and was left out.
-* CI passes 35 of 35 steps in two lanes on 8 threads: 954 s (16 minutes) for
-  commit 700569f on an otherwise idle machine, and 1112 s for commit 27ce19f
-  beside a running `make signoff`.
+* CI passes 35 of 35 steps in two lanes on 8 threads: 1026 s (17 minutes) for
+  commit 416df12 on an otherwise idle machine (1112 s for commit 27ce19f beside
+  a running `make signoff`).
 
 Open:
 
@@ -103,15 +103,15 @@ Open:
 
 is the test command that CI runs. Its steps run in two lanes of four threads,
 releases 1.0 and 1.2 in one and 1.1, 1.3 and 1.4 in the other. For commit
-700569f all 35 steps passed in 954 s on an otherwise idle machine; for commit
-27ce19f in 1112 s, with a `make signoff` running beside it:
+700569f all 35 steps passed in 954 s, and for commit 416df12 in 1026 s, each on
+an otherwise idle machine:
 
-| Level | CI steps | Step time, 700569f (idle) | Step time, 27ce19f |
+| Level | CI steps | Step time, 700569f | Step time, 416df12 |
 |---|---|---|---|
-| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 725 s |
-| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 713 s |
-| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 173 s |
-| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 397 s |
+| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 677 s |
+| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 654 s |
+| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 168 s |
+| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 370 s |
 | 1.4 | lock and design checks | 2 s | 2 s |
 
 `make signoff` rebuilds all five levels to GDS and views with the project's
