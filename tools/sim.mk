@@ -18,7 +18,10 @@ NETLIST_CLOCKS = +wb_period_ns=$(SIM_WB_PERIOD) +min_phase_ns=$(SIM_MIN_PHASE)
 NETLIST_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
   -nospecify -f tests/netlist/cells.f +incdir+tests/netlist
 sim_scan = $(NETLIST_SIM) --top scan_tb tests/netlist/scan_tb.sv $(1) +chains=$(SIM_SCAN_CHAINS) $(NETLIST_CLOCKS)
-sim_clock_switch = $(NETLIST_SIM) --top clock_switch_tb tests/netlist/clock_switch_tb.sv $(1) $(NETLIST_CLOCKS)
+# SIM_SWITCH_ARGS adds plusargs of the clock switch bench, such as +switched_bit for release 1.5.
+SIM_SWITCH_ARGS ?=
+sim_clock_switch = $(NETLIST_SIM) --top clock_switch_tb tests/netlist/clock_switch_tb.sv $(1) $(NETLIST_CLOCKS) \
+  $(SIM_SWITCH_ARGS)
 sim_xcheck = $(NETLIST_SIM) --top xcheck_tb tests/netlist/xcheck_tb.sv $(1) +wb_period_ns=$(SIM_WB_PERIOD)
 
 # A run passes only on exit 0 with the testbench's own PASS line in its log.
