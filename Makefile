@@ -817,3 +817,173 @@ signoff-compact-checks: lp-source grade-outline
 	  --output $(COMPACT_BUILD)/pna_power.toml
 	diff -q $(COMPACT_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
 	  { echo "signoff/pna_compact_power.toml is stale: copy $(COMPACT_BUILD)/pna_power.toml over it"; exit 1; }
+
+# SCAN FLOPS OF A ROUTED NETLIST
+# Every flop of the routed netlist must be on a chain traced through it, an unused spare, or named in
+# SCAN_NON_SCAN_LIST (spare flops that an ECO takes as registers). The bad input is a spare flop that drives
+# a gate without being listed, run with the same list, and it must fail with exactly the expected lines.
+SCAN_NON_SCAN_LIST ?=
+scan_flops_check = scripts/check_scan_flops $(1) $(BUILD)/reports/scan_chains.txt \
+  $(if $(SCAN_NON_SCAN_LIST),--non-scan $(SCAN_NON_SCAN_LIST))
+
+.PHONY: check-scan-flops
+check-scan-flops: $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt $(SCAN_NON_SCAN_LIST)
+	@mkdir -p $(BUILD)/reports $(BUILD)/ci
+	$(call scan_flops_check,$(BUILD)/final.v) > $(BUILD)/reports/check_scan_flops.txt \
+	  || { grep -v '^PASS' $(BUILD)/reports/check_scan_flops.txt; exit 1; }
+	tail -2 $(BUILD)/reports/check_scan_flops.txt
+	tests/cases/scan_flop_unlisted.py $(BUILD)/final.v $(BUILD)/ci/scan_flop_unlisted.v
+	@$(call scan_flops_check,$(BUILD)/ci/scan_flop_unlisted.v) > $(BUILD)/ci/check_scan_flops_bad.txt; \
+	  status=$$?; grep '^FAIL' $(BUILD)/ci/check_scan_flops_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "FAIL scan_flop_unlisted: the check ended with exit $$status, not 1"; exit 1; fi; \
+	  while read -r expected; do \
+	    grep -Eq "$$expected" $(BUILD)/ci/check_scan_flops_bad.txt \
+	      || { echo "FAIL scan_flop_unlisted: no line matches '$$expected'"; exit 1; }; \
+	  done < tests/cases/scan_flop_unlisted.expected; \
+	  failed=$$(grep -c '^FAIL' $(BUILD)/ci/check_scan_flops_bad.txt); \
+	  if [ $$failed -ne $$(wc -l < tests/cases/scan_flop_unlisted.expected) ]; then \
+	    echo "FAIL scan_flop_unlisted: $$failed FAIL lines, not those of tests/cases/scan_flop_unlisted.expected alone"; exit 1; fi; \
+	  echo "PASS scan_flop_unlisted: the scan flop check fails as expected"
+
+# RELEASE 1.5 METAL-ONLY ECO
+# pna_compact_eco1: the clock switch interrupt on the routed pna_compact database, built from its spare cells
+# alone. The RTL and testbench changes are patches in eco/compact_eco1 on the copy that pna_compact is built
+# from; the 1.4 sources and flow stay as they are.
+COMPACT_ECO := pna_compact_eco1
+COMPACT_ECO_BUILD ?= build/$(COMPACT_ECO)
+COMPACT_ECO_SRC = $(COMPACT_ECO_BUILD)/src
+COMPACT_ECO_PATCHES = $(LP_PATCHES) $(sort $(wildcard eco/compact_eco1/*.patch))
+COMPACT_ECO_RTL_FILES = $(addprefix $(COMPACT_ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
+COMPACT_ECO_SIM = BENCH_DESIGN=$(COMPACT_ECO_SRC)/design.json BENCH_RTL="$(COMPACT_ECO_RTL_FILES)" \
+  TB_DIR=$(COMPACT_ECO_SRC)/tb
+
+.PHONY: compact-eco-source compact-eco-sim-bench
+compact-eco-source: $(COMPACT_ECO_SRC)/design.json
+$(COMPACT_ECO_BUILD)/stamps/source: FORCE
+	$(call stamp,$(COMPACT_ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/cells/*.v model/*.py) design.json scripts/eco_copy)
+$(COMPACT_ECO_SRC)/design.json: $(COMPACT_ECO_BUILD)/stamps/source
+	scripts/eco_copy $(COMPACT_ECO_SRC) $(COMPACT_ECO_PATCHES)
+
+compact-eco-sim-bench: compact-eco-source
+	$(MAKE) --no-print-directory sim-bench $(COMPACT_ECO_SIM) SIM_DIR=$(COMPACT_ECO_BUILD)/bench_sim
+
+# START OF THE ECO
+# The routed pna_compact DEF as make rebuilds it must place every instance, fill included, as release 1.4 did.
+COMPACT_ECO_DIGEST = eco/compact_eco1/placement.digest
+.PHONY: compact-eco-start compact-eco-plan compact-eco-apply compact-eco
+compact-eco-start: $(COMPACT_ECO_BUILD)/start.ok
+$(COMPACT_ECO_BUILD)/stamps/start: FORCE
+	$(call stamp,$(COMPACT_BUILD)/final.def $(COMPACT_ECO_DIGEST) scripts/placement_digest)
+$(COMPACT_ECO_BUILD)/start.ok: $(COMPACT_ECO_BUILD)/stamps/start
+	scripts/placement_digest $(COMPACT_BUILD)/final.def --expect $(COMPACT_ECO_DIGEST)
+	@mkdir -p $(COMPACT_ECO_BUILD)/ci
+	tests/cases/digest_cell_moved.py $(COMPACT_BUILD)/final.def $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.def
+	@scripts/placement_digest $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.def --expect $(COMPACT_ECO_DIGEST) \
+	  > $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.txt; status=$$?; rm $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.def; \
+	  test $$status -eq 1 && grep -Eq -f tests/cases/digest_cell_moved.expected $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.txt \
+	  && echo "PASS digest_cell_moved: a moved cell stops the ECO" \
+	  || { echo "FAIL digest_cell_moved: exit $$status"; cat $(COMPACT_ECO_BUILD)/ci/digest_cell_moved.txt; exit 1; }
+	touch $@
+
+# CONNECTION PLAN
+# The change list mapped onto the spare groups nearest the APB registers, with every join and its load counts.
+# The plan is committed; the ECO applies it and stops if a fresh derivation differs.
+COMPACT_ECO_CHANGES = eco/compact_eco1/$(COMPACT_ECO).changes
+COMPACT_ECO_PLAN = eco/compact_eco1/$(COMPACT_ECO).plan
+compact-eco-plan: $(COMPACT_ECO_BUILD)/plan.ok
+$(COMPACT_ECO_BUILD)/stamps/plan: $(COMPACT_ECO_BUILD)/start.ok FORCE
+	$(call stamp,$(COMPACT_BUILD)/final.v $(COMPACT_BUILD)/final.def $(COMPACT_ECO_CHANGES) $(COMPACT_ECO_PLAN) scripts/spare_eco)
+$(COMPACT_ECO_BUILD)/plan.ok: $(COMPACT_ECO_BUILD)/stamps/plan
+	scripts/spare_eco --netlist $(COMPACT_BUILD)/final.v --def $(COMPACT_BUILD)/final.def \
+	  $(foreach lib,$(STD_LIB_SLOW) $(MACRO_LIBS_SLOW),--liberty $(lib)) $(foreach lef,$(STD_LEF),--lef $(lef)) \
+	  --changes $(COMPACT_ECO_CHANGES) \
+	  --output $(COMPACT_ECO_BUILD)/$(COMPACT_ECO).plan
+	diff -q $(COMPACT_ECO_BUILD)/$(COMPACT_ECO).plan $(COMPACT_ECO_PLAN) || \
+	  { echo "the plan differs from $(COMPACT_ECO_PLAN): review $(COMPACT_ECO_BUILD)/$(COMPACT_ECO).plan and commit it"; exit 1; }
+	touch $@
+
+# SPARE CELLS CONNECTED AND ROUTED
+compact-eco-apply: $(COMPACT_ECO_BUILD)/spare_eco.odb
+$(COMPACT_ECO_BUILD)/stamps/spare_eco $(COMPACT_ECO_BUILD)/spare_eco.odb: FLOW_SETTINGS = flow/settings_compact.tcl
+$(COMPACT_ECO_BUILD)/stamps/spare_eco: $(COMPACT_ECO_BUILD)/plan.ok FORCE
+	$(call stamp,$(COMPACT_BUILD)/final.def $(COMPACT_ECO_PLAN) flow/spare_eco.tcl $(PNR_COMMON),GLOBAL_ROUTE DETAILED_ROUTE)
+$(COMPACT_ECO_BUILD)/spare_eco.odb: $(COMPACT_ECO_BUILD)/stamps/spare_eco
+	@mkdir -p $(COMPACT_ECO_BUILD)/logs $(COMPACT_ECO_BUILD)/reports
+	ECO_START=$(COMPACT_BUILD)/final.odb ECO_PLAN=$(COMPACT_ECO_PLAN) BUILD_DIR=$(COMPACT_ECO_BUILD) \
+	  $(PNR) -log $(COMPACT_ECO_BUILD)/logs/spare_eco.log flow/spare_eco.tcl > /dev/null
+	cat $(COMPACT_ECO_BUILD)/reports/spare_eco.txt
+
+# The ECO's database then passes through the final stages of pna_compact: extraction, timing, GDS and views.
+COMPACT_ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_ECO_BUILD) RTL_FILES="$(COMPACT_ECO_RTL_FILES)" \
+  SDC_DIR=constraints FLOW_SETTINGS=flow/settings_compact.tcl FINAL_STAGE=spare_eco
+COMPACT_ECO_TARGET ?= gds views
+compact-eco: compact-eco-source
+	$(MAKE) --no-print-directory compact-flow COMPACT_TARGET=$(COMPACT_BUILD)/final.odb
+	$(MAKE) --no-print-directory $(COMPACT_ECO_BUILD)/spare_eco.odb
+	$(COMPACT_ECO_MAKE) $(COMPACT_ECO_TARGET)
+
+# REFERENCE NETLIST
+# The patched copy is synthesized once, with the settings of pna_compact, as the reference for equivalence.
+COMPACT_ECO_SYNTH = $(COMPACT_ECO_BUILD)/synth
+.PHONY: compact-eco-synth
+compact-eco-synth: $(COMPACT_ECO_SYNTH)/synth.v
+$(COMPACT_ECO_BUILD)/stamps/eco_synth: $(COMPACT_ECO_SRC)/design.json FORCE
+	$(call stamp,$(COMPACT_ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH) $(COMPACT_SYNTH_OPTIONS))
+$(COMPACT_ECO_SYNTH)/synth.v: $(COMPACT_ECO_BUILD)/stamps/eco_synth
+	@mkdir -p $(COMPACT_ECO_SYNTH)/logs
+	rm -rf $(COMPACT_ECO_SYNTH)/stages
+	RTL_FILES="$(COMPACT_ECO_RTL_FILES)" SYNTH_OPTIONS="$(COMPACT_SYNTH_OPTIONS)" $(SYNTHESIZE) $(COMPACT_ECO_SYNTH) \
+	  $(MISSION_SDC) > $(COMPACT_ECO_SYNTH)/logs/synth.log 2>&1 || { tail -20 $(COMPACT_ECO_SYNTH)/logs/synth.log; exit 1; }
+	cat $(COMPACT_ECO_SYNTH)/synth_area.txt
+
+# GATING FAULTS ON THE ECO'S COPY
+# The four hazards of release 1.3 are written into the ECO's patched copy and run there, as for pna_compact.
+COMPACT_ECO_LP_ARGS = LP_BUILD=$(COMPACT_ECO_BUILD)/lp LP_SRC=$(COMPACT_ECO_SRC) LP_LIMITS=signoff/$(COMPACT_ECO).limits.toml
+.PHONY: compact-eco-fault-build compact-eco-gate-verilator compact-eco-front-unit
+compact-eco-fault-build:
+	$(MAKE) --no-print-directory lp-fault-build $(COMPACT_ECO_LP_ARGS) LP_FAULT=$(LP_FAULT)
+compact-eco-gate-verilator:
+	$(MAKE) --no-print-directory lp-gate-verilator $(COMPACT_ECO_LP_ARGS)
+compact-eco-front-unit:
+	$(MAKE) --no-print-directory lp-front-unit $(COMPACT_ECO_LP_ARGS)
+
+# SIGN-OFF OF RELEASE 1.5
+# The ECO's layout to GDS and views, the project's own checks on its routed netlist, then the sign-off command.
+# The chains are those of pna_compact, which the ECO leaves as they are; the three spare flops that it takes are
+# listed as non-scan flops. The clock switch simulation counts one setting of IRQ_STATUS.switched per switch.
+COMPACT_ECO_SIGNOFF_OUT ?= build/signoff/$(COMPACT_ECO)
+COMPACT_ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT_ECO_NON_SCAN = eco/compact_eco1/non_scan_flops.txt
+.PHONY: signoff-compact-eco1 signoff-compact-eco1-checks signoff-compact-eco1-run compact-eco-neighbours
+signoff-compact-eco1: signoff-compact-eco1-checks
+	$(MAKE) --no-print-directory signoff-compact-eco1-run
+signoff-compact-eco1-run:
+	signoff run signoff/$(COMPACT_ECO).toml -j $(SIGNOFF_THREADS) --out $(COMPACT_ECO_SIGNOFF_OUT) $(COMPACT_ECO_SIGNOFF_ARGS)
+compact-eco-neighbours: $(COMPACT_ECO_BUILD)/spare_eco.odb
+	scripts/routed_neighbours --start $(COMPACT_BUILD)/final.def --eco $(COMPACT_ECO_BUILD)/spare_eco.def \
+	  --touched $(COMPACT_ECO_BUILD)/reports/spare_eco_nets.txt | tee $(COMPACT_ECO_BUILD)/reports/routed_neighbours.txt
+	tests/cases/neighbour_clock_moved.py $(COMPACT_BUILD)/final.def $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.def
+	@scripts/routed_neighbours --start $(COMPACT_BUILD)/final.def --eco $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.def \
+	  --touched $(COMPACT_ECO_BUILD)/reports/spare_eco_nets.txt > $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.txt; \
+	  status=$$?; rm $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.def; \
+	  test $$status -eq 1 && grep -Eq -f tests/cases/neighbour_clock_moved.expected $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.txt \
+	  && echo "PASS neighbour_clock_moved: a moved clock net fails" \
+	  || { echo "FAIL neighbour_clock_moved: exit $$status"; cat $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.txt; exit 1; }
+signoff-compact-eco1-checks: lp-source grade-outline compact-eco-synth
+	$(MAKE) --no-print-directory compact-eco COMPACT_ECO_TARGET="gds views check-views clock-figures hold-report picture-route"
+	$(MAKE) --no-print-directory compact-eco-neighbours
+	@mkdir -p $(COMPACT_ECO_BUILD)/reports
+	cp $(COMPACT_BUILD)/reports/scan_chains.txt $(COMPACT_ECO_BUILD)/reports/scan_chains.txt
+	$(MAKE) --no-print-directory check-scan-flops BUILD=$(COMPACT_ECO_BUILD) SCAN_NON_SCAN_LIST=$(COMPACT_ECO_NON_SCAN)
+	$(MAKE) --no-print-directory sim-netlist sim-cases BUILD=$(COMPACT_ECO_BUILD) SIM_NETLIST=$(COMPACT_ECO_BUILD)/final.v \
+	  SIM_SCAN_CHAINS=$(COMPACT_ECO_BUILD)/reports/scan_chains.txt SIM_DIR=$(COMPACT_ECO_BUILD)/netlist_sim \
+	  SIM_SWITCH_ARGS=+switched_bit
+	$(MAKE) --no-print-directory sim-reset-seeds $(COMPACT_ECO_SIM) RTL_FILES="$(COMPACT_ECO_RTL_FILES)" \
+	  RESET_DIR=$(COMPACT_ECO_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
+	scripts/check_sram_controls $(COMPACT_ECO_SYNTH)/synth.v
+	scripts/ir_sources --def $(COMPACT_ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(COMPACT_ECO_BUILD)/pna_power.toml
+	diff -q $(COMPACT_ECO_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
+	  { echo "the ECO's supply sources differ from signoff/pna_compact_power.toml"; exit 1; }
+
+include eco/compact_eco1/bench.mk

@@ -13,6 +13,10 @@ module clock_switch_tb;
 
   localparam logic [11:0] CLOCK_SELECT_ADDRESS = 12'h014;
   localparam logic [11:0] STATUS_ADDRESS       = 12'h01C;
+  localparam logic [11:0] IRQ_ENABLE_ADDRESS   = 12'h020;
+  localparam logic [11:0] IRQ_STATUS_ADDRESS   = 12'h024;
+  localparam int  SWITCHED     = 2;       // IRQ_ENABLE and IRQ_STATUS bit of release 1.5
+  localparam int  IRQ_CYCLES   = 4;       // pclk, from the end of a switch to irq
 
   // STATUS bits
   localparam int WB_ON          = 3;
@@ -30,6 +34,10 @@ module clock_switch_tb;
 
   real wb_period = plusarg_ns("wb_period_ns");
   real min_phase = plusarg_ns("min_phase_ns");
+
+  // With +switched_bit, each completed switch must set IRQ_STATUS.switched and raise irq once.
+  bit switched_bit = $test$plusargs("switched_bit");
+  int settings = 0;
 
   // PORTS
   logic         clk_wb      = 1'b0;
@@ -201,6 +209,33 @@ module clock_switch_tb;
       error($sformatf("switch %0d: clk_core stopped after the switch", number));
     else if (last_period < expected - PERIOD_TOLERANCE || last_period > expected + PERIOD_TOLERANCE)
       error($sformatf("switch %0d: clk_core period %0.3f ns, expected %0.3f ns", number, last_period, expected));
+    if (switched_bit && number > 0)
+      check_switched(number);
+  endtask
+
+  // SWITCHED INTERRUPT
+  // irq must be high by now, IRQ_STATUS.switched set, and both clear after a W1C of the bit.
+  task automatic check_switched(input int number);
+    logic [31:0] data;
+    logic        error_flag;
+    bit          timed_out;
+
+    repeat (IRQ_CYCLES) @(posedge pclk);
+    if (irq !== 1'b1)
+      error($sformatf("switch %0d: irq is %b after the switch", number, irq));
+    apb_access(1'b0, IRQ_STATUS_ADDRESS, 32'd0, data, error_flag, timed_out);
+    if (timed_out || data[SWITCHED] !== 1'b1) begin
+      error($sformatf("switch %0d: IRQ_STATUS %h without the switched bit", number, data));
+      return;
+    end
+    settings++;
+    apb_access(1'b1, IRQ_STATUS_ADDRESS, 32'd1 << SWITCHED, data, error_flag, timed_out);
+    apb_access(1'b0, IRQ_STATUS_ADDRESS, 32'd0, data, error_flag, timed_out);
+    if (timed_out || data[SWITCHED] !== 1'b0)
+      error($sformatf("switch %0d: IRQ_STATUS %h after the switched bit was cleared", number, data));
+    repeat (2) @(posedge pclk);
+    if (irq !== 1'b0)
+      error($sformatf("switch %0d: irq is %b after the switched bit was cleared", number, irq));
   endtask
 
   // SEQUENCE
@@ -215,6 +250,14 @@ module clock_switch_tb;
 
     // Out of reset on clk_wb, once presetn has passed its synchronizer
     repeat (10) @(posedge pclk);
+    if (switched_bit) begin
+      logic [31:0] data;
+      logic        error_flag;
+      bit          timed_out;
+      // The start of clk_core may have set the bit already, so it is cleared before it is enabled.
+      apb_access(1'b1, IRQ_STATUS_ADDRESS, 32'd1 << SWITCHED, data, error_flag, timed_out);
+      apb_access(1'b1, IRQ_ENABLE_ADDRESS, 32'd1 << SWITCHED, data, error_flag, timed_out);
+    end
     switch_to(1'b0, 0);
     use_nb = 1'b0;
     for (int number = 1; number <= SWITCHES; number++) begin
@@ -225,6 +268,11 @@ module clock_switch_tb;
       switch_to(use_nb, number);
     end
     $display("%0d switches, shortest clk_core phase %0.3f ns", SWITCHES, shortest);
+    if (switched_bit) begin
+      $display("%0d settings of IRQ_STATUS.switched", settings);
+      if (settings != SWITCHES)
+        error($sformatf("%0d settings of IRQ_STATUS.switched for %0d switches", settings, SWITCHES));
+    end
     finish_run($sformatf("%0d switches, clk_core phases at least %0.3f ns", SWITCHES, min_phase));
   end
 

@@ -1,0 +1,72 @@
+Release 1.5: clock switch interrupt as a metal-only ECO
+=======================================================
+
+The clock switch interrupt (IRQ_ENABLE[2], IRQ_STATUS[2] and the third term of irq) is built from the spare
+cells of the routed pna_compact database. This record covers the work up to commit-time of the ECO flow. The
+level is not signed off yet: the full sign-off run was started and stopped before it ended, and the records,
+documents and the six-level ``make signoff`` are still open.
+
+Start and plan
+--------------
+
+* The placement digest of pna_compact's routed DEF as make rebuilds it (128,287 instances, fill included)
+  equals ``eco/compact_eco1/placement.digest``, written from the rebuild of commit 27ce19f that
+  compact-signoff-2 judged. A copy of the DEF with one spare NAND moved by one site stops the ECO.
+* The change list ``eco/compact_eco1/pna_compact_eco1.changes`` maps the cones of the three new registers,
+  irq and bit 2 of the read data onto 3 spare flops and 34 spare gates (5 AND, 1 buffer, 4 inverters, 5 mux,
+  5 NAND, 5 NOR, 5 OR, 4 XOR). Start signals are named by port, register, or the clock mux wires wb_on and
+  nb_on with their function of registers; scripts/spare_eco finds their nets by truth table. Only copies of
+  wb_on and nb_on cross the die from the clock mux (x about 60 um) to the APB registers (x about 1,920 um).
+* The pclk tree has 26 leaves with 206 sinks, so only two leaves had room. switch_previous takes the trunk
+  net clknet_0 of the same polarity.
+* scripts/spare_eco takes the groups nearest the APB registers and leaves unused every spare cell that lies
+  under a clock or trace wire on Metal1 or Metal2. The plan uses 7 groups (spare_1_12, 0_12, 0_11, 2_12, 1_11,
+  0_10, 3_12) and 10 cells were left out for wires over them.
+
+Tapped nets keep 8 loads or fewer; the plan lists each with its count before and after (for example
+apb_paddr[3] 5 to 6, u_apb.access_wait through its buffer copy net3131 7 to 8, clknet_leaf_6 and clknet_leaf_7
+7 to 8, clknet_0 4 to 5).
+
+Routing runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - eco-route-1
+     - every touched net loses its wires, 5 nearest groups
+     - 0 router violations and antennas; neighbours moved: 8, among them the trace net net11010
+       (trc_in[12]) over spare_1_12_buffer. Joined clock nets were rerouted: clknet_0 kept 13 of its
+       45 segments.
+   * - eco-route-2
+     - spare cells under clock or trace wires left unused
+     - one signal neighbour moved, no clock or trace net
+   * - eco-route-3
+     - nets that only gain a pin keep their wiring and get a branch; nets that lose one are rerouted
+     - 0 violations, 0 antennas, 0 wiring faults; 76 nets touched (37 new, 27 gaining a pin, 12 rerouted);
+       two signal neighbours moved (net718, a reset net of u_spectrum.u_cross, and
+       u_spectrum.u_cross.g_lane[0].op_y[3]); every joined clock net keeps all its old wiring
+
+Checks run on the routed ECO netlist (eco-route-3)
+--------------------------------------------------
+
+* Sign-off command, ``--only logic,layout,timing,decks`` (compact-eco1-partial-1): SIGNOFF PARTIAL, 23 of 23
+  passed, among them equiv, frozen (cells added, removed, moved and resized 0, nets rerouted 78), slack (setup
+  +0.445 ns, hold +0.083 ns), electrical, clocks, antenna, drc, lvs and ir (0.45%). Power 42.45 mW.
+* Project checks (``make signoff-compact-eco1-checks``): view check and its six bad copies, clock figures
+  (clk_core 0.292 / 2.293 ns, clk_sys 0.049 / 0.869 ns, slow), scan flop check (6,692 on chains, 83 unused
+  spares, 3 listed), scan shift of 8 chains, clock switch simulation with 200 switches and 200 settings of
+  IRQ_STATUS.switched (shortest clk_core phase 3.640 ns), four-state run, the netlist bad inputs, and the reset
+  runs 18 of 18.
+* Bench of the patched copy: the twelve runs and the three gated-stretch runs pass; the two bad inputs
+  (previous-value register reset to 1, clear winning over a setting) fail resets and single.
+
+Not run
+-------
+
+The function group of the sign-off command (bench, coverage, mutants, gatesim), faults, goals and record on
+the ECO, ``--release``, the six-level ``make signoff``, the hand-off of release 1.5, the layout picture and the
+documents (interface, specification, integration, design review, release notes).

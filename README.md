@@ -78,8 +78,14 @@ Closed:
 
 Open:
 
-* The spare cells of pna_compact have not been used in a fix, and the area
-  recovery steps were judged alone only at global route.
+* Release 1.5 (`pna_compact_eco1`, the clock switch interrupt from the spare
+  cells of pna_compact) is not signed off. Its flow, connection plan and
+  patches are in place, and the sign-off command passed the 23 checks of its
+  logic, layout, timing and deck groups on the routed ECO
+  (compact-eco1-partial-1), but the bench, coverage, mutants, gate simulation,
+  faults, `--release`, the six-level `make signoff`, the hand-off and the
+  documents are still to run or write. See [runs/compact_eco1.rst](runs/compact_eco1.rst).
+* The area recovery steps of pna_compact were judged alone only at global route.
 * The block is about twice the size that the requirements estimated (55,462
   synthesized cells against about 32,500 planned), mostly in the fit channels
   and the CORDICs. m is 1.
