@@ -343,15 +343,17 @@ IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
 # and the power-recovered level of release 1.3 on the outline of the routed 1.0 database, and the compact
-# derivative of release 1.4 with the pin order of that database: each level's layout
-# and the project's own checks on it, one level after the other, as the later levels read the 1.0 build. Then
-# the sign-off commands of the five levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
+# derivative of release 1.4 with the pin order of that database, and the metal-only ECO of release 1.5 on the
+# routed 1.4 database: each level's layout
+# and the project's own checks on it, one level after the other, as the later levels read the earlier builds. Then
+# the sign-off commands of the six levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
 # copy, SIGNOFF_LANES at a time and each at SIGNOFF_LANE_THREADS, as they read the builds and write only their
 # own folders. Each sign-off command takes up to about 10 GB, and four beside the bench builds ran out of the
 # 47 GB of the machine that signed off release 1.4, so three run at a time.
 SIGNOFF_LANES ?= 3
 SIGNOFF_LANE_THREADS ?= 3
-SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-compact-run signoff-lp-bench
+SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-compact-run \
+  signoff-compact-eco1-run signoff-lp-bench
 .PHONY: signoff-checks signoff-runs signoff-lp-bench $(SIGNOFF_RUNS)
 signoff:
 	$(MAKE) --no-print-directory signoff-checks
@@ -362,6 +364,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory signoff-grade-checks
 	$(MAKE) --no-print-directory signoff-lp-checks
 	$(MAKE) --no-print-directory signoff-compact-checks
+	$(MAKE) --no-print-directory signoff-compact-eco1-checks
 signoff-runs:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_LANES) \
@@ -426,12 +429,13 @@ check-views:
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
 # run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1, the speed
-# grade of 1.2, the power-recovered level of 1.3 or the compact derivative of 1.4.
+# grade of 1.2, the power-recovered level of 1.3, the compact derivative of 1.4 or its metal-only ECO of 1.5.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 RELEASE ?= 1.0
 HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),\
-  $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(if $(filter 1.4,$(RELEASE)),$(COMPACT_BUILD),$(BUILD)))))
+  $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(if $(filter 1.4,$(RELEASE)),$(COMPACT_BUILD),\
+  $(if $(filter 1.5,$(RELEASE)),$(COMPACT_ECO_BUILD),$(BUILD))))))
 HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
   $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
   $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
@@ -450,10 +454,12 @@ else ifeq ($(RELEASE),1.3)
 	$(MAKE) --no-print-directory lp-flow LP_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.4)
 	$(MAKE) --no-print-directory compact-flow COMPACT_TARGET="gds views check-views"
+else ifeq ($(RELEASE),1.5)
+	$(MAKE) --no-print-directory compact-eco COMPACT_ECO_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory gds views check-views
 else
-	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4"; exit 1
+	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5"; exit 1
 endif
 handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)
@@ -947,6 +953,27 @@ compact-eco-gate-verilator:
 compact-eco-front-unit:
 	$(MAKE) --no-print-directory lp-front-unit $(COMPACT_ECO_LP_ARGS)
 
+# PICTURE OF RELEASE 1.5
+# The east end with the seven spare groups that the plan uses: the used spare cells apart from the start cells,
+# framed, and the wire segments of the nets that the ECO touched that the start DEF does not hold.
+COMPACT_ECO_PICTURE_AREA ?= 1540 40 2043 580
+.PHONY: picture-compact-eco
+picture-compact-eco: $(COMPACT_ECO_BUILD)/eco.png
+$(COMPACT_ECO_BUILD)/eco.png: $(COMPACT_ECO_BUILD)/final.def $(COMPACT_ECO_PLAN) scripts/picture_eco
+	$(PYTHON_EXE) scripts/picture_eco --def $< $(foreach lef,$(STD_LEF) $(MACRO_LEFS),--lef $(lef)) \
+	  --area $(COMPACT_ECO_PICTURE_AREA) $(foreach cell,$(shell awk '$$1 == "cell" { print $$3 }' $(COMPACT_ECO_PLAN)),--new '$(cell)') \
+	  --wires $(COMPACT_ECO_BUILD)/reports/spare_eco_nets.txt --start-def $(COMPACT_BUILD)/final.def \
+	  --width $(PICTURE_WIDTH) --output $@
+
+# MASK LAYERS OF RELEASE 1.5
+# The layers on which the ECO's GDS differs from that of pna_compact, for the release notes (about 2.5 minutes).
+.PHONY: compact-eco-layers
+compact-eco-layers: $(COMPACT_ECO_BUILD)/reports/gds_layers.txt
+$(COMPACT_ECO_BUILD)/reports/gds_layers.txt: $(COMPACT_BUILD)/final.gds $(COMPACT_ECO_BUILD)/final.gds scripts/gds_layers
+	$(PYTHON_EXE) scripts/gds_layers $(COMPACT_BUILD)/final.gds $(COMPACT_ECO_BUILD)/final.gds --top $(TOP) > $@.new
+	mv $@.new $@
+	tail -1 $@
+
 # SIGN-OFF OF RELEASE 1.5
 # The ECO's layout to GDS and views, the project's own checks on its routed netlist, then the sign-off command.
 # The chains are those of pna_compact, which the ECO leaves as they are; the three spare flops that it takes are
@@ -971,7 +998,7 @@ compact-eco-neighbours: $(COMPACT_ECO_BUILD)/spare_eco.odb
 	  || { echo "FAIL neighbour_clock_moved: exit $$status"; cat $(COMPACT_ECO_BUILD)/ci/neighbour_clock_moved.txt; exit 1; }
 signoff-compact-eco1-checks: lp-source grade-outline compact-eco-synth
 	$(MAKE) --no-print-directory compact-eco COMPACT_ECO_TARGET="gds views check-views clock-figures hold-report picture-route"
-	$(MAKE) --no-print-directory compact-eco-neighbours
+	$(MAKE) --no-print-directory compact-eco-neighbours picture-compact-eco compact-eco-layers
 	@mkdir -p $(COMPACT_ECO_BUILD)/reports
 	cp $(COMPACT_BUILD)/reports/scan_chains.txt $(COMPACT_ECO_BUILD)/reports/scan_chains.txt
 	$(MAKE) --no-print-directory check-scan-flops BUILD=$(COMPACT_ECO_BUILD) SCAN_NON_SCAN_LIST=$(COMPACT_ECO_NON_SCAN)
