@@ -7,7 +7,8 @@ added cases R2-1 to R2-5, the plan of release 1.1 cases ECO-R1 to
 ECO-R6, the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6, the
 plan of the power recovery of release 1.3 cases LP-R1 to LP-R5 and its sign-off
 case LP-R6, and the plan of the compact derivative of release 1.4 cases CP-R1
-to CP-R6. Every fault below was shown with a failing case, and the
+to CP-R6, and the plan of the metal-only ECO of release 1.5 cases ME-R1 to
+ME-R7 with the minor ones ME-R8 to ME-R11. Every fault below was shown with a failing case, and the
 specification carries the fix. The last column names the testbench run
 (``+test=NAME``) or flow run that covers it.
 
@@ -179,4 +180,56 @@ CP-R6   minor     Spreading every edge's pins over the new edge   The trace pins
                   lengths would put about 72 of the 138 south     their pitch and move with the corridor. Only    floorplan check; trace
                   pins in front of WIN and TW, away from the      the west and east groups are spaced again, in   port timing at sign-off
                   trace corridor.                                 the same order.
+ME-R1   serious   With clk_wb selected, rst_n alone stops both    Every fall of switch pending seen with presetn  resets (rst_n alone with
+                  gates, so switch pending rises; when rst_n      high sets the bit, the start of clk_core after  either source, both resets
+                  ends pending falls and the bit is set though    rst_n included, and the bit means that          in each order, presetn
+                  no switch was started. At power-up the bit      clk_core runs on the selected source. The       alone in and out of a
+                  reads 1 or 0 by the order in which presetn and  previous value resets to 0, so presetn alone    switch, an access in the
+                  rst_n end.                                      never sets it. The specification gives each     first cycle after each);
+                                                                  outcome, and the driver clears the bit before   bad input
+                                                                  it enables it.                                  compact_eco_previous_high
+ME-R2   serious   Tree building and repair leave pclk leaves,     The planner reads each tapped net's loads from  fanout check of the
+                  the synchronized presetn net, scan_en and the   the 1.4 database and joins only a net with      pna_compact_eco1 sign-off;
+                  buffered apb nets with up to 8 loads, so a      room; the plan lists every count before and     clock figures of its
+                  spare pin joined to one can make 9.             after. switch_previous takes the pclk trunk of  routed netlist
+                                                                  the same polarity, since only two leaves had
+                                                                  room. No spare buffer is in a clock path.
+ME-R3   serious   A spare flop with its scan enable tied low      Each used spare flop joins the scan_en tree on  shift-mode timing and
+                  keeps loading its D in shift, so apb inputs     SCE with SCD tied low, so it loads 0 in shift.  unconstrained endpoints of
+                  reach flops clocked by scan_clk, with no        The three flops are off the chains and listed   the sign-off; scan flop
+                  budget.                                         by name as non-scan flops.                      check; bad input
+                                                                                                                  scan_flop_unlisted
+ME-R4   serious   The frozen check compares with pna_compact as   A committed digest of the placement of release  digest step of make
+                  make rebuilds it, so a tool or setting change   1.4 (every instance with master, place and      compact-eco-start; bad
+                  that moves one cell still passes, and the new   orientation, fill included); the ECO's build    input digest_cell_moved
+                  masks fit another base than the one released.   stops if the rebuilt start differs.
+ME-R5   serious   The gated-stretch run gate_clock_switch         The bench patch covers every check of the       bench, extra bench,
+                  switches clk_core, which now sets               interrupt registers, the extra bench included,  coverage, mutants and
+                  IRQ_STATUS.switched, so a bench that knows two  and the locked extra bench is the ECO copy's.   faults of the
+                  bits fails there and in every run that writes   The model holds no registers, so it needs no    pna_compact_eco1 sign-off
+                  CLOCK_SELECT, and mutants and faults fail for   patch. The four gating faults are written into
+                  the wrong reason.                               the ECO's copy.
+ME-R6   serious   Nets of 150 to 450 um over several spare        Groups are taken by distance from the APB       antenna check of the ECO
+                  groups can break the antenna ratio at a 1x      registers, antennas are checked after the       route and of the sign-off
+                  spare input, and no diode may be added.         incremental route, and a net that still fails
+                                                                  would be split with a spare buffer. None
+                                                                  failed.
+ME-R7   serious   Detailed routing after the incremental global   Nets rerouted is an own target set from the     frozen figures and timing
+                  route can rip up neighbours, among them clock   change list. A net that only gains a pin keeps  of the sign-off; clock
+                  trunks to ACR or ACI or trace nets in the       its wiring, and a spare cell under a clock or   figures; routed neighbour
+                  corridor.                                       trace wire is left unused. Each moved           check and its bad input
+                                                                  neighbour is named in the run record, and a     neighbour_clock_moved
+                                                                  moved clock or trace net fails the routed
+                                                                  neighbour check.
+ME-R8   minor     The plan took the spare cells used by kind as   The count by kind is a record of the project,   pna_compact_eco1.plan
+                  a goal, which the sign-off command has no       in the plan and the specification.
+                  figure for.
+ME-R9   minor     A write of CLOCK_SELECT that reverses a switch  One setting, on the source last written; the    single (two reversals);
+                  before it ends had no stated outcome, and a     interface specification gives the driver a      clock_stop (a switch to a
+                  switch that never ends gives no interrupt.      timeout and the way out.                        stopped clk_wb)
+ME-R10  minor     A driver that writes all ones to IRQ_ENABLE     The integration notes and the interface         single (write of all ones
+                  now enables the new source.                     specification state it.                         and byte lanes)
+ME-R11  minor     Hold on the path from the enables'              Hold is judged at sign-off; no spare buffer     hold of the
+                  synchronizers to the previous-value register    was needed.                                     pna_compact_eco1 sign-off
+                  may need spare buffers.
 ======  ========  ==============================================  ==============================================  ==========================

@@ -14,7 +14,11 @@ grade ``pna_150``, laid out afresh for clk_wb at 150 MHz on the same die, pins
 and pin order, so its LEF footprint and pin table are those of 1.0. ``make
 handoff RELEASE=1.3`` collects the power-recovered level ``pna_lp``, the
 function of 1.1 at the clocks of 1.0 laid out afresh on the same die, pins and
-pin order. Figures below come from run signoff-4 (commit a57d8a9) for 1.0, from
+pin order. ``make handoff RELEASE=1.4`` collects the compact derivative
+``pna_compact`` and ``make handoff RELEASE=1.5`` its metal-only ECO
+``pna_compact_eco1``, which adds the clock switch interrupt in the metal and
+via layers of the routed 1.4 database (section Clock switch interrupt of
+release 1.5). Figures below come from run signoff-4 (commit a57d8a9) for 1.0, from
 run eco1-signoff-1 (commit c518180) for 1.1, from run grade-signoff-1 (commit
 525052d) for 1.2 and from run lp-signoff-1 (commit ac55df9) for 1.3 unless
 another run is named.
@@ -195,6 +199,11 @@ release rst_n. The core starts on the selected source. A write that lands
 while rst_n is low is kept; one that lands before rst_n falls is cleared to
 clk_wb.
 
+From release 1.5 the host need not poll: with IRQ_ENABLE bit 2 set, ``irq``
+rises when clk_core runs on the selected source. A switch that never ends
+gives no interrupt, so the driver keeps a timeout (interface specification,
+section Clock switch interrupt of release 1.5).
+
 Resets
 ------
 
@@ -227,6 +236,14 @@ the bit at most 4 pclk cycles after it happens when no other drop notice is in
 flight (specification, section Drop notice). The pin, its place and its timing
 are unchanged, so a top can take either release without other changes than its
 interrupt handler.
+
+Release 1.5 adds IRQ_STATUS.switched and IRQ_ENABLE bit 2. The bit is set
+whenever clk_core starts running on the selected source, at the end of a
+switch and at the start of clk_core after rst_n, so after power-up it reads 1
+if presetn ends before clk_core starts. A driver clears it (write 0x4 to
+IRQ_STATUS) before it sets IRQ_ENABLE bit 2. A driver that writes all ones to
+IRQ_ENABLE, or that clears IRQ_STATUS by writing all ones, now takes the new
+source too. The pin, its place and its timing are those of release 1.4.
 
 Scan
 ----
@@ -274,15 +291,16 @@ above it, and joined to ours where they cross. The static drop within the
 block is judged with the supply applied at those crossings on the workload
 run, in wideband at the typical corner. Every release has the same grid:
 
-=======  ===========  ==============  ===============  =================
-Release  Level        Workload power  Static drop      Run
-=======  ===========  ==============  ===============  =================
-1.0      pna          80.9 mW         0.49% (5.91 mV)  signoff-4
-1.1      pna_eco1     80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
-1.2      pna_150      88.0 mW         0.55% (6.59 mV)  grade-signoff-1
-1.3      pna_lp       42.8 mW         0.48% (5.74 mV)  lp-signoff-1
-1.4      pna_compact  42.4 mW         0.45% (5.40 mV)  compact-signoff-2
-=======  ===========  ==============  ===============  =================
+=======  ================  ==============  ===============  ======================
+Release  Level             Workload power  Static drop      Run
+=======  ================  ==============  ===============  ======================
+1.0      pna               80.9 mW         0.49% (5.91 mV)  signoff-4
+1.1      pna_eco1          80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
+1.2      pna_150           88.0 mW         0.55% (6.59 mV)  grade-signoff-1
+1.3      pna_lp            42.8 mW         0.48% (5.74 mV)  lp-signoff-1
+1.4      pna_compact       42.4 mW         0.45% (5.40 mV)  compact-signoff-2
+1.5      pna_compact_eco1  42.4 mW         0.45% (5.40 mV)  compact-eco1-signoff-2
+=======  ================  ==============  ===============  ======================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
 own grid and package with any release.

@@ -230,3 +230,77 @@ Power-recovered level of release 1.3
 budgets of release 1.1 at the clocks of release 1.0. The function at the ports
 is that of 1.1 cycle for cycle, so the top can take it into the slot of 1.0 or
 1.1 with no change. It draws 42.8 mW on the workload run against 80.9 mW.
+
+Clock switch interrupt of release 1.5
+-------------------------------------
+
+``pna_compact_eco1`` is release 1.4 with a third interrupt source, made in the
+metal layers alone. The ports, pins, clocks, modes, budgets and the rest of the
+register map are those of release 1.4.
+
+=======  ===============  ====  =====  =======================================
+Offset   Name             Type  Where  Fields added in release 1.5
+=======  ===============  ====  =====  =======================================
+0x020    IRQ_ENABLE       RW    pclk   [2] switched; reset 0 by presetn
+0x024    IRQ_STATUS       W1C   pclk   [2] switched, set when STATUS.switch
+                                       pending falls; reset 0 by presetn
+=======  ===============  ====  =====  =======================================
+
+``irq`` is (done AND enable.done) OR (dropped AND enable.dropped) OR (switched
+AND enable.switched), still a registered level in pclk. IRQ_STATUS.switched
+means that clk_core now runs on the selected source. It is set in the pclk
+cycle after STATUS.switch pending is seen to fall with presetn high, so it is
+set by the end of a switch that a CLOCK_SELECT write started and also by the
+start of clk_core after ``rst_n``, which stops both sources. A W1C of one bit
+leaves the other two as they are, and a setting wins over a W1C of the same
+bit in the same pclk cycle.
+
+=============================================  ================================
+Case                                           Outcome
+=============================================  ================================
+A switch that a CLOCK_SELECT write starts      One setting when clk_core runs
+                                               on the new source alone, about
+                                               12 pclk cycles after the write
+A write of the source already selected         No switch and no setting
+A switch reversed by a second write before it  One setting, when clk_core runs
+ends                                           on the source last written
+A switch that never ends (the new source       No setting; STATUS shows the
+stopped)                                       switch pending; select the
+                                               previous source again to end it
+W1C of switched in the cycle of its setting    The bit stays set
+``rst_n`` alone                                Set when clk_core starts on the
+                                               select after the release, with
+                                               either source selected
+``presetn`` and ``rst_n``, presetn released    Set when clk_core starts
+first
+``presetn`` and ``rst_n``, presetn released    0; the start ended under
+after clk_core has started                     presetn and is not reported
+``presetn`` alone with no switch pending       0; presetn's release never sets
+                                               the bit
+``presetn`` alone in a switch                  Set when the switch ends if it
+                                               is still pending after the
+                                               release; 0 if it ended under
+                                               presetn; a write that presetn
+                                               meets in its setup phase is
+                                               lost and starts no switch
+A read of IRQ_STATUS in the first pclk cycle   0, as clk_core has not started
+after ``rst_n``                                yet; the start sets it later
+A write of IRQ_ENABLE in the first pclk        Takes effect
+cycle after presetn
+=============================================  ================================
+
+After power-up the bit therefore reads 1 if presetn ends before clk_core
+starts and 0 otherwise. A driver clears it before it enables it:
+
+1. Write 0x4 to IRQ_STATUS, then set IRQ_ENABLE bit 2, keeping bits 1:0.
+2. Write CLOCK_SELECT (only while the block is idle, as before).
+3. On ``irq`` with IRQ_STATUS.switched set, write 0x4 to IRQ_STATUS. Read
+   STATUS to confirm the source.
+4. Give each switch a timeout. The longest switch measured on the bench was
+   14 pclk cycles; 100 pclk cycles (2 us at 50 MHz) leaves a margin of seven.
+   At the timeout, STATUS shows the switch pending and both sources off: the
+   new source has stopped. Select the previous source again; that switch ends
+   and sets the bit. Moving onto a source that stopped and has come back takes
+   the ``rst_n`` procedure of the integration notes (section Clock select).
+
+A driver that writes all ones to IRQ_ENABLE now enables the new source too.

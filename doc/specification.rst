@@ -1086,6 +1086,137 @@ smaller die take 0.4 mW off the workload power of pna_lp; the recovered
 layout's clock tree is 705 um2 larger than the first layout's, and its clock
 group 0.56 mW higher (7.40 mW against 6.84 mW).
 
+Clock switch interrupt of release 1.5
+-------------------------------------
+
+Release 1.5 (level ``pna_compact_eco1``) adds IRQ_ENABLE[2] and
+IRQ_STATUS[2] (switched) and the third term of ``irq`` to pna_compact as a
+metal-only change of its routed database: every cell of 1.4, spare cells and
+fill included, keeps its master and its place, and the new logic is built from
+the spare cells of 1.4 alone, so only the metal and via masks change. Every
+target of release 1.4 stands on the same die and pins.
+
+Function
+~~~~~~~~
+
+Three pclk flops are added to the APB registers: ``switch_enable``
+(IRQ_ENABLE[2]), ``switch_status`` (IRQ_STATUS[2]) and ``switch_previous``,
+which holds STATUS.switch pending one pclk cycle before. All three are cleared
+by presetn; ``switch_previous`` resets to 0, no switch pending.
+
+* Switch pending is already a pclk signal, made from the two source enables
+  through synchronizers that no reset clears, so the new logic is in pclk
+  alone and adds no crossing.
+* ``switch_status`` is set in the pclk cycle after switch pending is seen to
+  fall with presetn high. A setting wins over a W1C of the same bit in the
+  same cycle, and a W1C of one bit leaves the other two as they are.
+* ``irq`` is (done AND enable.done) OR (dropped AND enable.dropped) OR
+  (switched AND enable.switched), registered in pclk as before. Bit 2 of the
+  read data of IRQ_ENABLE and IRQ_STATUS returns the new bits.
+
+Switch pending is high whenever clk_core does not run on the selected source.
+``rst_n`` alone stops both source gates, so pending rises under it and falls
+when clk_core starts after the release: that start sets the bit like the end
+of a switch that a CLOCK_SELECT write started, and the bit means that clk_core
+now runs on the selected source. The outcomes, each a bench case of the runs
+named:
+
+================================================  ====================================  ==========
+Case                                              IRQ_STATUS.switched                   Run
+================================================  ====================================  ==========
+Reset value, presetn ending before clk_core       1 (the start is reported)             every run
+starts, as the bench's power-up has it
+``rst_n`` alone, clk_wb selected                  set when clk_core starts              resets
+``rst_n`` alone, clk_nb written during it         set when clk_core starts on clk_nb    resets
+Both resets, presetn released first               set when clk_core starts              resets
+Both resets, presetn held until clk_core runs     0                                     resets
+presetn alone, no switch pending                  0                                     resets
+presetn alone in a switch still pending after it  set when the switch ends              resets
+presetn alone in a switch that ends under it      0                                     resets
+A switch in each direction, enabled or not        one setting; ``irq`` only when        single,
+                                                  enabled                               precision
+A write of the source already selected            0                                     single
+A switch reversed before it ends                  one setting, on the source last       single
+                                                  written
+A switch to a stopped clk_wb                      0 while pending; one setting when     clock_stop
+                                                  clk_nb is selected again
+A W1C in each cycle around the setting            set if the W1C is in the setting's    single
+                                                  cycle or before, else cleared
+================================================  ====================================  ==========
+
+A switch to a source that has stopped never ends, and STATUS shows it pending
+with both sources off. The clock mux of release 1.3 keeps the new source
+forced off even when it comes back, so the way out is to select the previous
+source again (or the ``rst_n`` procedure of section Clock mux). The interface
+specification gives the driver its timeout and the order of clearing and
+enabling.
+
+Spare cell mapping
+~~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized once as the reference for equivalence. The cones
+of the three new registers, of ``irq`` and of bit 2 of the read data are mapped
+onto spare cells in a change list (``eco/compact_eco1/pna_compact_eco1.changes``)
+that names its start signals by port, by register, or by the clock mux wires
+``wb_on`` and ``nb_on`` with their function of registers, never by the
+generated names of gates. ``scripts/spare_eco`` finds the nets of the start
+netlist, takes the groups nearest the APB registers, and writes the plan
+(``eco/compact_eco1/pna_compact_eco1.plan``, committed with its generator).
+
+* Every tapped net keeps within the fanout of 8, clock, reset and scan enable
+  nets included; the plan lists each with its load count before and after.
+* The pclk tree of 1.4 has 26 leaves with 206 sinks. Two leaves had room for a
+  spare flop's clock; the third flop, ``switch_previous``, takes the trunk net
+  of the same polarity (``clknet_0``, 4 loads to 5). No spare buffer is in a
+  clock path.
+* Each used spare flop takes the pclk domain's synchronized reset on RESET_B
+  and joins the scan_en tree on SCE, with SCD left tied low, so in shift mode it
+  loads 0 like a chain flop loads its scan input, and no apb input reaches a
+  flop. The three flops are off the chains (section Scan).
+* ``irq`` and ``apb_prdata[2]`` keep their flops: the present D net of each is
+  routed into a spare gate whose output now takes the D pin.
+* A spare cell that lies under a clock or trace wire on Metal1 or Metal2 is left
+  unused, since connecting it would move that wire; ten were left out for this.
+
+============  =====  =====  ======  ======
+Kind          Used   Left   Of      Groups
+============  =====  =====  ======  ======
+Scan flop     3      83     86
+NAND          5      81     86
+NOR           5      81     86
+AND           5      81     86
+OR            5      81     86
+XOR           4      82     86
+2:1 mux       5      81     86
+Inverter      4      168    172
+Buffer        1      85     86
+All           37     823    860     7
+============  =====  =====  ======  ======
+
+The seven groups are spare_1_12, spare_0_12, spare_0_11, spare_2_12,
+spare_1_11, spare_0_10 and spare_3_12, all within 400 um of the APB registers
+at the east end. No spare cell was needed for a hold or slew repair, or to
+split a net for the antenna rules.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+* The base is the layout of release 1.4. A digest of the placement in
+  pna_compact's routed DEF (128,287 instances, each with its master, place and
+  orientation, fill included) is committed from the build that release 1.4
+  signed off (``eco/compact_eco1/placement.digest``), and the build of 1.5
+  stops if the rebuilt start differs.
+* ``flow/spare_eco.tcl`` applies the plan on the routed database with OpenROAD
+  commands: it cuts the ties of the spare inputs that it uses and connects
+  them. A net that loses a pin loses its wires; a net that only gains one keeps
+  its wiring and gets a branch. Global routing runs incrementally, then
+  detailed routing and the antenna check. No cell is added, removed, moved or
+  resized, and no repair runs.
+* The number of nets rerouted is an own target of the sign-off (78), and
+  every neighbour that the router moved is named in the run record. A clock or
+  trace net moved is a fault: the routed neighbour check fails on it.
+
+
 Scan
 ----
 
@@ -1096,6 +1227,12 @@ passes through a lockup latch, and never ends on a synchronizer's first stage.
 SRAM enables are held low under scan_mode. The RTL declares the scan ports and
 ties ``scan_out`` low; the flow rewires them. The spare flops of pna_compact
 (``spare_*``) are the one exception, left off the chains (section Spare cells).
+Release 1.5 uses three of them as pclk flops of the clock switch interrupt:
+``spare_1_12_flop`` (switch_enable), ``spare_1_11_flop`` (switch_status) and
+``spare_0_11_flop`` (switch_previous). They are the non-scan flops of release
+1.5, listed by name in ``eco/compact_eco1/non_scan_flops.txt``, which the scan
+check reads: it fails on a flop off the chains that is neither listed nor an
+unused spare.
 
 Floorplan
 ---------

@@ -48,6 +48,23 @@ pna_compact,spectrum_cycles_over_target,-965
 pna_compact,synth_cells,53876
 pna_compact,timed_endpoints,28874
 pna_compact,wire_length_um,2.79187e+06
+pna_compact_eco1,bench_multipliers,1
+pna_compact_eco1,bench_spectrum_cycles,4667
+pna_compact_eco1,cell_area_um2,949006
+pna_compact_eco1,core_area_um2,2.52778e+06
+pna_compact_eco1,die_area_um2,2.6025e+06
+pna_compact_eco1,die_aspect,1.60379
+pna_compact_eco1,excepted_endpoints,2550
+pna_compact_eco1,exceptions,61
+pna_compact_eco1,hold_slack_ns,0.082681
+pna_compact_eco1,max_delays_ns,65.272
+pna_compact_eco1,period_ns,7.272
+pna_compact_eco1,power_mw,42.4536
+pna_compact_eco1,setup_slack_ns,0.444576
+pna_compact_eco1,spectrum_cycles_over_target,-965
+pna_compact_eco1,synth_cells,54077
+pna_compact_eco1,timed_endpoints,28889
+pna_compact_eco1,wire_length_um,2.80286e+06
 pna_eco1,bench_multipliers,1
 pna_eco1,bench_spectrum_cycles,4667
 pna_eco1,cell_area_um2,963938
