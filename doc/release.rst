@@ -540,3 +540,152 @@ Known limits of 1.4
 * The workload power is 0.52 mW above the first compact layout's, in the clock
   group.
 * The other limits of 1.3 stand.
+
+Release 1.5
+-----------
+
+Release 1.5 is ``pna_compact_eco1``: the clock switch interrupt
+(IRQ_ENABLE[2], IRQ_STATUS[2] and the third term of ``irq``) added to the
+routed database of pna_compact as a metal-only change. Every cell of release
+1.4, spare cells and fill included, keeps its master, place and orientation,
+and the new logic takes 37 of the 860 spare cells of 1.4. The die, pins,
+power grid, clocks, modes, constraints and every target of 1.4 are unchanged.
+It is signed off by run compact-eco1-signoff-2 (commit c133516, recorded) and
+run release-8 (commit e574e38, ``--release``). Releases 1.0 to 1.4 are
+unchanged.
+
+.. image:: pna_compact_eco1.png
+   :alt: The east end of pna_compact_eco1 with the used spare cells and the new wire segments
+
+The east end of the die (x 1540 to 2043 um, y 40 to 580 um), drawn by ``make
+picture-compact-eco`` from the routed ECO database that compact-eco1-signoff-2
+judged: the 37 used spare cells in red and framed, the other cells in grey,
+fill in light grey, SRAMs in blue, and in orange the 581 wire segments of the
+ECO's nets that the routed DEF of 1.4 does not hold. The APB registers sit
+at the east edge near y = 166 um.
+
+Method
+~~~~~~
+
+* The sources are the copy of release 1.4 with the patches of
+  ``eco/compact_eco1/`` on it: the RTL of the three new pclk flops and the
+  new irq term, and the bench patch whose checks of the new bit sit in the
+  runs single, precision, conflicts, clock_stop and resets and in the three
+  gated-stretch runs. The model holds no registers and is unchanged.
+* The constraints are those of release 1.4. No exception is added; the new
+  flops are ordinary pclk flops.
+* The start is the routed pna_compact database as make rebuilds it, held to
+  the committed placement digest of release 1.4 (128,287 instances). The
+  change list is mapped onto spare cells by ``scripts/spare_eco`` into a
+  committed plan, and ``flow/spare_eco.tcl`` connects the spare pins, routes
+  the changed nets incrementally and checks antennas. No cell is added,
+  removed, moved or resized, and no repair runs. The specification (section
+  Clock switch interrupt of release 1.5) gives the mapping, the spare cells
+  used and left and the non-scan flops, and runs/compact_eco1.rst the routing
+  runs that decided the method.
+* ``signoff/pna_compact_eco1.toml`` is that of pna_compact with the ECO's
+  copy as the bench and fault source, ``[frozen]`` against the routed DEF of
+  1.4 (base layers, ports, pins, pin order, outline), and own goals of 0
+  cells added, removed, moved and resized and at most 78 nets rerouted.
+
+The views are built and checked as for 1.4, from build/pna_compact_eco1, and
+``make handoff RELEASE=1.5`` collects them with the release in the manifest.
+The LEF abstract is the same, byte for byte, as that of release 1.4. The
+Liberty models differ from those of 1.4 only in the table values and indices
+that the new routing and loads move.
+
+Mask layers
+~~~~~~~~~~~
+
+``make compact-eco-layers`` (``scripts/gds_layers``) compares the GDS of the
+ECO with that of pna_compact by an exclusive-or of every layer over the whole
+hierarchy. Eight of the 33 layers in the files differ:
+
+===========  =================  ===========================================
+Layer        Differing area     Layers
+===========  =================  ===========================================
+changed      144.3 to 950.0     Metal2 (144.3 um2), Metal3 (485.0), Metal4
+             um2                (876.5), Metal5 (950.0)
+changed      2.7 to 8.6 um2     Via1 (2.7 um2), Via2 (8.6), Via3 (3.8),
+                                Via4 (2.9)
+unchanged    0                  Activ, GatPoly, Cont, pSD, NWell, Metal1,
+                                TopVia1, TopMetal1, the pin, text and fill
+                                datatypes, and the boundary
+===========  =================  ===========================================
+
+So the masks to remake are Via1 to Via4 and Metal2 to Metal5; the base layers
+and Metal1 are those of release 1.4.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=======================  ========  ===============================================
+Run                      Commit    Result
+=======================  ========  ===============================================
+compact-eco1-partial-1   c133516   ``--only logic,layout,timing,decks`` on the
+                                   routed ECO: SIGNOFF PARTIAL, 23 of 23 passed
+compact-eco1-signoff-1   c133516   the full command; stopped before it ended
+compact-eco1-signoff-2   c133516   ``signoff run signoff/pna_compact_eco1.toml
+                                   --record``: SIGNOFF PASS, 31 passed, 17
+                                   figures written to runs/signoff.csv
+release-8                e574e38   ``signoff run signoff/pna_compact_eco1.toml
+                                   --release``: SIGNOFF PASS, 32 passed, record
+                                   19 of 19
+=======================  ========  ===============================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of ``signoff/pna_compact_eco1.toml`` (compact-eco1-signoff-2): the
+  twelve runs of the description with the new-bit checks, gate simulation of
+  the synthesized and the routed netlist, coverage (99.1% of lines, 97.1% of
+  branches) and mutants (30 of 30, control 17 of 20) with the extra bench, the
+  four gating faults on the ECO's copy, equivalence of the routed netlist with
+  the synthesized patched copy and the RTL, crossings, timing in all three
+  modes at the slow and fast corners (setup +0.445 ns, hold +0.083 ns), the
+  frozen base layers, ports, pins, pin order and outline against the routed
+  1.4 DEF, the own goals (0 cells added, removed, moved or resized, 78 nets
+  rerouted), the die, aspect and power goals (42.45 mW), electrical, clocks,
+  antenna, static drop (0.45%, 5.42 mV), DRC with the extra rules and LVS.
+* The project's own checks on the routed ECO netlist and views (``make
+  signoff-compact-eco1-checks``): the placement digest and its bad input, the
+  plan against the committed plan, the routed neighbour check and its bad
+  input, the scan flop check with its listed non-scan flops and bad input,
+  scan shift of all eight chains, the four-state run, the clock switch
+  simulation with 200 switches and 200 settings of IRQ_STATUS.switched
+  (shortest clk_core phase 3.640 ns), the clock figures (clk_core 0.292 /
+  2.293 ns, clk_sys 0.049 / 0.869 ns, slow), the reset rule, the reset runs
+  from random starts (18 of 18), the supply sources against those of 1.4,
+  the view check (133 passed, 0 failed) and its six bad copies.
+* The two bad inputs of the clock switch notice (the previous-value register
+  reset to 1, a clear winning over a setting) fail the runs resets and single.
+
+Not checked in 1.5
+~~~~~~~~~~~~~~~~~~
+
+* The spare-cell method was tried on this one change only. The plan's wire
+  estimate is Manhattan distance; the routed length of each new net was not
+  compared with it.
+* The GDS comparison of layers is a report for these notes, not a sign-off
+  check; the frozen check's base_layers is the sign-off's judgement of a
+  metal-only change.
+* The layout of the ECO is not in CI, since it starts from the routed 1.4
+  database; CI runs the patched copy's bench, bad inputs and synthesized
+  netlist.
+* No top has been timed against the views of 1.5.
+
+Known limits of 1.5
+~~~~~~~~~~~~~~~~~~~
+
+* A switch to a source that has stopped never ends and gives no interrupt;
+  the driver needs its timeout (interface specification, section Clock switch
+  interrupt of release 1.5).
+* The pclk tree had room on two leaves only, so ``switch_previous`` hangs on
+  the pclk trunk net; any later metal fix that needs a pclk flop must move a
+  load first.
+* 823 spare cells remain, 83 of them flops. The seven groups nearest the APB
+  registers have 33 cells left, ten of which lie under clock or trace wires.
+* Two signal nets beside the ECO were rerouted by the router (net718, a reset
+  net of the cross-spectrum unit, and one of its operand nets); timing with
+  them is part of the sign-off.
+* The other limits of 1.4 stand.

@@ -2,9 +2,8 @@ Release 1.5: clock switch interrupt as a metal-only ECO
 =======================================================
 
 The clock switch interrupt (IRQ_ENABLE[2], IRQ_STATUS[2] and the third term of irq) is built from the spare
-cells of the routed pna_compact database. This record covers the work up to commit-time of the ECO flow. The
-level is not signed off yet: the full sign-off run was started and stopped before it ended, and the records,
-documents and the six-level ``make signoff`` are still open.
+cells of the routed pna_compact database. Run compact-eco1-signoff-2 (commit c133516, recorded) signed it off,
+and run release-8 (commit e574e38) is its release run. The make of all six levels is in runs/signoff.rst.
 
 Start and plan
 --------------
@@ -48,7 +47,9 @@ Routing runs
      - nets that only gain a pin keep their wiring and get a branch; nets that lose one are rerouted
      - 0 violations, 0 antennas, 0 wiring faults; 76 nets touched (37 new, 27 gaining a pin, 12 rerouted);
        two signal neighbours moved (net718, a reset net of u_spectrum.u_cross, and
-       u_spectrum.u_cross.g_lane[0].op_y[3]); every joined clock net keeps all its old wiring
+       u_spectrum.u_cross.g_lane[0].op_y[3]); every joined clock net keeps all its old wiring. The
+       incremental global route also removed and rewired the detailed wires of one scan enable net that
+       gained a pin (net2973, GRT-1278 in logs/spare_eco.log); it is neither a clock nor a trace net
 
 Checks run on the routed ECO netlist (eco-route-3)
 --------------------------------------------------
@@ -64,9 +65,36 @@ Checks run on the routed ECO netlist (eco-route-3)
 * Bench of the patched copy: the twelve runs and the three gated-stretch runs pass; the two bad inputs
   (previous-value register reset to 1, clear winning over a setting) fail resets and single.
 
+Sign-off
+--------
+
+``make signoff-compact-eco1-run COMPACT_ECO_SIGNOFF_ARGS=--record`` (compact-eco1-signoff-2, commit c133516,
+about 40 minutes at 8 threads) ended in SIGNOFF PASS::
+
+    SIGNOFF PASS pna_compact_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+* bench: the twelve runs with the new-bit checks; gate simulation of the synthesized and routed netlists from
+  four starts each; coverage 99.084% of lines and 97.121% of branches; mutants 30 of 30 and control 17 of 20,
+  the three control survivors those of 1.4 (tb/README.rst).
+* faults: the four gating hazards in the ECO's copy, each failing as expected.
+* goals: cells added, removed, moved and resized 0, nets rerouted 78 (at most 78), die 2,602,496 um2 at
+  1.604 : 1, 42.454 mW.
+* timing: setup +0.445 ns, hold +0.083 ns; static drop 0.4515% (5.42 mV); DRC with the extra rules, LVS and
+  antenna clean.
+* record: 17 figures written to runs/signoff.csv.
+
+``make handoff RELEASE=1.5 HANDOFF_RUN=compact-eco1-signoff-2`` on commit e574e38 collected the views; the
+view check passed 133 of 133 and its six bad copies, and the LEF is byte for byte that of release 1.4.
+``make compact-eco-layers`` found 8 of the 33 GDS layers changed: Metal2 to Metal5 and Via1 to Via4 (release
+notes, section Mask layers).
+
+``signoff run signoff/pna_compact_eco1.toml --release`` (release-8, commit e574e38, 6 threads beside the
+six-level ``make signoff``) ended in SIGNOFF PASS with 32 checks passed and every recorded figure (record 19 of
+19)::
+
+    SIGNOFF PASS pna_compact_eco1: 32 passed; not applicable: rebuilt, levels
+
 Not run
 -------
 
-The function group of the sign-off command (bench, coverage, mutants, gatesim), faults, goals and record on
-the ECO, ``--release``, the six-level ``make signoff``, the hand-off of release 1.5, the layout picture and the
-documents (interface, specification, integration, design review, release notes).
+No top has been timed against the views of release 1.5, and the ECO's layout is not in CI.

@@ -72,3 +72,6 @@ grade-signoff-5,27ce19f,sign-off (1.2 pna_150 rebuilt),0.493,0.000,0.090,8,0,298
 lp-signoff-4,27ce19f,sign-off (1.3 pna_lp rebuilt),0.438,0.000,0.062,1,0,2989155,signoff.rst
 compact-signoff-2,27ce19f,sign-off (release 1.4 pna_compact after area recovery; record renewed; 42.44 mW),0.445,0.000,0.083,0,0,2527784,compact.rst
 release-7,485b665,release (1.4 pna_compact after area recovery),0.445,0.000,0.083,0,0,2527784,compact.rst
+eco-route-3,c133516,spare-cell ECO route (release 1.5; 37 spare cells; 76 nets touched; timing from compact-eco1-partial-1),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
+compact-eco1-signoff-2,c133516,sign-off (release 1.5 pna_compact_eco1; recorded; 42.45 mW; 78 nets rerouted),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
+release-8,e574e38,release (1.5 pna_compact_eco1),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
