@@ -258,3 +258,18 @@ flops of the same clock, which the tools time as gating checks, and no new
 exception. lp-signoff-1 passed sdc (33 of 33), constrained (26 of 26),
 exceptions (3 of 3) and crossings (12 of 12) on the routed layout, and CI runs
 early sign-off on the synthesized netlist.
+
+Compact derivative pna_compact and its metal-only ECO pna_compact_eco1
+----------------------------------------------------------------------
+
+Releases 1.4 and 1.5 use the three files of release 1.3 unchanged, with the
+same 61 exceptions. The die of 1.4 changes no clock, budget or exception. The
+clock switch interrupt of 1.5 adds three pclk flops and the logic before
+``irq`` and bit 2 of the read data, all in pclk; its input, the switch pending
+signal, already comes through the source enables' synchronizers, so it adds
+no crossing and needs no exception. The spare flops' scan enable joins the
+scan_en tree, so in shift mode they load their tied-low scan input and no apb
+input reaches them (specification, section Clock switch interrupt of release
+1.5). compact-signoff-2 and compact-eco1-signoff-2 each passed sdc (33 of 33),
+constrained (26 of 26), exceptions (3 of 3, every exception with its reason
+and matching a path) and crossings (12 of 12) on the routed layout.

@@ -550,8 +550,9 @@ routed database of pna_compact as a metal-only change. Every cell of release
 1.4, spare cells and fill included, keeps its master, place and orientation,
 and the new logic takes 37 of the 860 spare cells of 1.4. The die, pins,
 power grid, clocks, modes, constraints and every target of 1.4 are unchanged.
-It is signed off by run compact-eco1-signoff-2 (commit c133516, recorded) and
-run release-8 (commit e574e38, ``--release``). Releases 1.0 to 1.4 are
+It is signed off by run compact-eco1-signoff-2 (commit c133516, recorded),
+run release-8 (commit e574e38, ``--release``) and run compact-eco1-signoff-3
+(the six-level ``make signoff`` of commit e574e38). Releases 1.0 to 1.4 are
 unchanged.
 
 .. image:: pna_compact_eco1.png
@@ -631,6 +632,10 @@ compact-eco1-signoff-2   c133516   ``signoff run signoff/pna_compact_eco1.toml
 release-8                e574e38   ``signoff run signoff/pna_compact_eco1.toml
                                    --release``: SIGNOFF PASS, 32 passed, record
                                    19 of 19
+compact-eco1-signoff-3   e574e38   ``make signoff`` of all six levels from a
+                                   clean checkout: SIGNOFF PASS, 32 passed,
+                                   record 19 of 19; releases 1.0 to 1.4 passed
+                                   in the same make with every recorded figure
 =======================  ========  ===============================================
 
 What was checked

@@ -75,3 +75,9 @@ release-7,485b665,release (1.4 pna_compact after area recovery),0.445,0.000,0.08
 eco-route-3,c133516,spare-cell ECO route (release 1.5; 37 spare cells; 76 nets touched; timing from compact-eco1-partial-1),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
 compact-eco1-signoff-2,c133516,sign-off (release 1.5 pna_compact_eco1; recorded; 42.45 mW; 78 nets rerouted),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
 release-8,e574e38,release (1.5 pna_compact_eco1),0.445,0.000,0.083,,0,2527784,compact_eco1.rst
+signoff-11,e574e38,sign-off (1.0 rebuilt; six-level make),0.445,0.000,0.113,,0,2989155,signoff.rst
+eco1-signoff-7,e574e38,sign-off (1.1 rebuilt; six-level make),0.445,0.000,0.085,,0,2989155,signoff.rst
+grade-signoff-6,e574e38,sign-off (1.2 pna_150 rebuilt; six-level make),0.493,0.000,0.090,,0,2989155,signoff.rst
+lp-signoff-5,e574e38,sign-off (1.3 pna_lp rebuilt; six-level make),0.438,0.000,0.062,,0,2989155,signoff.rst
+compact-signoff-3,e574e38,sign-off (1.4 pna_compact rebuilt; six-level make),0.445,0.000,0.083,,0,2527784,signoff.rst
+compact-eco1-signoff-3,e574e38,sign-off (1.5 pna_compact_eco1 rebuilt; six-level make),0.445,0.000,0.083,,0,2527784,signoff.rst

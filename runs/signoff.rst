@@ -534,3 +534,40 @@ before: the view check (133 passed, 0 failed each), the clock figures, scan
 shift, the clock switch simulation (3.640 ns shortest phase, 3.330 ns for
 pna_150), the four-state run, the reset rule and the reset runs from random
 starts (18 of 18 each, pna_150 at both periods).
+
+Six levels
+----------
+
+``make signoff`` from a clean checkout of commit e574e38 (build folder empty,
+release run release-8 and the hand-off of 1.5 beside it for its first 30
+minutes) rebuilt all six levels, the metal-only ECO of release 1.5 on the
+rebuilt pna_compact database. The layouts and the project's own checks took
+about 46 minutes one after the other. The routed DEFs of releases 1.0 to 1.4
+are the same, byte for byte, as those of the make of 27ce19f, the placement of
+pna_compact equals the committed digest of release 1.4, and the routed DEF of
+1.5 is the same as that of compact-eco1-signoff-2. Then the six sign-off
+commands and the gated-stretch runs ran three at a time with three threads
+each (116 minutes, about 162 in all), within the machine's 47 GB. Every
+command ended in SIGNOFF PASS::
+
+    SIGNOFF PASS pna: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_150: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS pna_compact: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pna_lp: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pna_compact_eco1: 32 passed; not applicable: rebuilt, levels
+    sign-off runs side by side: 6958 s, exit 0
+
+Runs signoff-11, eco1-signoff-7, grade-signoff-6, lp-signoff-5,
+compact-signoff-3 and compact-eco1-signoff-3 reproduced every recorded figure
+(record 18 of 18 for releases 1.0 to 1.3, 19 of 19 for 1.4 and 1.5), and the
+runs of 1.3, 1.4 and 1.5 caught their four faults each. The gated-stretch runs
+passed in Verilator and the four-state simulator on the 1.3 copy and on the
+1.1 copy. The project's checks on the six routed netlists passed: the view
+check (133 passed, 0 failed each, with its six bad copies), the clock figures,
+scan shift, the clock switch simulation (3.640 ns shortest phase, 3.330 ns for
+pna_150; 200 settings of the new bit on 1.5), the four-state run, the reset
+rule and the reset runs from random starts; on 1.5 also the placement digest
+and its bad input, the plan against the committed plan, the routed neighbour
+check (2 signal neighbours moved, no clock or trace net) and its bad input, the
+scan flop check and the mask layer report (8 of 33 layers changed).

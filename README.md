@@ -36,7 +36,8 @@ grade-signoff-3 and lp-signoff-2 of commit b053b88, and signoff-10 and
 compact-signoff-2 of commit 27ce19f, whose make also rebuilt and signed off
 releases 1.1 to 1.3 with the same figures (eco1-signoff-6, grade-signoff-5,
 lp-signoff-4). Release 1.5's are from compact-eco1-signoff-2 (commit c133516,
-recorded) and its project checks on the same database. Clock figures are the
+recorded) and its project checks on the same database. The six-level make of
+commit e574e38 reproduced every recorded figure of all six releases. Clock figures are the
 flow's (`make clock-figures`) on the same databases.
 
 | Target | Required | 1.0 | 1.1 | pna_150 (1.2) | pna_lp (1.3) | pna_compact (1.4) | pna_compact_eco1 (1.5) |
@@ -75,7 +76,11 @@ Closed:
   abstract is that of 1.4, byte for byte. `make handoff RELEASE=1.5` collects
   its views. See [runs/compact_eco1.rst](runs/compact_eco1.rst) and the
   release notes.
-* SIX_LEVEL_RESULT
+* Every release from 1.0 to 1.5 ends in SIGNOFF PASS in `make signoff` from a
+  clean checkout of commit e574e38, three sign-off commands at a time, with
+  every recorded figure (signoff-11, eco1-signoff-7, grade-signoff-6,
+  lp-signoff-5, compact-signoff-3, compact-eco1-signoff-3); the routed DEFs of
+  1.0 to 1.4 are byte for byte those of the make of 27ce19f.
 * pna_lp and pna_compact pass `--release` (release-5, release-7).
 * pna_lp's gated-stretch runs are the locked extra bench, and its four gating
   hazards are sign-off faults that run at every sign-off and release of 1.3,
@@ -132,7 +137,9 @@ clean clone beside a running sign-off, not yet in CI):
 `make signoff` rebuilds all six levels to GDS and views with the project's
 own checks, one level after the other, then runs the six sign-off commands
 and the gated-stretch runs in both simulators, three at a time with three
-threads each. SIX_LEVEL_TIME For commit 27ce19f, with five levels, it took 150
+threads each. For commit e574e38 it took about 162 minutes: 46 for the
+layouts and checks (with a release run beside them) and 116 for the sign-off
+commands (runs/signoff.rst). For commit 27ce19f, with five levels, it took 150
 minutes: 36 for the layouts and checks (with a CI run beside them) and 113 for
 the sign-off commands (runs/signoff.rst). Four at a time, for commit 5498fb0, two commands ran out of
 memory. `make handoff RELEASE=1.x
