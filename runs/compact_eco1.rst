@@ -22,6 +22,33 @@ Start and plan
   under a clock or trace wire on Metal1 or Metal2. The plan uses 7 groups (spare_1_12, 0_12, 0_11, 2_12, 1_11,
   0_10, 3_12) and 10 cells were left out for wires over them.
 
+Spare cells used by group (each group holds 10 cells besides its ties; the rest of the die's 86 groups are
+untouched):
+
+==========  ====  =================================================  ====  ================================
+Group       Used  Kinds used                                         Left  Left out for a wire over it
+==========  ====  =================================================  ====  ================================
+spare_1_12  6     flop, NOR, NAND, AND, XOR, mux                     4     buffer, OR
+spare_0_12  4     NOR, NAND, OR, AND                                 6     buffer, inverter_1, mux, XOR
+spare_0_11  8     flop, NOR, NAND, XOR, inverter_0, AND, OR, mux     2     -
+spare_2_12  4     buffer, NOR, AND, OR                               6     mux, NAND, XOR
+spare_1_11  8     flop, NAND, inverter_0, OR, NOR, mux, AND, XOR     2     -
+spare_0_10  6     OR, inverter_0, mux, XOR, inverter_1, NAND         4     -
+spare_3_12  1     mux                                                9     flop
+All seven   37                                                       33    10
+==========  ====  =================================================  ====  ================================
+
+On the whole die 823 spare cells are left: 83 flops, 81 each of NAND, NOR, AND, OR and mux, 82 XOR, 168
+inverters and 85 buffers.
+
+switch_previous departs from the plan's rule that each used spare flop joins a pclk leaf of the APB branch.
+All 26 leaves but two held 8 sinks, and the two with room took switch_enable and switch_status, so no leaf
+had room and no load could move to a sibling leaf, which needs a leaf with room. Without a new buffer, the
+only pclk net of the same polarity with room was the trunk net clknet_0 (4 loads to 5). The flop's clock
+therefore arrives earlier than the leaf flops'. It is no port register, so the pclk port skew check does not
+count it; setup and hold of every path through it are judged at sign-off (pass in every mode and corner,
+compact-eco1-signoff-2), and the clock figures of the routed netlist are those of 1.4.
+
 Tapped nets keep 8 loads or fewer; the plan lists each with its count before and after (for example
 apb_paddr[3] 5 to 6, u_apb.access_wait through its buffer copy net3131 7 to 8, clknet_leaf_6 and clknet_leaf_7
 7 to 8, clknet_0 4 to 5).

@@ -90,13 +90,12 @@ Closed:
   (synthesis settings, shared tie cells, buffer chains, sizing down) took its
   placed logic from 974,991 to 949,006 um2; a longer SRAM clock lead saved no
   hold cells and was left out.
-* CI passed 35 of 35 steps in two lanes on 8 threads: 1026 s (17 minutes) for
-  commit 416df12 on an otherwise idle machine, and 1090 s for commit c133516.
+* CI passes 41 of 41 steps in two lanes on 8 threads, those of 1.5 included:
+  1089 s (18 minutes) for commit 62f8cfd in a clean clone on an otherwise idle
+  machine; CI itself took 1090 s for commit c133516 (35 steps).
 
 Open:
 
-* CI's new steps of release 1.5 have not yet run in CI itself; in a clean
-  clone beside a running sign-off they took 113 s in all.
 * The area recovery steps of pna_compact were judged alone only at global route.
 * The block is about twice the size that the requirements estimated (55,462
   synthesized cells against about 32,500 planned), mostly in the fit channels
@@ -121,18 +120,19 @@ Open:
 
 is the test command that CI runs. Its steps run in two lanes of four threads,
 releases 1.0 and 1.5 in one and 1.1 to 1.4 in the other. For commit 700569f
-all 35 steps passed in 954 s, and for commit 416df12 in 1026 s, each on an
-otherwise idle machine, before the six steps of 1.5 were added (measured in a
-clean clone beside a running sign-off, not yet in CI):
+all 35 steps passed in 954 s, and for commit 416df12 in 1026 s; with the six
+steps of 1.5, all 41 passed in 1089 s (18 minutes) for commit 62f8cfd, run by
+`.ci/run` in a clean clone with an empty HOME, each on an otherwise idle
+machine:
 
-| Level | CI steps | Step time, 700569f | Step time, 416df12 |
-|---|---|---|---|
-| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 677 s |
-| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 654 s |
-| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 168 s |
-| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 370 s |
-| 1.4 | lock and design checks | 2 s | 2 s |
-| 1.5 | ECO copy, its lock, design and bench checks (with the new-bit checks and the extra bench), the two bad inputs of the clock switch notice, synthesis, reset rule, four-state run and clock switch simulation counting the new bit on the synthesized netlist | - | 113 s (clean clone, e574e38's steps) |
+| Level | CI steps | Step time, 700569f | Step time, 416df12 | Step time, 62f8cfd |
+|---|---|---|---|---|
+| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 677 s | 596 s |
+| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 654 s | 587 s |
+| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 168 s | 145 s |
+| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 370 s | 356 s |
+| 1.4 | lock and design checks | 2 s | 2 s | 1 s |
+| 1.5 | ECO copy, its lock, design and bench checks (with the new-bit checks and the extra bench), the two bad inputs of the clock switch notice, synthesis, reset rule, four-state run and clock switch simulation counting the new bit on the synthesized netlist | - | - | 85 s |
 
 `make signoff` rebuilds all six levels to GDS and views with the project's
 own checks, one level after the other, then runs the six sign-off commands
