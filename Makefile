@@ -45,12 +45,14 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 STAMPS := $(BUILD)/stamps
+# A level may place its macros by a floorplan script of its own.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PNR_COMMON = flow/load.tcl $(PNR_PROCS) $(SDC_FILES)
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,,$(DONT_USE_SYNTH)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS)))
 $(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/tracks.tcl $(PNR_COMMON) $(OUTLINE_DEF),FLOORPLAN PINS TRACKS SCAN)
+	$(call stamp,$< $(FLOORPLAN_SCRIPT) flow/tracks.tcl $(PNR_COMMON) $(OUTLINE_DEF),FLOORPLAN PINS TRACKS SCAN)
 $(STAMPS)/scan_swap: $(BUILD)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/scan_swap.tcl $(PNR_COMMON),SCAN)
 $(STAMPS)/power_grid: $(BUILD)/2_2_scan_swap.odb FORCE
@@ -115,7 +117,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 # FLOORPLAN, SCAN FLOPS AND POWER GRID
 floorplan: $(BUILD)/2_3_power_grid.odb
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan
-	$(call pnr_stage,floorplan)
+	$(PNR) -log $(BUILD)/logs/floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null
 $(BUILD)/2_2_scan_swap.odb: $(STAMPS)/scan_swap
 	$(call pnr_stage,scan_swap)
 $(BUILD)/2_3_power_grid.odb: $(STAMPS)/power_grid
@@ -392,6 +394,9 @@ VIEW_CHECK = $(PYTHON_EXE) scripts/check_views --build $(BUILD) --timer "$(TIMER
   --constraints $(SDC_DIR) --threads $(VIEW_THREADS)
 VIEW_CASES = $(VIEW_CHECK_OUT)/cases
 view_failures = grep '^FAIL' $(1) | cut -d: -f1 | sort -u
+# The GDS case deletes a reference to this master, which a level without it names with a case of its own.
+VIEW_GDS_MASTER ?= RM_IHPSG13_1P_64x64_c2_bm_bist
+VIEW_GDS_CASE ?= gds_broken
 # Case name, the command that writes the bad copy, and what the check reads in place of the real view
 define view_case
 $(2) > /dev/null || status=1; \
@@ -412,8 +417,8 @@ check-views:
 	  --only lef --replace $(TOP).lef=$(VIEW_CASES)/$(TOP).lef) \
 	$(call view_case,supply_layer,tests/cases/views_supply_layer.py $(BUILD)/views/$(TOP).lef \
 	  $(VIEW_CASES)/$(TOP)_supply.lef,--only lef --replace $(TOP).lef=$(VIEW_CASES)/$(TOP)_supply.lef) \
-	$(call view_case,gds_broken,$(PYTHON_EXE) tests/cases/views_gds_broken.py $(BUILD)/final.gds \
-	  $(VIEW_CASES)/final.gds,--only gds --replace final.gds=$(VIEW_CASES)/final.gds) \
+	$(call view_case,$(VIEW_GDS_CASE),$(PYTHON_EXE) tests/cases/views_gds_broken.py $(BUILD)/final.gds \
+	  $(VIEW_CASES)/final.gds --master $(VIEW_GDS_MASTER),--only gds --replace final.gds=$(VIEW_CASES)/final.gds) \
 	$(call view_case,arc_removed,tests/cases/views_arc_removed.py $(BUILD)/views/$(TOP)_wideband_slow.lib \
 	  $(VIEW_CASES)/$(TOP)_wideband_slow.lib,--only liberty --mode wideband --corner slow \
 	  --replace $(TOP)_wideband_slow.lib=$(VIEW_CASES)/$(TOP)_wideband_slow.lib) \
@@ -785,6 +790,11 @@ COMPACT_TARGET ?= place
 compact-flow: lp-source grade-outline
 	$(COMPACT_MAKE) $(COMPACT_TARGET)
 
+# Synthesis alone needs no outline, so CI runs it without the routed 1.0 database.
+.PHONY: compact-synth
+compact-synth: lp-source
+	$(COMPACT_MAKE) synth
+
 # AREA BREAKDOWN
 # Standard-cell area by unit and kind, and core area by region, of a routed database.
 .PHONY: area-breakdown
@@ -1014,3 +1024,89 @@ signoff-compact-eco1-checks: lp-source grade-outline compact-eco-synth
 	  { echo "the ECO's supply sources differ from signoff/pna_compact_power.toml"; exit 1; }
 
 include eco/compact_eco1/bench.mk
+
+# RELEASE 1.6 SINGLE-PORT DERIVATIVE
+# pna_sp: the function of release 1.5 on single-port accumulators and twiddle table, laid out afresh on a
+# smaller die with the pins on the edges and in the order of the routed 1.0 database. The memory and
+# testbench changes are patches in sp/ on the copy that pna_compact_eco1 is built from.
+SP := pna_sp
+SP_BUILD ?= build/$(SP)
+SP_SRC = $(SP_BUILD)/src
+SP_PATCHES = $(COMPACT_ECO_PATCHES) $(sort $(wildcard sp/*.patch))
+SP_RTL_FILES = $(addprefix $(SP_SRC)/rtl/,$(filter-out pna_sram_1p_64x64.v,$(notdir $(RTL_FILES))))
+SP_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SP_SIM = BENCH_DESIGN=$(SP_SRC)/design.json BENCH_RTL="$(SP_RTL_FILES)" TB_DIR=$(SP_SRC)/tb MACROS="$(SP_MACROS)"
+
+.PHONY: sp-source sp-sim-bench sp-flow
+sp-source: $(SP_SRC)/design.json
+$(SP_BUILD)/stamps/source: FORCE
+	$(call stamp,$(SP_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst tb/cells/*.v model/*.py) design.json scripts/eco_copy)
+$(SP_SRC)/design.json: $(SP_BUILD)/stamps/source
+	scripts/eco_copy $(SP_SRC) $(SP_PATCHES)
+
+sp-sim-bench: sp-source
+	$(MAKE) --no-print-directory sim-bench $(SP_SIM) SIM_DIR=$(SP_BUILD)/bench_sim
+
+# The flow of release 1.4 with the derivative's own floorplan settings, in a build folder of its own.
+SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_BUILD) RTL_FILES="$(SP_RTL_FILES)" MACROS="$(SP_MACROS)" \
+  FLOORPLAN_SCRIPT=flow/floorplan_sp.tcl VIEW_GDS_MASTER=RM_IHPSG13_1P_256x16_c2_bm_bist VIEW_GDS_CASE=gds_broken_1p_256x16 \
+  SDC_DIR=constraints FLOW_SETTINGS=flow/settings_sp.tcl OUTLINE_DEF=$(LP_OUTLINE_DEF) FINAL_STAGE=routed_repair \
+  FLOORPLAN_LIMITS=signoff/$(SP).limits.toml SYNTH_OPTIONS="$(COMPACT_SYNTH_OPTIONS)"
+SP_TARGET ?= place
+sp-flow: sp-source grade-outline
+	$(SP_MAKE) $(SP_TARGET)
+
+.PHONY: sp-synth
+sp-synth: sp-source
+	$(SP_MAKE) synth
+
+# GATING FAULTS ON THE DERIVATIVE'S COPY
+# The four hazards of release 1.3 are written into the derivative's patched copy and run there.
+SP_LP_ARGS = LP_BUILD=$(SP_BUILD)/lp LP_SRC=$(SP_SRC) LP_RTL_FILES="$(SP_RTL_FILES)" MACROS="$(SP_MACROS)" \
+  LP_LIMITS=signoff/$(SP).limits.toml
+.PHONY: sp-fault-build sp-gate-verilator sp-front-unit
+sp-fault-build:
+	$(MAKE) --no-print-directory lp-fault-build $(SP_LP_ARGS) LP_FAULT=$(LP_FAULT)
+sp-gate-verilator:
+	$(MAKE) --no-print-directory lp-gate-verilator $(SP_LP_ARGS)
+sp-front-unit:
+	$(MAKE) --no-print-directory lp-front-unit $(SP_LP_ARGS)
+
+# SIGN-OFF OF RELEASE 1.6
+# The layout with the floorplan, scan and equivalence checks, to GDS and views, the project's own checks on
+# its routed netlist with the new-bit count of the clock switch simulation, its own supply sources, then the
+# sign-off command on its configuration.
+SP_SIGNOFF_OUT ?= build/signoff/$(SP)
+SP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-sp signoff-sp-checks signoff-sp-run
+signoff-sp: signoff-sp-checks
+	$(MAKE) --no-print-directory signoff-sp-run
+signoff-sp-run:
+	signoff run signoff/$(SP).toml -j $(SIGNOFF_THREADS) --out $(SP_SIGNOFF_OUT) $(SP_SIGNOFF_ARGS)
+signoff-sp-checks: sp-source grade-outline
+	$(MAKE) --no-print-directory sp-flow \
+	  SP_TARGET="ci-flow gds views check-views clock-figures hold-report picture-route area-breakdown check-scan-flops"
+	$(MAKE) --no-print-directory sim-netlist sim-cases BUILD=$(SP_BUILD) SIM_NETLIST=$(SP_BUILD)/final.v MACROS="$(SP_MACROS)" \
+	  SIM_SCAN_CHAINS=$(SP_BUILD)/reports/scan_chains.txt SIM_DIR=$(SP_BUILD)/netlist_sim SIM_SWITCH_ARGS=+switched_bit
+	$(MAKE) --no-print-directory sim-reset-seeds $(SP_SIM) RTL_FILES="$(SP_RTL_FILES)" \
+	  RESET_DIR=$(SP_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
+	scripts/check_sram_controls $(SP_BUILD)/synth.v
+	scripts/ir_sources --def $(SP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
+	  --output $(SP_BUILD)/pna_power.toml
+	diff -q $(SP_BUILD)/pna_power.toml signoff/pna_sp_power.toml || \
+	  { echo "signoff/pna_sp_power.toml is stale: copy $(SP_BUILD)/pna_power.toml over it"; exit 1; }
+
+# TWO MULTIPLIERS
+# The single port takes a read and a write per bin at m = 2 as well, with bins two cycles apart. The bench's
+# description runs on a copy of the top with m = 2, where the accumulator assertion must stay quiet.
+SP_M2_DIR = $(SP_BUILD)/multipliers_2
+SP_M2_RUNS ?= single workload precision
+.PHONY: sp-sim-multipliers-2
+sp-sim-multipliers-2: sp-source
+	@mkdir -p $(SP_M2_DIR)
+	sed 's/^  parameter MULTIPLIERS = 1$$/  parameter MULTIPLIERS = 2/' $(SP_SRC)/rtl/pna.v > $(SP_M2_DIR)/pna.v
+	@grep -qx '  parameter MULTIPLIERS = 2' $(SP_M2_DIR)/pna.v || { echo "FAIL no MULTIPLIERS = 1 in $(SP_SRC)/rtl/pna.v"; exit 1; }
+	$(MAKE) --no-print-directory sim-bench $(SP_SIM) BENCH_RTL="$(SP_M2_DIR)/pna.v $(filter-out %/pna.v,$(SP_RTL_FILES))" \
+	  BENCH_RUNS="$(SP_M2_RUNS)" SIM_DIR=$(SP_M2_DIR)
+	@grep -qx 'FIGURE multipliers 2' $(SP_M2_DIR)/bench_workload.log || { echo "FAIL the workload did not run at m = 2"; exit 1; }
+	@echo "PASS the description's runs $(SP_M2_RUNS) at m = 2"
