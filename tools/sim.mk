@@ -99,6 +99,8 @@ period_line = clk_wb period $$(printf %.3f $(SIM_WB_PERIOD)) ns
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
 BENCH_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps \
   -f tests/netlist/cells.f --top pna_tb $(BENCH_RTL) $(TB_DIR)/pna_tb.sv
+# A macro of the bench defined for one build: $(call bench_define,NAME)
+bench_define = +define+$(1)
 
 .PHONY: sim-bench
 sim-bench:
@@ -175,6 +177,7 @@ case_rtl = $$(for file in $(RTL_FILES); do copy=$(RESET_DIR)/cases/$(1)/$$(basen
 # A bad input must fail, with every line of its expected file in the log.
 # $(call expect_reset_failure,CASE,RUN)
 define expect_reset_failure
+@test -s tests/cases/$(1).expected || { echo "FAIL $(1): no expected lines in tests/cases/$(1).expected"; exit 1; }
 @rm -rf $(RESET_DIR)/cases/$(1) && mkdir -p $(RESET_DIR)/cases
 tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
 @status=0; \
