@@ -345,17 +345,17 @@ IR_STRAP_PITCH ?= 150
 IR_STRAP_OFFSET ?= 75
 # Release 1.0 first, then the ECO of release 1.1 on its routed database, then the speed grade of release 1.2
 # and the power-recovered level of release 1.3 on the outline of the routed 1.0 database, and the compact
-# derivative of release 1.4 with the pin order of that database, and the metal-only ECO of release 1.5 on the
-# routed 1.4 database: each level's layout
-# and the project's own checks on it, one level after the other, as the later levels read the earlier builds. Then
-# the sign-off commands of the six levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
+# derivative of release 1.4 with the pin order of that database, the metal-only ECO of release 1.5 on the
+# routed 1.4 database and the single-port derivative of release 1.6: each level's layout and the project's
+# own checks on it, one level after the other, as the later levels read the earlier builds. Then the sign-off
+# commands of the seven levels and the gated-stretch runs of 1.3 in both simulators and on the 1.1
 # copy, SIGNOFF_LANES at a time and each at SIGNOFF_LANE_THREADS, as they read the builds and write only their
 # own folders. Each sign-off command takes up to about 10 GB, and four beside the bench builds ran out of the
 # 47 GB of the machine that signed off release 1.4, so three run at a time.
 SIGNOFF_LANES ?= 3
 SIGNOFF_LANE_THREADS ?= 3
 SIGNOFF_RUNS = signoff-pna-run signoff-eco1-run signoff-grade-run signoff-lp-run signoff-compact-run \
-  signoff-compact-eco1-run signoff-lp-bench
+  signoff-compact-eco1-run signoff-sp-run signoff-lp-bench
 .PHONY: signoff-checks signoff-runs signoff-lp-bench $(SIGNOFF_RUNS)
 signoff:
 	$(MAKE) --no-print-directory signoff-checks
@@ -367,6 +367,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory signoff-lp-checks
 	$(MAKE) --no-print-directory signoff-compact-checks
 	$(MAKE) --no-print-directory signoff-compact-eco1-checks
+	$(MAKE) --no-print-directory signoff-sp-checks
 signoff-runs:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_LANES) \
@@ -434,13 +435,14 @@ check-views:
 # HAND-OFF
 # The views of the routed database as chip integration receives them, with a manifest of their sums. The
 # run names the sign-off run that judged this database, and RELEASE chooses 1.0, the ECO of 1.1, the speed
-# grade of 1.2, the power-recovered level of 1.3, the compact derivative of 1.4 or its metal-only ECO of 1.5.
+# grade of 1.2, the power-recovered level of 1.3, the compact derivative of 1.4, its metal-only ECO of 1.5 or
+# the single-port derivative of 1.6.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN ?= unrecorded
 RELEASE ?= 1.0
 HANDOFF_BUILD = $(if $(filter 1.1,$(RELEASE)),$(ECO_BUILD),$(if $(filter 1.2,$(RELEASE)),$(GRADE_BUILD),\
   $(if $(filter 1.3,$(RELEASE)),$(LP_BUILD),$(if $(filter 1.4,$(RELEASE)),$(COMPACT_BUILD),\
-  $(if $(filter 1.5,$(RELEASE)),$(COMPACT_ECO_BUILD),$(BUILD))))))
+  $(if $(filter 1.5,$(RELEASE)),$(COMPACT_ECO_BUILD),$(if $(filter 1.6,$(RELEASE)),$(SP_BUILD),$(BUILD)))))))
 HANDOFF_FILES = $(HANDOFF_BUILD)/final.gds:gds:-:- $(HANDOFF_BUILD)/views/$(TOP).lef:lef:-:- $(HANDOFF_BUILD)/views/$(TOP).v:netlist:-:- \
   $(foreach corner,slow fast,$(HANDOFF_BUILD)/views/$(TOP)_$(corner).spef:spef:-:$(corner)) \
   $(foreach mode,$(MODES),$(HANDOFF_BUILD)/views/$(TOP)_$(mode).sdc:sdc:$(mode):- \
@@ -461,10 +463,12 @@ else ifeq ($(RELEASE),1.4)
 	$(MAKE) --no-print-directory compact-flow COMPACT_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.5)
 	$(MAKE) --no-print-directory compact-eco COMPACT_ECO_TARGET="gds views check-views"
+else ifeq ($(RELEASE),1.6)
+	$(MAKE) --no-print-directory sp-flow SP_TARGET="gds views check-views"
 else ifeq ($(RELEASE),1.0)
 	$(MAKE) --no-print-directory gds views check-views
 else
-	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5"; exit 1
+	@echo "FAIL handoff: RELEASE is 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6"; exit 1
 endif
 handoff: handoff-views
 	rm -rf $(HANDOFF_DIR)
@@ -1090,6 +1094,7 @@ signoff-sp-checks: sp-source grade-outline
 	  SIM_SCAN_CHAINS=$(SP_BUILD)/reports/scan_chains.txt SIM_DIR=$(SP_BUILD)/netlist_sim SIM_SWITCH_ARGS=+switched_bit
 	$(MAKE) --no-print-directory sim-reset-seeds $(SP_SIM) RTL_FILES="$(SP_RTL_FILES)" \
 	  RESET_DIR=$(SP_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
+	$(MAKE) --no-print-directory sp-sim-multipliers-2 sp-sim-cycles sp-sim-cases
 	scripts/check_sram_controls $(SP_BUILD)/synth.v
 	scripts/ir_sources --def $(SP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(SP_BUILD)/pna_power.toml
@@ -1110,3 +1115,5 @@ sp-sim-multipliers-2: sp-source
 	  BENCH_RUNS="$(SP_M2_RUNS)" SIM_DIR=$(SP_M2_DIR)
 	@grep -qx 'FIGURE multipliers 2' $(SP_M2_DIR)/bench_workload.log || { echo "FAIL the workload did not run at m = 2"; exit 1; }
 	@echo "PASS the description's runs $(SP_M2_RUNS) at m = 2"
+
+include sp/bench.mk

@@ -8,9 +8,12 @@ ECO-R6, the plan of the speed grade of release 1.2 cases SG-R1 to SG-R6, the
 plan of the power recovery of release 1.3 cases LP-R1 to LP-R5 and its sign-off
 case LP-R6, and the plan of the compact derivative of release 1.4 cases CP-R1
 to CP-R6, and the plan of the metal-only ECO of release 1.5 cases ME-R1 to
-ME-R7 with the minor ones ME-R8 to ME-R11. Every fault below was shown with a failing case, and the
-specification carries the fix. The last column names the testbench run
-(``+test=NAME``) or flow run that covers it.
+ME-R7 with the minor ones ME-R8 to ME-R11, and the plan of the single-port
+derivative of release 1.6 cases SP-R1 and SP-R2 with the minor ones SP-R3 and
+SP-R4. Every fault below was shown with a failing case, and the
+specification carries the fix, except the cases of release 1.6, which were
+found by reading its plan and whose faults were not built. The last column
+names the testbench run (``+test=NAME``) or flow run that covers it.
 
 ======  ========  ==============================================  ==============================================  ==========================
 ID      Severity  Failing case                                    Fix                                             Covered by
@@ -232,4 +235,20 @@ ME-R10  minor     A driver that writes all ones to IRQ_ENABLE     The integratio
 ME-R11  minor     Hold on the path from the enables'              Hold is judged at sign-off; no spare buffer     hold of the
                   synchronizers to the previous-value register    was needed.                                     pna_compact_eco1 sign-off
                   may need spare buffers.
+SP-R1   serious   A plan that split each twiddle over two words   TW is the single-port 256x32 macro, one         table_reset, with the
+                  of a 256x16 macro made an APB write of          twiddle per word, so a table access and a       TWIDDLE write cut by
+                  TWIDDLE[k] two macro writes in successive       fetch are each one macro access.                presetn and by rst_n in
+                  clk_core cycles, so presetn or rst_n between                                                    each of its 11 cycles
+                  them left a word half old and half new.                                                         (bench patch of pna_sp)
+SP-R2   serious   A longer twiddle fetch or a pass whose writes   The function is that of 1.5 cycle for cycle.    the bench against the
+                  move later shifts the cycle in which a record   Reads and writes of the single port fall in     model; make sp-sim-cycles
+                  buffer is freed, which moves PULSES_DROPPED     different slots at m = 1 and 2, so no access    (five runs against the
+                  and done against the unchanged model and        moves.                                          copy of 1.5); bad input
+                  bench.                                                                                          sp_write_late
+SP-R3   minor     Taking the memory schedules of 1.0 would        Every other memory keeps its schedule of 1.5.   power goal at sign-off;
+                  restore the delay line's accesses on every                                                      the four gating faults
+                  pulse and about 10 mW of the saving of 1.3.
+SP-R4   minor     With two words per twiddle the rule for q >=    With one twiddle per word the rule of 1.0       the transform checks of
+                  128 needed the halves swapped as well as        stands unchanged.                               the bench against the
+                  negated.                                                                                        model
 ======  ========  ==============================================  ==============================================  ==========================

@@ -304,3 +304,16 @@ starts and 0 otherwise. A driver clears it before it enables it:
    the ``rst_n`` procedure of the integration notes (section Clock select).
 
 A driver that writes all ones to IRQ_ENABLE now enables the new source too.
+
+Single-port derivative of release 1.6
+-------------------------------------
+
+The level ``pna_sp`` keeps the ports, the register map and every field of
+release 1.5. Its accumulators and twiddle table sit in single-port memories,
+which a host does not see.
+
+* TWIDDLE[k] reads and writes as before, with the byte strobes on each byte.
+  A write that a reset cuts leaves the whole old word or the whole new one.
+* SPECTRUM reads as before, in the same number of pclk cycles.
+* MULTIPLIERS reads 1 or 2, the m that the block is built with (1 as
+  delivered). The level refuses m = 3 and 4, so it never reads either.

@@ -1217,6 +1217,188 @@ Metal-only change
   trace net moved is a fault: the routed neighbour check fails on it.
 
 
+Single-port derivative of release 1.6
+-------------------------------------
+
+Release 1.6 adds the level ``pna_sp``, the function of release 1.5 on other
+memories. The accumulators ACR and ACI and the twiddle table TW move to the
+single-port 256x32 macro of the record buffers, so the block has three macro
+kinds instead of four and gives back 94,557 um2 of macro area. It is laid out
+afresh on a die of at most 2,507,900 um2 (the die of release 1.4 less that
+area) at 1.5 to 1.7 : 1, with the long side east-west, and it carries spare
+cells. The ports, registers, clocks, modes and constraints are those of release
+1.5, every pin keeps its edge and its place in the order of that edge in the
+routed 1.0 database, and every other target of release 1.4 stands.
+
+Memories
+~~~~~~~~
+
+==========  ==============================  ==============================  ===================
+Instance    Releases 1.0 to 1.5             pna_sp                          Area (um2)
+==========  ==============================  ==============================  ===================
+DL0, DL1    RM_IHPSG13_2P_256x32            unchanged                       96,267 each
+REC0..REC3  RM_IHPSG13_1P_256x32            unchanged                       49,489 each
+ACR, ACI    RM_IHPSG13_2P_256x32            RM_IHPSG13_1P_256x32            96,267 to 49,489
+            (702.83 x 136.97 um)            (416.64 x 118.78 um)            each
+WIN         RM_IHPSG13_1P_256x16            unchanged                       28,127
+TW          RM_IHPSG13_1P_64x64             RM_IHPSG13_1P_256x32            50,489 to 49,489
+            (784.48 x 64.36 um)
+All ten                                                                     661,637 to 567,080
+==========  ==============================  ==============================  ===================
+
+Every other memory keeps its schedule of release 1.5, the delay line's
+accesses following the pulses and every enable held low between accesses. The
+single-port macro's read data arrive earlier at the slow corner than the
+two-port macro's (5.435 ns against 5.567 ns at worst), so the registered reads
+of the wrappers keep their cycle. ``pna_sram_1p_64x64`` leaves the file list.
+
+Accumulator schedule
+~~~~~~~~~~~~~~~~~~~~
+
+One port now serves the pass's read of a bin, its write of acc + V and the
+readout of a spectrum read. We count cycles of the gated clock from cycle c, in
+which a bin's product leaves the lanes (``collect_valid``). The schedule is that
+of the two-port macros of release 1.5, cycle for cycle.
+
+=====================  ===========================  ==========================
+Step                   Cycle                        Macro access
+=====================  ===========================  ==========================
+Read request           c                            none
+Read                   c + 1 (enable and address)   read at the end of c + 1
+Old value in hand      c + 3                        none
+Write request          c + 3 (``value_valid``)      none
+Write                  c + 4 (enable and address)   write at the end of c + 4
+=====================  ===========================  ==========================
+
+A bin is written three cycles after it is read, and bins are 4 cycles apart at
+m = 1 and 2 cycles apart at m = 2, an even spacing P. A read of a later bin
+falls in the cycle of a write only if P times the distance between the bins is
+three, which no even P gives. So reads take the odd slots of the bin period
+and writes the even ones:
+
+======  ==========  ======================  =======================
+m       Bin period  Read slots (mod P)      Write slots (mod P)
+======  ==========  ======================  =======================
+1       4 cycles    c + 1                   c + 0
+2       2 cycles    c + 1                   c + 0
+======  ==========  ======================  =======================
+
+No read therefore has to move a cycle earlier, and every bin is written in its
+cycle of release 1.5 with the read-to-write latency of release 1.5. The first
+pass of a run writes without reading. A spectrum read from APB waits in the
+sequencer until no pass is in progress, and a pass that starts right after it
+makes its first accumulator access 15 cycles after the readout's single read,
+so the two never meet. The accumulator block asserts, in simulation, that a read and a
+write are never requested in the same cycle; the macro takes the write address
+when both are requested. The enable, write and address registers drive the
+macro pins directly.
+
+At m = 3 and 4 a bin takes fewer than two cycles, which leaves no slot for both
+accesses on one port. ``pna_cross`` refuses any m other than 1 and 2 at
+elaboration, with a message that names the value.
+
+Twiddle word
+~~~~~~~~~~~~
+
+TW holds one twiddle per word: entry q in word q, real part in bits 15:0 and
+imaginary part in bits 31:16. Words 128 to 255 are unused and address bit 7 is
+tied low. A butterfly's fetch and an APB access of TWIDDLE[k] are each one
+macro access, as before, so a reset that cuts a table write leaves the whole
+word or nothing. The byte strobes drive the bit mask a byte at a time. The rule
+for q >= 128 (multiply by -j W(q - 128)) is that of release 1.0, unchanged.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+We repeated the breakdown of release 1.4 (``scripts/area_breakdown``) on the
+first trial of the patched copy: synthesis with the settings of pna_compact and
+placement on the floorplan of 1.4 with the new macros (run sp-place-1), beside
+the placed pna_compact database.
+
+===========================  ================  ================
+Kind of cell (placed)        pna_compact       sp-place-1
+===========================  ================  ================
+Scan flops                   425,041 um2       422,567 um2
+Other combinational logic    436,964 um2       433,986 um2
+Repair buffers, inverters    40,810 um2        40,741 um2
+Spare cells                  13,887 um2        13,565 um2
+Tie, tree, hold and latches  3,220 um2         2,741 um2
+Placed logic                 919,923 um2       913,599 um2
+===========================  ================  ================
+
+The logic is that of 1.4 less 6,324 um2, of which 2,901 um2 are in the
+transform engine and 1,686 um2 in the cross-spectrum unit, the two units that
+the memory patch changes. The units keep their shares: the
+two fit channels 40%, the cross-spectrum unit 14%, the CORDICs 15% and the
+transform engine 8%.
+
+=========================  ================  ================
+Region of the core         pna_compact       sp-place-1
+=========================  ================  ================
+Macros                     661,637 um2       567,080 um2
+Halos and stack channel    314,000 um2       284,695 um2
+Trace corridor             236,437 um2       220,966 um2
+Throat                     9,540 um2         9,540 um2
+Free band area             1,306,169 um2     1,350,467 um2
+Core                       2,527,784 um2     2,432,748 um2
+Logic in the free band     59.9%             58.9%
+=========================  ================  ================
+
+The smaller outlines of ACR, ACI and TW shrink the halos with the macros, so
+the free band area grows by 44,298 um2 on a core 95,036 um2 smaller and the
+placed density falls a point below that of 1.4.
+
+Outline
+~~~~~~~
+
+* The record row is the widest: 1,666.56 um of macros and the 100.32 um
+  throat. With the corridor of release 1.0 (135.36 um) and a west spare of
+  50 um it needs a core of about 1,952 um and a die of about 1,975 um, so the
+  goal allows aspects from about 1.56 to 1.7.
+* The strip beside the record row's east end is again the only way between the
+  bands east of the throat, and global route of 1.4 found its tightest spot in
+  it, so we keep the corridor near the 190 um of 1.4. The widest die of
+  1.65 : 1 under the goal, on whole sites and rows, is 2033.88 x 1232.28 um
+  (2,506,310 um2, 1.6505 : 1), with a core of 2011.20 x 1209.60 um. It leaves
+  a corridor of 184.32 um and a west spare of 60.64 um. At 1.6 : 1 the
+  corridor would be about 154 um.
+
+Floorplan
+~~~~~~~~~
+
+Each macro faces the logic that reads it, as the data flow runs:
+
+* The front end (unwrappers, fits, CORDICs and the delay line) fills band A.
+  DL0 stays alone in the north row, flush with the core edge, and DL1 in the
+  stack above REC0 and REC1, both in the column west of the throat with their
+  pins toward band A.
+* The spectrum units fill band B, where the record row's pins are. ACR and ACI
+  abut in the south row west of the throat, under the cross-spectrum logic, and
+  TW and WIN abut east of it, under the transform engine and the window
+  writer. All four face north, flush with the core's south edge.
+* The stack channel of 40 um stays only where the Metal4 supply pins face each
+  other, between DL1 and REC0 and REC1. East of the throat the space over REC2
+  and REC3 opens to band A.
+* Band A takes 58% of the height that the macro rows leave, against 55% in
+  1.4, as it now holds every front-end unit.
+* Halos are 40 um north and south and 10 um east and west, as in 1.4. The clock
+  root region is that of 1.4.
+
+In the trial floorplan (sp-place-1), ACR and ACI sat in the rows of 1.4 over
+band A, and the placer pulled fit channel 0 (61% of its cells) into band B
+across DL1 and the record row, away from its unwrappers in band A. On the
+floorplan above, both fit channels and every unwrapper are in band A and 86%
+of the cross-spectrum logic is in band B west beside ACR and ACI. At global
+route it has no overflow against 219 tracks, 6% less wire and 0.076 ns more
+setup slack (runs sp-grt-1 and sp-grt-2). The utilization is 59.2% at the
+floorplan and 61.0% after scan stitching.
+
+The pins follow the method of 1.4: the trace pins, clk_sys and sys_rst_n move
+173.28 um west with the corridor, and the west and east pins keep their order,
+spaced again by the ratio of the core heights (0.8840) at no less than the 0.84
+um of 1.0. The power grid, clock trees, spare cell groups (87 on the grid of
+150 um), scan chains and area recovery are those of 1.4.
+
 Scan
 ----
 

@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The level places no instance of this macro. It is listed for its LEF alone, which the frozen check needs to
+# read the routed DEF of release 1.0, where TW is this macro.
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "wideband"
