@@ -273,3 +273,17 @@ input reaches them (specification, section Clock switch interrupt of release
 1.5). compact-signoff-2 and compact-eco1-signoff-2 each passed sdc (33 of 33),
 constrained (26 of 26), exceptions (3 of 3, every exception with its reason
 and matching a path) and crossings (12 of 12) on the routed layout.
+
+Single-port derivative pna_sp
+-----------------------------
+
+Release 1.6 uses the three files of release 1.5 unchanged, with the same 61
+exceptions. The single-port accumulators and twiddle table keep the clocks of
+the macros that they replace (the cross-spectrum unit's and the engine's gated
+clocks), and their address, enable and write come from flops of the same
+clock, so no path, budget or exception changes. The read from the single-port
+macro arrives earlier at the slow corner than from the two-port one, and the
+paths into the macros are timed like every other SRAM path. sp-signoff-1
+passed sdc (33 of 33), constrained (26 of 26), exceptions (3 of 3) and
+crossings (12 of 12) on the routed layout, and CI runs early sign-off on the
+synthesized netlist.

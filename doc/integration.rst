@@ -300,6 +300,7 @@ Release  Level             Workload power  Static drop      Run
 1.3      pna_lp            42.8 mW         0.48% (5.74 mV)  lp-signoff-1
 1.4      pna_compact       42.4 mW         0.45% (5.40 mV)  compact-signoff-2
 1.5      pna_compact_eco1  42.4 mW         0.45% (5.40 mV)  compact-eco1-signoff-2
+1.6      pna_sp            42.5 mW         0.27% (3.27 mV)  sp-signoff-1
 =======  ================  ==============  ===============  ======================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
@@ -391,3 +392,74 @@ clk_sys     both       0.869         0.049       0.364         0.018       0.856
 pclk        both       -             -           -             -           1.161    0.524
 scan_clk    shift      -             -           -             -           1.938    0.862
 ==========  =========  ============  ==========  ============  ==========  =======  =======
+
+Single-port derivative
+----------------------
+
+Release 1.6 (level ``pna_sp``) has the port list, modes, constraints, register
+map and function of release 1.5, and the same kinds of views. What a top sees
+differently is the die, the places of the pins and the power pins; nothing
+else. Its die is 2033.88 x 1232.28 um (2,506,310 um2, 1.6505 : 1), 3.7%
+smaller than release 1.4's. The core is 2011.20 x 1209.60 um, 11.52 um from
+the west edge, 11.16 um from the east edge and 11.34 um from the north and
+south edges.
+
+Every pin keeps its edge, layer, shape and place in the order of its edge, as
+in 1.4. The trace pins, clk_sys and sys_rst_n keep their pitch and lie
+173.28 um further west than in 1.0, and the west and east pins are spaced
+again over the shorter edge (ratio 0.8840, at least 0.84 um apart).
+
+================  =========  =====  ======  ==================  ============
+Pin               Direction  Edge   Layer   Position (um)       Order
+================  =========  =====  ======  ==================  ============
+apb_paddr[11:0]   input      east   Metal3  3.36 to 207.48      by placement
+apb_penable       input      east   Metal3  5.04
+apb_prdata[31:0]  output     east   Metal3  158.76 to 202.44    by placement
+apb_pready        output     east   Metal3  211.26
+apb_psel          input      east   Metal3  212.10
+apb_pslverr       output     east   Metal3  208.32
+apb_pstrb[3:0]    input      east   Metal3  117.60 to 170.94    bit 0 last
+apb_pwdata[31:0]  input      east   Metal3  130.20 to 177.66    by placement
+apb_pwrite        input      east   Metal3  200.76
+clk_nb            input      west   Metal3  589.68
+clk_sys           input      south  Metal2  1882.56
+clk_wb            input      west   Metal3  590.52
+irq               output     east   Metal3  201.60
+pclk              input      east   Metal3  260.82
+presetn           input      east   Metal3  255.78
+rst_n             input      west   Metal3  246.54
+scan_clk          input      west   Metal3  591.36
+scan_en           input      west   Metal3  9.24
+scan_in[7:0]      input      west   Metal3  236.88 to 1008.00   by placement
+scan_mode         input      west   Metal3  381.78
+scan_out[7:0]     output     west   Metal3  121.38 to 1199.94   bit 0 first
+smp_data[63:0]    input      west   Metal3  710.22 to 1086.54   by placement
+smp_gate          input      west   Metal3  395.22
+smp_valid         input      west   Metal3  387.66
+sys_rst_n         input      south  Metal2  1879.68
+trc_in[135:0]     input      south  Metal2  1890.24 to 2019.84  bit 0 first
+trc_out[135:0]    output     north  Metal2  1890.24 to 2019.84  bit 0 first
+================  =========  =====  ======  ==================  ============
+
+The power pins are TopMetal1 straps, 2.2 um wide at a pitch of 75.6 um: 27 for
+VSS from x = 25.12 um and 26 for VDD from x = 62.92 um, as in 1.0 and cut at
+the new east edge, and two short VDD segments at x = 35.66 um beside the west
+ends of ACR and REC0. The supply sources that the static drop is judged with
+are the crossings with the same TopMetal2 straps of the top (150 um for each
+net, VDD first at 75 um), in ``signoff/pna_sp_power.toml`` from its routed
+DEF. Run sp-signoff-1 read a drop of 0.27% (3.27 mV) at 42.54 mW.
+
+The die carries 87 groups of spare cells on the grid of 150 um, of the kinds
+of 1.4 (870 cells and their 174 ties, 14,049 um2). The eight scan chains hold
+832, 832, 832, 832, 831, 831, 831 and 831 flops. The mean clock arrival at
+the port registers (run sp-signoff-1), which the port budgets count from:
+
+==========  =========  =======  =======
+Clock       Mode       Slow     Fast
+==========  =========  =======  =======
+clk_core    wideband   2.219    0.975
+clk_core    precision  2.187    0.963
+clk_sys     both       1.058    0.461
+pclk        both       0.901    0.399
+scan_clk    shift      1.986    0.876
+==========  =========  =======  =======

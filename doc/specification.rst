@@ -1290,8 +1290,8 @@ sequencer until no pass is in progress, and a pass that starts right after it
 makes its first accumulator access 15 cycles after the readout's single read,
 so the two never meet. The accumulator block asserts, in simulation, that a read and a
 write are never requested in the same cycle; the macro takes the write address
-when both are requested. The enable, write and address registers drive the
-macro pins directly.
+when both are requested. The macro's enable, write and address come
+from registers, with only the wrapper's test-mode gate on the enable.
 
 At m = 3 and 4 a bin takes fewer than two cycles, which leaves no slot for both
 accesses on one port. ``pna_cross`` refuses any m other than 1 and 2 at

@@ -81,3 +81,10 @@ grade-signoff-6,e574e38,sign-off (1.2 pna_150 rebuilt; six-level make),0.493,0.0
 lp-signoff-5,e574e38,sign-off (1.3 pna_lp rebuilt; six-level make),0.438,0.000,0.062,,0,2989155,signoff.rst
 compact-signoff-3,e574e38,sign-off (1.4 pna_compact rebuilt; six-level make),0.445,0.000,0.083,,0,2527784,signoff.rst
 compact-eco1-signoff-3,e574e38,sign-off (1.5 pna_compact_eco1 rebuilt; six-level make),0.445,0.000,0.083,,0,2527784,signoff.rst
+sp-place-1,working tree,trial placement of pna_sp (rows of release 1.4 with the new macros; band A 55%),0.397,0.000,,,,2432748,sp.rst
+sp-grt-1,working tree,global route of the trial floorplan of pna_sp (219 tracks left),0.425,0.000,0.100,219,,2432748,sp.rst
+sp-place-2,1e0bc0e,placement of pna_sp (data-flow floorplan; band A 58%),0.592,0.000,,,,2432748,sp.rst
+sp-grt-2,1e0bc0e,global route of pna_sp (data-flow floorplan),0.501,0.000,0.101,0,,2432748,sp.rst
+sp-route-1,1e0bc0e,routed repair of pna_sp (none needed),0.328,0.000,0.053,0,0,2432748,sp.rst
+sp-signoff-1,1e0bc0e,sign-off of pna_sp before the bench patch (frozen could not read the 1.0 DEF; no record),0.437,0.000,0.057,,0,2432748,sp.rst
+sp-signoff-2,f2f818a,sign-off (release 1.6 pna_sp; recorded; 42.54 mW),0.437,0.000,0.057,,0,2432748,sp.rst

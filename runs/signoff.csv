@@ -97,3 +97,20 @@ pna_lp,spectrum_cycles_over_target,-965
 pna_lp,synth_cells,55462
 pna_lp,timed_endpoints,28874
 pna_lp,wire_length_um,2.80415e+06
+pna_sp,bench_multipliers,1
+pna_sp,bench_spectrum_cycles,4667
+pna_sp,cell_area_um2,945798
+pna_sp,core_area_um2,2.43275e+06
+pna_sp,die_area_um2,2.50631e+06
+pna_sp,die_aspect,1.6505
+pna_sp,excepted_endpoints,2298
+pna_sp,exceptions,61
+pna_sp,hold_slack_ns,0.056974
+pna_sp,max_delays_ns,65.272
+pna_sp,period_ns,7.272
+pna_sp,power_mw,42.5441
+pna_sp,setup_slack_ns,0.436718
+pna_sp,spectrum_cycles_over_target,-965
+pna_sp,synth_cells,53377
+pna_sp,timed_endpoints,28566
+pna_sp,wire_length_um,2.64518e+06
