@@ -300,7 +300,7 @@ Release  Level             Workload power  Static drop      Run
 1.3      pna_lp            42.8 mW         0.48% (5.74 mV)  lp-signoff-1
 1.4      pna_compact       42.4 mW         0.45% (5.40 mV)  compact-signoff-2
 1.5      pna_compact_eco1  42.4 mW         0.45% (5.40 mV)  compact-eco1-signoff-2
-1.6      pna_sp            42.5 mW         0.27% (3.27 mV)  sp-signoff-1
+1.6      pna_sp            42.5 mW         0.27% (3.27 mV)  sp-signoff-2
 =======  ================  ==============  ===============  ======================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
@@ -447,12 +447,12 @@ the new east edge, and two short VDD segments at x = 35.66 um beside the west
 ends of ACR and REC0. The supply sources that the static drop is judged with
 are the crossings with the same TopMetal2 straps of the top (150 um for each
 net, VDD first at 75 um), in ``signoff/pna_sp_power.toml`` from its routed
-DEF. Run sp-signoff-1 read a drop of 0.27% (3.27 mV) at 42.54 mW.
+DEF. Run sp-signoff-2 read a drop of 0.27% (3.27 mV) at 42.54 mW.
 
 The die carries 87 groups of spare cells on the grid of 150 um, of the kinds
 of 1.4 (870 cells and their 174 ties, 14,049 um2). The eight scan chains hold
 832, 832, 832, 832, 831, 831, 831 and 831 flops. The mean clock arrival at
-the port registers (run sp-signoff-1), which the port budgets count from:
+the port registers (run sp-signoff-2), which the port budgets count from:
 
 ==========  =========  =======  =======
 Clock       Mode       Slow     Fast

@@ -694,3 +694,303 @@ Known limits of 1.5
   net of the cross-spectrum unit, and one of its operand nets); timing with
   them is part of the sign-off.
 * The other limits of 1.4 stand.
+
+Release 1.6
+-----------
+
+Release 1.6 is ``pna_sp``: the function of release 1.5 with the accumulators
+ACR and ACI and the twiddle table TW in the single-port 256x32 macro of the
+record buffers, laid out afresh on a die of 2033.88 x 1232.28 um
+(2,506,310 um2, 1.6505 : 1), 3.7% smaller than release 1.4's. The block has
+three macro kinds instead of four and 94,557 um2 less macro area. The ports,
+registers, clocks, modes and constraints are those of release 1.5, and every
+pin keeps its edge and its place in the order of that edge in the routed 1.0
+database. Releases 1.0 to 1.5 are unchanged.
+
+.. image:: pna_sp_route.png
+   :alt: Routed layout of pna_sp
+
+The routed layout (``make picture-route`` on build/pna_sp). DL0 and DL1 face
+band A, where the front end is; ACR, ACI, TW and WIN sit in the south row and
+face band B with the record row; the trace corridor is at the east edge.
+
+Memories
+~~~~~~~~
+
+==========  ================================  =================================
+Instance    Macro of pna_sp                   Macro of releases 1.0 to 1.5
+==========  ================================  =================================
+DL0, DL1    RM_IHPSG13_2P_256x32_c2_bm_bist   the same
+REC0..REC3  RM_IHPSG13_1P_256x32_c2_bm_bist   the same
+ACR, ACI    RM_IHPSG13_1P_256x32_c2_bm_bist   RM_IHPSG13_2P_256x32_c2_bm_bist
+TW          RM_IHPSG13_1P_256x32_c2_bm_bist   RM_IHPSG13_1P_64x64_c2_bm_bist
+WIN         RM_IHPSG13_1P_256x16_c2_bm_bist   the same
+==========  ================================  =================================
+
+The accumulator schedule, the twiddle word and the refusal of m = 3 and 4 are
+in the specification (section Single-port derivative of release 1.6).
+
+Method
+~~~~~~
+
+* The sources are the copy of release 1.5 with the patches of ``sp/`` on it:
+  ``memory.patch`` (the accumulator port, the twiddle word, the refusal of
+  m = 3 and 4, the file and macro lists of the description) and ``tb.patch``
+  (a TWIDDLE write cut by presetn and by rst_n in each cycle of its transfer,
+  in the run table_reset, and an event log for the cycle comparison, which
+  only make's own targets build). The locked bench, model and cases of 1.5
+  judge it unchanged. The 1.4 and 1.5 builds are byte for byte as before.
+* The constraints are those of release 1.5, with no new exception.
+* The flow is that of release 1.4 (``flow/settings_sp.tcl``), with its own
+  floorplan script ``flow/floorplan_sp.tcl`` for the new macro rows: the die
+  and the floorplan are derived in the specification from a trial synthesis
+  and placement, and each floorplan was judged at global route
+  (runs/sp.rst). Power grid, clock trees, spare cells, scan chains, tie
+  sharing and area recovery are those of 1.4.
+* ``signoff/pna_sp.toml`` is that of pna_compact with the three macro kinds,
+  the derivative's copy as the design, bench and fault source, and
+  ``[frozen]`` against the routed DEF of release 1.0 as make rebuilds it
+  (ports and pin order). It lists the 64x64 macro as well, for its LEF alone,
+  so that the frozen check can read that DEF; the level places none.
+
+The views are built and checked as for 1.4, from build/pna_sp, and ``make
+handoff RELEASE=1.6`` collects them with the release in the manifest. The
+GDS case of the view check deletes a reference to the window macro, since the
+level has no 64x64 macro.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+=======================  ========  ===============================================
+Run                      Commit    Result
+=======================  ========  ===============================================
+sp-signoff-1             1e0bc0e+  the full command before the bench patch:
+                                   SIGNOFF FAIL, 30 passed; frozen could not read
+                                   the routed 1.0 DEF without the 64x64 LEF, and
+                                   no record was written yet
+sp-signoff-2             f2f818a   ``signoff run signoff/pna_sp.toml --record``:
+                                   SIGNOFF PASS, 31 passed, 17 figures written
+                                   to runs/signoff.csv
+=======================  ========  ===============================================
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+* Sign-off of ``signoff/pna_sp.toml`` (sp-signoff-2): the twelve runs of the
+  description with the TWIDDLE reset checks, the gated-stretch runs of the
+  extra bench, gate simulation of the synthesized and routed netlists,
+  coverage (99.1% of lines, 97.1% of branches) and mutants (all 100%, control
+  85%), the four gating faults on the derivative's copy, equivalence with the
+  synthesized netlist and the RTL, crossings, timing in all three modes at the
+  slow and fast corners (setup +0.437 ns, hold +0.057 ns), frozen ports and pin
+  order against the routed 1.0 DEF, the die (2,506,310 um2), aspect (1.6505)
+  and power (42.54 mW) goals, electrical, clocks, antenna, static drop (0.27%,
+  3.27 mV), DRC with the extra rules and LVS.
+* The project's checks on the routed netlist and views (``make
+  signoff-sp-checks``): the floorplan check and its bad input, equivalence of
+  the stitched netlist, the view check (132 passed, 0 failed) and its six bad
+  copies, the clock figures (clk_core 0.369 / 2.373 ns, clk_sys 0.067 /
+  1.116 ns, slow), the scan flop check and its bad input, scan shift of all
+  eight chains, the four-state run, the clock switch simulation (200 switches,
+  shortest clk_core phase 3.640 ns, 200 settings of IRQ_STATUS.switched) and
+  the netlist bad inputs, the reset rule, the reset runs from random starts
+  (18 of 18) and the supply sources.
+* The function against release 1.5: the cycle comparison of five runs, the
+  description's runs at m = 2, and the bad inputs sp_multipliers_3 and
+  sp_write_late.
+
+Not checked in 1.6
+~~~~~~~~~~~~~~~~~~
+
+* Only two floorplans were compared at global route. The order of the south
+  row and band A's share of 58% were set by reasoning.
+* m = 2 was simulated on the RTL only; the delivered block has m = 1.
+* The cycle comparison covers five runs; the other runs are judged by the
+  bench against the model.
+* The layout of 1.6 is not in CI, since its pins come from the routed 1.0
+  database; CI runs the copy's bench, bad inputs, synthesis and early
+  sign-off.
+* No top has been timed against the views of 1.6.
+
+Known limits of 1.6
+~~~~~~~~~~~~~~~~~~~
+
+* The level takes m = 1 or 2 only; elaboration stops for m = 3 and 4.
+* pdngen adds two short VDD segments at x = 35.66 um beside ACR and REC0, so
+  VDD has 28 TopMetal1 shapes and VSS 27 (integration notes).
+* The hold slack at the fast corner (+0.057 ns) is the smallest of any
+  release, and the flow's figure (+0.053 ns) stood just above the 0.05 ns
+  margin of its routed repair, which therefore added no cell.
+
+Figures of every release
+------------------------
+
+Each release's figures, by the runs that the README and the sections above
+name (the six-level make of commit e574e38 reproduced those of 1.0 to 1.5).
+The README keeps the columns of releases 1.0, 1.2 and 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - 1.0
+     - 1.1
+     - pna_150 (1.2)
+     - pna_lp (1.3)
+     - pna_compact (1.4)
+     - pna_compact_eco1 (1.5)
+     - pna_sp (1.6)
+   * - Core clock, wideband / precision
+     - 7.272 ns (pna_150 6.666 ns) / 10 ns
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+     - met
+   * - Setup, every mode, slow and fast corner, 5% OCV
+     - >= 0
+     - +0.445 ns
+     - +0.445 ns
+     - +0.493 ns
+     - +0.438 ns
+     - +0.445 ns
+     - +0.445 ns
+     - +0.437 ns
+   * - Hold, every mode and corner
+     - >= 0
+     - +0.113 ns
+     - +0.085 ns
+     - +0.090 ns
+     - +0.062 ns
+     - +0.083 ns
+     - +0.083 ns
+     - +0.057 ns
+   * - clk_core skew / insertion, slow
+     - <= 0.6 / 3.0 ns
+     - 0.307 / 2.434 ns
+     - 0.306 / 2.433 ns
+     - 0.337 / 2.543 ns
+     - 0.315 / 2.526 ns
+     - 0.292 / 2.293 ns
+     - 0.292 / 2.293 ns
+     - 0.369 / 2.373 ns
+   * - clk_sys skew / insertion, slow
+     - <= 0.5 / 2.7 ns
+     - 0.045 / 1.247 ns
+     - 0.045 / 1.246 ns
+     - 0.064 / 1.196 ns
+     - 0.040 / 0.988 ns
+     - 0.049 / 0.869 ns
+     - 0.049 / 0.869 ns
+     - 0.067 / 1.116 ns
+   * - Static drop per rail
+     - <= 3%
+     - 0.49%
+     - 0.49%
+     - 0.55%
+     - 0.48%
+     - 0.45%
+     - 0.45%
+     - 0.27%
+   * - Workload power
+     - pna_lp and later <= 68.8 mW
+     - 80.9 mW
+     - 80.9 mW
+     - 88.0 mW
+     - 42.8 mW
+     - 42.4 mW
+     - 42.5 mW
+     - 42.5 mW
+   * - Die
+     - 1.0's slot; pna_compact <= 2,609,700 um2, pna_sp <= 2,507,900 um2, each at 1.5 to 1.7 : 1
+     - 2207.16 x 1391.04 um
+     - 2207.16 x 1391.04 um
+     - same, frozen
+     - same, frozen
+     - 2043.00 x 1273.86 um, 2,602,496 um2, 1.604 : 1
+     - that of 1.4, frozen
+     - 2033.88 x 1232.28 um, 2,506,310 um2, 1.651 : 1
+   * - Pins
+     - 1.0's (pna_compact and pna_sp: edge and order)
+     - its own
+     - 1.0's
+     - frozen, 0 changes
+     - frozen, 0 changes
+     - edge and order, 0 changes
+     - 1.4's, frozen, 0 changes
+     - edge and order, 0 changes
+   * - Utilization (cells and macros over core)
+     - reported
+     - 51.9% floorplan
+     - 51.9% (1.0)
+     - 54.7% routed
+     - 54.2% routed
+     - 61.0% floorplan, 63.7% routed
+     - 63.7% routed, as 1.4
+     - 59.2% floorplan, 62.2% routed
+   * - Spectrum interval
+     - <= 5,632 cycles
+     - 4,667
+     - 4,667
+     - 4,667
+     - 4,667
+     - 4,667
+     - 4,667
+     - 4,667
+   * - Clock switch simulation, 200 switches
+     - no clk_core phase under 3.6 ns (pna_150 3.3 ns)
+     - 3.640 ns
+     - 3.640 ns
+     - 3.330 ns
+     - 3.640 ns
+     - 3.640 ns
+     - 3.640 ns, 200 settings of the new bit
+     - 3.640 ns, 200 settings of the new bit
+   * - DRC (extra rules), LVS, antenna, router
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+     - clean
+   * - Coverage, lines / branches
+     - >= 90%
+     - 99.0% / 97.0%
+     - 99.1% / 97.0%
+     - 99.1% / 97.0%
+     - 99.1% / 97.1%
+     - 99.1% / 97.1%
+     - 99.1% / 97.1%
+     - 99.1% / 97.1%
+   * - Mutants, all / control
+     - 26 of 30 / 14 of 20
+     - 29 / 17
+     - 29 / 17
+     - 29 / 17
+     - 30 / 17
+     - 30 / 17
+     - 30 / 17
+     - 30 / 17
+   * - Placed logic, fill left out
+     - reported
+     - 962,394 um2
+     - 963,938 um2
+     - 972,085 um2
+     - 958,852 um2
+     - 949,006 um2 (974,991 before the area recovery)
+     - 949,006 um2, cells of 1.4 unchanged
+     - 945,798 um2
+   * - Sign-off
+     - SIGNOFF PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS (and release-5)
+     - PASS (and release-7)
+     - PASS (and release-8)
+     - PASS
