@@ -771,6 +771,9 @@ sp-signoff-1             1e0bc0e+  the full command before the bench patch:
 sp-signoff-2             f2f818a   ``signoff run signoff/pna_sp.toml --record``:
                                    SIGNOFF PASS, 31 passed, 17 figures written
                                    to runs/signoff.csv
+release-9                d69f991   ``signoff run signoff/pna_sp.toml
+                                   --release``: SIGNOFF PASS, 32 passed, record
+                                   19 of 19
 =======================  ========  ===============================================
 
 What was checked

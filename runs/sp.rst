@@ -150,6 +150,9 @@ to runs/signoff.csv:
     PASS  faults       4 of 4 items passed
     SIGNOFF PASS pna_sp: 31 passed; not applicable: rebuilt, levels, record
 
+Run release-9 (commit d69f991, ``--release``) on the same database ended in SIGNOFF PASS with 32 passed and
+record 19 of 19.
+
 The three control mutants that survive are those of releases 1.3 to 1.5 (tb/README.rst, section Mutants):
 lane 0's g_bin written in phases 0 to 2 (now at pna_cross.v:548), timeout_count without its presetn clear and
 host_access without its rst_n clear. None changes a port.

@@ -17,6 +17,7 @@ receiver's own noise averages out. The host reads the spectrum over APB.
 | 1.3 | `pna_lp` | the 1.1 function with the front end clock-gated after a dropped pulse, on the die and pins of 1.0 |
 | 1.4 | `pna_compact` | the 1.3 function on a die 15% smaller, pins in the edges and order of 1.0, with spare cells |
 | 1.5 | `pna_compact_eco1` | a clock switch interrupt, as a metal-only ECO on the routed 1.4 database from its spare cells |
+| 1.6 | `pna_sp` | the 1.5 function on single-port accumulators and twiddle table, laid out afresh on a die 3.7% smaller than 1.4's |
 
 ![Routed layout](doc/pna_route.png)
 
@@ -36,29 +37,33 @@ grade-signoff-3 and lp-signoff-2 of commit b053b88, and signoff-10 and
 compact-signoff-2 of commit 27ce19f, whose make also rebuilt and signed off
 releases 1.1 to 1.3 with the same figures (eco1-signoff-6, grade-signoff-5,
 lp-signoff-4). Release 1.5's are from compact-eco1-signoff-2 (commit c133516,
-recorded) and its project checks on the same database. The six-level make of
-commit e574e38 reproduced every recorded figure of all six releases. Clock figures are the
-flow's (`make clock-figures`) on the same databases.
+recorded), and release 1.6's from sp-signoff-2 (commit f2f818a, recorded), each
+with the project's checks on the same database. The six-level make of commit
+e574e38 reproduced every recorded figure of releases 1.0 to 1.5. Clock figures
+are the flow's (`make clock-figures`) on the same databases.
 
-| Target | Required | 1.0 | 1.1 | pna_150 (1.2) | pna_lp (1.3) | pna_compact (1.4) | pna_compact_eco1 (1.5) |
-|---|---|---|---|---|---|---|---|
-| Core clock, wideband / precision | 7.272 ns (pna_150 6.666 ns) / 10 ns | met | met | met | met | met | met |
-| Setup, every mode, slow and fast corner, 5% OCV | >= 0 | +0.445 ns | +0.445 ns | +0.493 ns | +0.438 ns | +0.445 ns | +0.445 ns |
-| Hold, every mode and corner | >= 0 | +0.113 ns | +0.085 ns | +0.090 ns | +0.062 ns | +0.083 ns | +0.083 ns |
-| clk_core skew / insertion, slow | <= 0.6 / 3.0 ns | 0.307 / 2.434 ns | 0.306 / 2.433 ns | 0.337 / 2.543 ns | 0.315 / 2.526 ns | 0.292 / 2.293 ns | 0.292 / 2.293 ns |
-| clk_sys skew / insertion, slow | <= 0.5 / 2.7 ns | 0.045 / 1.247 ns | 0.045 / 1.246 ns | 0.064 / 1.196 ns | 0.040 / 0.988 ns | 0.049 / 0.869 ns | 0.049 / 0.869 ns |
-| Static drop per rail | <= 3% | 0.49% | 0.49% | 0.55% | 0.48% | 0.45% | 0.45% |
-| Workload power | pna_lp, pna_compact, pna_compact_eco1 <= 68.8 mW | 80.9 mW | 80.9 mW | 88.0 mW | 42.8 mW | 42.4 mW | 42.5 mW |
-| Die | 1.0's slot; pna_compact <= 2,609,700 um2 at 1.5 to 1.7 : 1 | 2207.16 x 1391.04 um | 2207.16 x 1391.04 um | same, frozen | same, frozen | 2043.00 x 1273.86 um, 2,602,496 um2, 1.604 : 1 | that of 1.4, frozen |
-| Pins | 1.0's (pna_compact: edge and order) | its own | 1.0's | frozen, 0 changes | frozen, 0 changes | edge and order, 0 changes | 1.4's, frozen, 0 changes |
-| Utilization (cells and macros over core) | reported | 51.9% floorplan | 51.9% (1.0) | 54.7% routed | 54.2% routed | 61.0% floorplan, 63.7% routed | 63.7% routed, as 1.4 |
-| Spectrum interval | <= 5,632 cycles | 4,667 | 4,667 | 4,667 | 4,667 | 4,667 | 4,667 |
-| Clock switch simulation, 200 switches | no clk_core phase under 3.6 ns (pna_150 3.3 ns) | 3.640 ns | 3.640 ns | 3.330 ns | 3.640 ns | 3.640 ns | 3.640 ns, 200 settings of the new bit |
-| DRC (extra rules), LVS, antenna, router | clean | clean | clean | clean | clean | clean | clean |
-| Coverage, lines / branches | >= 90% | 99.0% / 97.0% | 99.1% / 97.0% | 99.1% / 97.0% | 99.1% / 97.1% | 99.1% / 97.1% | 99.1% / 97.1% |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 29 / 17 | 30 / 17 | 30 / 17 | 30 / 17 |
-| Placed logic, fill left out | reported | 962,394 um2 | 963,938 um2 | 972,085 um2 | 958,852 um2 | 949,006 um2 (974,991 before the area recovery) | 949,006 um2, cells of 1.4 unchanged |
-| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS (and release-5) | PASS (and release-7) | PASS (and release-8) |
+| Target | Required | 1.0 | pna_150 (1.2) | pna_sp (1.6) |
+|---|---|---|---|---|
+| Core clock, wideband / precision | 7.272 ns (pna_150 6.666 ns) / 10 ns | met | met | met |
+| Setup, every mode, slow and fast corner, 5% OCV | >= 0 | +0.445 ns | +0.493 ns | +0.437 ns |
+| Hold, every mode and corner | >= 0 | +0.113 ns | +0.090 ns | +0.057 ns |
+| clk_core skew / insertion, slow | <= 0.6 / 3.0 ns | 0.307 / 2.434 ns | 0.337 / 2.543 ns | 0.369 / 2.373 ns |
+| clk_sys skew / insertion, slow | <= 0.5 / 2.7 ns | 0.045 / 1.247 ns | 0.064 / 1.196 ns | 0.067 / 1.116 ns |
+| Static drop per rail | <= 3% | 0.49% | 0.55% | 0.27% |
+| Workload power | pna_lp and later <= 68.8 mW | 80.9 mW | 88.0 mW | 42.5 mW |
+| Die | 1.0's slot; pna_sp <= 2,507,900 um2 at 1.5 to 1.7 : 1 | 2207.16 x 1391.04 um | same, frozen | 2033.88 x 1232.28 um, 2,506,310 um2, 1.651 : 1 |
+| Pins | 1.0's (pna_sp: edge and order) | its own | frozen, 0 changes | edge and order, 0 changes |
+| Utilization (cells and macros over core) | reported | 51.9% floorplan | 54.7% routed | 59.2% floorplan, 62.2% routed |
+| Spectrum interval | <= 5,632 cycles | 4,667 | 4,667 | 4,667 |
+| Clock switch simulation, 200 switches | no clk_core phase under 3.6 ns (pna_150 3.3 ns) | 3.640 ns | 3.330 ns | 3.640 ns, 200 settings of the new bit |
+| DRC (extra rules), LVS, antenna, router | clean | clean | clean | clean |
+| Coverage, lines / branches | >= 90% | 99.0% / 97.0% | 99.1% / 97.0% | 99.1% / 97.1% |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 30 / 17 |
+| Placed logic, fill left out | reported | 962,394 um2 | 972,085 um2 | 945,798 um2 |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
+
+The columns of releases 1.1, 1.3, 1.4 and 1.5, which later releases supersede, are in
+[doc/release.rst](doc/release.rst) (section Figures of every release).
 
 ## Closed and open
 
@@ -67,6 +72,18 @@ text was last brought up to date at the commit that carries it.
 
 Closed:
 
+* Release 1.6, `pna_sp`, ends in SIGNOFF PASS (sp-signoff-2, commit f2f818a,
+  recorded, 31 passed) and passes `--release` (release-9, commit d69f991, 32
+  passed, record 19 of 19): the function of 1.5 with ACR, ACI and TW in the
+  single-port 256x32 macro, three macro kinds, on a die of 2,506,310 um2
+  (1.6505 : 1) under the goal of 2,507,900 um2, with every other target of
+  1.4 (setup +0.437 ns, hold +0.057 ns, 42.54 mW, drop 0.27%). Every event of
+  five runs falls in the same cycle as on the copy of 1.5, and the workload's
+  spectrum_cycles (4,667) and PULSES_DROPPED (100) are those of 1.5. A TWIDDLE
+  write cut by presetn or rst_n in any cycle reads back whole-old or
+  whole-new. The floorplan was redesigned from the data flow and judged at
+  global route against the trial (no overflow against 219 tracks). See
+  [runs/sp.rst](runs/sp.rst) and the release notes.
 * Release 1.5, `pna_compact_eco1`, ends in SIGNOFF PASS
   (compact-eco1-signoff-2, recorded, 31 passed) and passes `--release` (release-8, commit e574e38, 32 passed, record 19 of 19). The
   clock switch interrupt takes 37 of the 860 spare cells of 1.4 (3 flops, 34
@@ -90,9 +107,11 @@ Closed:
   (synthesis settings, shared tie cells, buffer chains, sizing down) took its
   placed logic from 974,991 to 949,006 um2; a longer SRAM clock lead saved no
   hold cells and was left out.
-* CI passes 41 of 41 steps in two lanes on 8 threads, those of 1.5 included:
-  1089 s (18 minutes) for commit 62f8cfd in a clean clone on an otherwise idle
-  machine; CI itself took 1090 s for commit c133516 (35 steps).
+* CI runs early sign-off on the synthesized netlist of every level, and the
+  lock, design and bench checks, the bad inputs, synthesis and reset rule of
+  1.6. A local `.ci/run` of commit d69f991 in a clean clone with an empty
+  HOME passed 52 of 52 steps in 1333 s (22 minutes) at six threads, beside a
+  sign-off make that took nine.
 
 Open:
 
@@ -100,14 +119,17 @@ Open:
 * The block is about twice the size that the requirements estimated (55,462
   synthesized cells against about 32,500 planned), mostly in the fit channels
   and the CORDICs. m is 1.
-* Four mutants survive in releases 1.0 to 1.2 and three in 1.3 to 1.5, all of
+* Four mutants survive in releases 1.0 to 1.2 and three in 1.3 to 1.6, all of
   them among those that tb/README.rst explains.
 * A close that survives rst_n cannot be seen at the ports, so its bad input and
   its sign-off fault use a unit testbench.
 * The clk_core phase probe of the reset runs reads an internal net, which the
   sign-off bench refuses, so it runs only in the reset-seed targets.
 * No top has been timed against the hand-off views of any release, and the
-  layouts of 1.1 to 1.5 are not in CI, because they need the routed 1.0 DEF.
+  layouts of 1.1 to 1.6 are not in CI, because they need the routed 1.0 DEF.
+* In 1.6 only the south row's order and band A's share were set by reasoning;
+  two floorplans were compared, not more. m = 2 of 1.6 is simulated on the RTL
+  but not laid out.
 * The model's own test gets the model's cases alone in CI; the cases of 1.3 are
   checked against their own generator.
 * In release 1.5 a switch to a stopped source gives no interrupt, so the
@@ -118,24 +140,27 @@ Open:
 
     bash .ci/run
 
-is the test command that CI runs. Its steps run in two lanes of four threads,
-releases 1.0 and 1.5 in one and 1.1 to 1.4 in the other. For commit 700569f
-all 35 steps passed in 954 s, and for commit 416df12 in 1026 s; with the six
-steps of 1.5, all 41 passed in 1089 s (18 minutes) for commit 62f8cfd, run by
-`.ci/run` in a clean clone with an empty HOME, each on an otherwise idle
-machine:
+is the test command that CI runs. Its steps run in three lanes, releases 1.0
+and 1.5 in one, 1.1 and 1.2 in the second and 1.3, 1.4 and 1.6 in the third,
+each with a third of THREADS (8 unless set). For commit d69f991 all 52 steps
+passed in 1333 s, run by `.ci/run` in a clean clone with an empty HOME at
+THREADS=6, beside a sign-off make that used nine threads of the fifteen; it
+was not timed on an idle machine at eight threads. The two-lane layout before it ran the same 52 steps of commit
+a66e35c in 1479 s, and the 41 steps of commit 62f8cfd in 1089 s on an idle
+machine.
 
-| Level | CI steps | Step time, 700569f | Step time, 416df12 | Step time, 62f8cfd |
-|---|---|---|---|---|
-| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 837 s | 677 s | 596 s |
-| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 626 s | 654 s | 587 s |
-| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 132 s | 168 s | 145 s |
-| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 326 s | 370 s | 356 s |
-| 1.4 | lock and design checks | 2 s | 2 s | 1 s |
-| 1.5 | ECO copy, its lock, design and bench checks (with the new-bit checks and the extra bench), the two bad inputs of the clock switch notice, synthesis, reset rule, four-state run and clock switch simulation counting the new bit on the synthesized netlist | - | - | 85 s |
+| Level | CI steps | Step time, 62f8cfd (two lanes, 8 threads, idle) | Step time, d69f991 (three lanes, 6 threads, loaded) |
+|---|---|---|---|
+| 1.0 | model, sign-off lock, design, bench, coverage and mutants, command check, flow to placement with equivalence and the floorplan check, reset rule, netlist simulations and bad inputs, four-state bench, reset runs and their bad inputs, early sign-off | 596 s | 1029 s |
+| 1.1 | patched copy, its sign-off function checks, synthesis, netlist simulations, reset rule, bench, reset runs, bad inputs, early sign-off | 587 s | 981 s |
+| 1.2 | grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off | 145 s | 239 s |
+| 1.3 | copy and its cases, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating bad inputs, early sign-off | 356 s | 469 s |
+| 1.4 | lock and design checks, and from d69f991 synthesis and early sign-off | 1 s | 238 s |
+| 1.5 | ECO copy, its lock, design and bench checks (with the new-bit checks and the extra bench), the two bad inputs of the clock switch notice, synthesis, reset rule, four-state run and clock switch simulation counting the new bit on the synthesized netlist, and from d69f991 early sign-off | 85 s | 304 s |
+| 1.6 | derivative copy, its lock, design and bench checks (with the TWIDDLE reset checks and the extra bench), the description's runs at m = 2, the cycle comparison with the copy of 1.5, the two bad inputs of the single-port access, synthesis, reset rule, early sign-off | - | 403 s |
 
-`make signoff` rebuilds all six levels to GDS and views with the project's
-own checks, one level after the other, then runs the six sign-off commands
+`make signoff` rebuilds all seven levels to GDS and views with the project's
+own checks, one level after the other, then runs the seven sign-off commands
 and the gated-stretch runs in both simulators, three at a time with three
 threads each. For commit e574e38 it took about 162 minutes: 46 for the
 layouts and checks (with a release run beside them) and 116 for the sign-off
@@ -146,8 +171,9 @@ memory. `make handoff RELEASE=1.x
 HANDOFF_RUN=RUN` collects a release's views with a manifest into
 build/handoff/. The flow of each later level runs with `make eco1`,
 `grade-flow GRADE_TARGET=...`, `lp-flow LP_TARGET=...`, `compact-flow
-COMPACT_TARGET=...` and `compact-eco COMPACT_ECO_TARGET=...` (`make
-signoff-compact-eco1-checks` for the ECO with its own checks); `make
+COMPACT_TARGET=...`, `compact-eco COMPACT_ECO_TARGET=...` (`make
+signoff-compact-eco1-checks` for the ECO with its own checks) and `sp-flow
+SP_TARGET=...` (`make signoff-sp-checks` for 1.6 with its own checks); `make
 area-breakdown` measures a routed database.
 
 Required tools: the installed sign-off command `signoff`, Python 3, GNU make,
