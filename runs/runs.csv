@@ -89,3 +89,4 @@ sp-route-1,1e0bc0e,routed repair of pna_sp (none needed),0.328,0.000,0.053,0,0,2
 sp-signoff-1,1e0bc0e,sign-off of pna_sp before the bench patch (frozen could not read the 1.0 DEF; no record),0.437,0.000,0.057,,0,2432748,sp.rst
 sp-signoff-2,f2f818a,sign-off (release 1.6 pna_sp; recorded; 42.54 mW),0.437,0.000,0.057,,0,2432748,sp.rst
 release-9,d69f991,release (1.6 pna_sp),0.437,0.000,0.057,,0,2432748,sp.rst
+sp-signoff-3,a66e35c,sign-off (1.6 pna_sp rebuilt; seven-level make; --release),0.437,0.000,0.057,,0,2432748,signoff.rst

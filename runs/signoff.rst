@@ -571,3 +571,36 @@ rule and the reset runs from random starts; on 1.5 also the placement digest
 and its bad input, the plan against the committed plan, the routed neighbour
 check (2 signal neighbours moved, no clock or trace net) and its bad input, the
 scan flop check and the mask layer report (8 of 33 layers changed).
+
+Seven levels
+------------
+
+``make signoff`` from a clean clone of commit f2f818a (build folder empty,
+``SP_SIGNOFF_ARGS=--release``) rebuilt all seven levels, one after the other,
+with the project's own checks, in about 66 minutes beside sp-signoff-2 and a
+CI run. The routed DEFs of releases 1.0 to 1.5 are the same,
+byte for byte, as those of the six-level make of e574e38, and that of pna_sp
+is the one that sp-signoff-2 judged. Before its sign-off commands began, the
+clone was moved on to commit a66e35c, which adds only the record of pna_sp
+and documents, so that the release run of pna_sp could compare the record.
+The seven commands and the gated-stretch runs then ran three at a time with
+three threads each. The clone lies outside the project's work folder, where
+no lock sits beside it, so the lock check was not applicable in these runs;
+it passed in sp-signoff-2 and release-9::
+
+    SIGNOFF PASS pna: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS pna_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS pna_150: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS pna_compact: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS pna_lp: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS pna_compact_eco1: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS pna_sp: 31 passed; not applicable: lock, rebuilt, levels
+    sign-off runs side by side: 9279 s, exit 0
+
+Runs signoff-12, eco1-signoff-8, grade-signoff-7, lp-signoff-6,
+compact-signoff-4 and compact-eco1-signoff-4 reproduced every recorded figure
+(record 18 of 18 for releases 1.0 to 1.3, 19 of 19 for 1.4 and 1.5), and the
+runs of 1.3, 1.4 and 1.5 caught their four faults each. The gated-stretch runs
+passed in Verilator and the four-state simulator on the 1.3 copy and on the
+1.1 copy. The run of pna_sp there (sp-signoff-3, ``--release``) passed record
+19 of 19 and its four faults. The make took 215 minutes in all.

@@ -93,6 +93,11 @@ Closed:
   abstract is that of 1.4, byte for byte. `make handoff RELEASE=1.5` collects
   its views. See [runs/compact_eco1.rst](runs/compact_eco1.rst) and the
   release notes.
+* Every release from 1.0 to 1.6 ends in SIGNOFF PASS in `make signoff` from a
+  clean checkout of commit f2f818a (moved to a66e35c, the record of 1.6,
+  before the commands ran), with every recorded figure; the routed DEFs of
+  1.0 to 1.5 are byte for byte those of e574e38. The lock check was not
+  applicable in that clone, which has no lock beside it.
 * Every release from 1.0 to 1.5 ends in SIGNOFF PASS in `make signoff` from a
   clean checkout of commit e574e38, three sign-off commands at a time, with
   every recorded figure (signoff-11, eco1-signoff-7, grade-signoff-6,
@@ -162,7 +167,10 @@ machine.
 `make signoff` rebuilds all seven levels to GDS and views with the project's
 own checks, one level after the other, then runs the seven sign-off commands
 and the gated-stretch runs in both simulators, three at a time with three
-threads each. For commit e574e38 it took about 162 minutes: 46 for the
+threads each. For commit f2f818a it took 215 minutes: 66 for the layouts
+and checks (beside sp-signoff-2 and a CI run) and 155 for the seven sign-off
+commands, every one SIGNOFF PASS with every recorded figure (runs/signoff.rst).
+For commit e574e38 it took about 162 minutes: 46 for the
 layouts and checks (with a release run beside them) and 116 for the sign-off
 commands (runs/signoff.rst). For commit 27ce19f, with five levels, it took 150
 minutes: 36 for the layouts and checks (with a CI run beside them) and 113 for
