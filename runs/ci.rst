@@ -62,34 +62,37 @@ the cases of release 1.3 are checked against their own generator
 Times
 -----
 
-Idle run of commit 42c83eb
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Idle runs of commits 42c83eb and 8e8da60
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``.ci/run`` in a clean clone of commit 42c83eb with an empty HOME, at the
-default ``THREADS`` (8, three threads a lane), on the 15-core machine with no
-other run: 52 of 52 steps passed in 923 s (15.4 minutes), under the aim of 20
-minutes. No step was cut or moved for it. Times per level and lane, summed
-from the steps that the run printed:
+``.ci/run`` in a clean clone with an empty HOME, at the default ``THREADS``
+(8, three threads a lane), on the 15-core machine with no other run: 52 of 52
+steps passed in 923 s (15.4 minutes) for commit 42c83eb and in 973 s (16.2
+minutes) for commit 8e8da60, which changes only the README and this record.
+Both are under the aim of 20 minutes, and no step was cut or moved for them.
+Times per level and lane, summed from the steps that each run printed:
 
-=====  =====  ========
-Lane   Level  Time (s)
-=====  =====  ========
-a      1.0    706
-a      1.5    217
-b      1.1    700
-b      1.2    185
-c      1.3    369
-c      1.4    153
-c      1.6    304
-=====  =====  ========
+=====  =====  ===============  ===============
+Lane   Level  42c83eb (s)      8e8da60 (s)
+=====  =====  ===============  ===============
+a      1.0    706              762
+a      1.5    217              211
+b      1.1    700              746
+b      1.2    185              180
+c      1.3    369              409
+c      1.4    153              175
+c      1.6    304              307
+=====  =====  ===============  ===============
 
-Lane a took 923 s, lane b 885 s and lane c 826 s, so the lanes are within
-97 s of each other and the total is the longest lane. The longest steps are
-the sign-off function checks with mutants and coverage of 1.0 (326 s) and of
-the 1.1 copy (354 s), the early sign-off of each level (115 to 179 s), the
-reset runs from random starts of 1.0 and 1.1 (119 s, 166 s) and the
-gated-stretch runs of 1.3 (182 s). The CI of the landing of the same commit
-passed in 1044 s.
+The lanes took 923, 885 and 826 s for 42c83eb and 973, 926 and 891 s for
+8e8da60: they are within 100 s of each other, and the total is the longest
+lane, a. The 50 s between the two runs is their spread on the same steps.
+
+In the run of 42c83eb the longest steps were the sign-off function checks with
+mutants and coverage of 1.0 (326 s) and of the 1.1 copy (354 s), the early
+sign-off of each level (115 to 179 s), the reset runs from random starts of
+1.0 and 1.1 (119 s, 166 s) and the gated-stretch runs of 1.3 (182 s). The CI
+of the landing of 42c83eb passed in 1044 s.
 
 Earlier runs
 ~~~~~~~~~~~~
@@ -157,6 +160,18 @@ Earlier runs
      - 153 s
      - 217 s
      - 304 s
+   * - 8e8da60
+     - three lanes at THREADS=8
+     - idle
+     - 52 of 52
+     - 973 s
+     - 762 s
+     - 746 s
+     - 180 s
+     - 409 s
+     - 175 s
+     - 211 s
+     - 307 s
 
 At 62f8cfd release 1.4 had only its lock and design checks; its synthesis and
 early sign-off, and those of 1.5, came with a66e35c. The loaded runs shared the

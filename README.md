@@ -29,8 +29,9 @@ method and figures in [doc/release.rst](doc/release.rst), and run records in
 
 ## Targets and results
 
-Each column is one recorded sign-off run and its commit; clock figures are the
-flow's (`make clock-figures`) on the same database.
+Each column is one sign-off run and its commit. The clock figures (`make
+clock-figures`) and the clock switch simulation are the project's own checks
+on the same database.
 
 | Target | Required | 1.0: signoff-10, 27ce19f | 1.2: grade-signoff-3, b053b88 | 1.6: sp-signoff-2, f2f818a |
 |---|---|---|---|---|
@@ -64,8 +65,8 @@ Closed:
   that clone and passed in sp-signoff-2 and release-9.
 * Releases 1.3 to 1.6 pass `--release`: release-5 (b053b88), release-7
   (485b665), release-8 (e574e38), release-9 (d69f991).
-* 1.6 keeps every event of five runs in 1.5's cycle (`make sp-sim-cycles`,
-  f2f818a) and routes with no overflow on the data-flow floorplan
+* In 1.6 every event of five runs falls in the same cycle as in 1.5 (`make
+  sp-sim-cycles`, f2f818a), and the layout routes with no overflow on the data-flow floorplan
   ([runs/sp.rst](runs/sp.rst)).
 
 Open:
@@ -84,8 +85,8 @@ Open:
 
 ## Running it
 
-`bash .ci/run` is the test command of CI. For 42c83eb its 52 steps passed in
-923 s in three lanes, in a clean clone on an idle machine
+`bash .ci/run` is the test command of CI. For 8e8da60 its 52 steps passed in
+973 s in three lanes, in a clean clone on an idle machine
 ([runs/ci.rst](runs/ci.rst) gives the steps, lanes and times). `make signoff` rebuilds all seven levels to GDS
 and views with the project's checks and runs the seven sign-off commands.
 `make handoff RELEASE=1.x HANDOFF_RUN=RUN` collects a release's views and
