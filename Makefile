@@ -334,6 +334,17 @@ check-sram-controls: $(BUILD)/synth.v
 	! scripts/check_sram_controls $(BUILD)/ci/sram_control_bad.v > $(BUILD)/ci/sram_control_bad.txt
 	grep -q 'A_WEN: asynchronous clear' $(BUILD)/ci/sram_control_bad.txt
 
+# PRESETN CROSSING
+# presetn clears at once only flops that reach no data input but their own and the request's, the one flop
+# that takes a launch with presetn. The case gives the transfer's wait flop the clear of PREADY and must fail.
+.PHONY: check-presetn-crossing
+check-presetn-crossing: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/ci
+	scripts/check_presetn_crossing $(BUILD)/synth.v
+	tests/cases/presetn_clear_on_launch.py $(BUILD)/synth.v $(BUILD)/ci/presetn_bad.v
+	! scripts/check_presetn_crossing $(BUILD)/ci/presetn_bad.v > $(BUILD)/ci/presetn_bad.txt
+	grep -q '^FAIL u_apb.request.*access_wait' $(BUILD)/ci/presetn_bad.txt
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS and views, the project's own checks on the routed netlist, then
 # the sign-off command over every check.
@@ -379,7 +390,9 @@ signoff-pna: signoff-pna-checks
 	$(MAKE) --no-print-directory signoff-pna-run
 signoff-pna-run:
 	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
-signoff-pna-checks: gds views check-views clock-figures hold-report picture-route check-sram-controls
+signoff-pna-checks: gds views check-views clock-figures hold-report picture-route check-sram-controls \
+  check-presetn-crossing
+	scripts/check_presetn_crossing $(BUILD)/final.v
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml
@@ -598,6 +611,8 @@ signoff-eco1-checks: eco1
 	$(MAKE) --no-print-directory sim-netlist SIM_NETLIST=$(ECO_BUILD)/final.v \
 	  SIM_SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt SIM_DIR=$(ECO_BUILD)/netlist_sim
 	scripts/check_sram_controls $(ECO_SYNTH)/synth.v
+	scripts/check_presetn_crossing $(ECO_SYNTH)/synth.v
+	scripts/check_presetn_crossing $(ECO_BUILD)/final.v
 	scripts/ir_sources --def $(ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(ECO_BUILD)/pna_power.toml
 	diff -q $(ECO_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -648,6 +663,8 @@ signoff-grade-checks: grade-outline
 	$(MAKE) --no-print-directory grade-flow GRADE_TARGET="gds views check-views clock-figures hold-report picture-route"
 	$(MAKE) --no-print-directory grade-sim-netlist grade-sim-reset-seeds
 	scripts/check_sram_controls $(GRADE_BUILD)/synth.v
+	scripts/check_presetn_crossing $(GRADE_BUILD)/synth.v
+	scripts/check_presetn_crossing $(GRADE_BUILD)/final.v
 	scripts/ir_sources --def $(GRADE_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(GRADE_BUILD)/pna_power.toml
 	diff -q $(GRADE_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -696,6 +713,8 @@ signoff-lp-checks: grade-outline
 	  SIM_SCAN_CHAINS=$(LP_BUILD)/reports/scan_chains.txt SIM_DIR=$(LP_BUILD)/netlist_sim
 	$(MAKE) --no-print-directory lp-sim-reset-seeds
 	scripts/check_sram_controls $(LP_BUILD)/synth.v
+	scripts/check_presetn_crossing $(LP_BUILD)/synth.v
+	scripts/check_presetn_crossing $(LP_BUILD)/final.v
 	scripts/ir_sources --def $(LP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(LP_BUILD)/pna_power.toml
 	diff -q $(LP_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -833,6 +852,8 @@ signoff-compact-checks: lp-source grade-outline
 	$(MAKE) --no-print-directory sim-reset-seeds $(LP_SIM) RTL_FILES="$(LP_RTL_FILES)" \
 	  RESET_DIR=$(COMPACT_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
 	scripts/check_sram_controls $(COMPACT_BUILD)/synth.v
+	scripts/check_presetn_crossing $(COMPACT_BUILD)/synth.v
+	scripts/check_presetn_crossing $(COMPACT_BUILD)/final.v
 	scripts/ir_sources --def $(COMPACT_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(COMPACT_BUILD)/pna_power.toml
 	diff -q $(COMPACT_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
@@ -1022,6 +1043,8 @@ signoff-compact-eco1-checks: lp-source grade-outline compact-eco-synth
 	$(MAKE) --no-print-directory sim-reset-seeds $(COMPACT_ECO_SIM) RTL_FILES="$(COMPACT_ECO_RTL_FILES)" \
 	  RESET_DIR=$(COMPACT_ECO_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
 	scripts/check_sram_controls $(COMPACT_ECO_SYNTH)/synth.v
+	scripts/check_presetn_crossing $(COMPACT_ECO_SYNTH)/synth.v
+	scripts/check_presetn_crossing $(COMPACT_ECO_BUILD)/final.v
 	scripts/ir_sources --def $(COMPACT_ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(COMPACT_ECO_BUILD)/pna_power.toml
 	diff -q $(COMPACT_ECO_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
@@ -1096,6 +1119,8 @@ signoff-sp-checks: sp-source grade-outline
 	  RESET_DIR=$(SP_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
 	$(MAKE) --no-print-directory sp-sim-multipliers-2 sp-sim-cycles sp-sim-cases
 	scripts/check_sram_controls $(SP_BUILD)/synth.v
+	scripts/check_presetn_crossing $(SP_BUILD)/synth.v
+	scripts/check_presetn_crossing $(SP_BUILD)/final.v
 	scripts/ir_sources --def $(SP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(SP_BUILD)/pna_power.toml
 	diff -q $(SP_BUILD)/pna_power.toml signoff/pna_sp_power.toml || \

@@ -1,6 +1,6 @@
 --- a/rtl/pna.v
 +++ b/rtl/pna.v
-@@ -67,6 +67,8 @@
+@@ -68,6 +68,8 @@
    wire        core_error;
    wire        seq_idle;
    wire        seq_done;
@@ -9,7 +9,7 @@
    reg  [1:0]  activity_prescale;
    reg         activity_toggle;
  
-@@ -224,7 +226,9 @@
+@@ -233,7 +235,9 @@
      .core_read_data  (core_read_data),
      .core_error      (core_error),
      .seq_idle        (seq_idle),
@@ -20,7 +20,7 @@
    );
  
    // REGISTERS AND HANDSHAKE
-@@ -253,6 +257,8 @@
+@@ -263,6 +267,8 @@
      .core_activity        (activity_toggle),
      .seq_idle             (seq_idle),
      .seq_done             (seq_done),
@@ -31,7 +31,7 @@
      .core_write           (core_write),
 --- a/rtl/pna_apb.v
 +++ b/rtl/pna_apb.v
-@@ -26,6 +26,8 @@
+@@ -27,6 +27,8 @@
    input  wire        core_activity,         // toggle in clk_core
    input  wire        seq_idle,
    input  wire        seq_done,
@@ -40,7 +40,7 @@
    output reg         core_request,
    output wire [11:2] core_address,
    output wire        core_write,
-@@ -60,6 +62,8 @@
+@@ -61,6 +63,8 @@
    reg  [4:0]  ref_exponent;
    reg         irq_enable;
    reg         irq_status;
@@ -49,7 +49,7 @@
    reg         select_written;        // CLOCK_SELECT written during this rst_n
  
    // pclk end of the handshake
-@@ -92,6 +96,7 @@
+@@ -94,6 +98,7 @@
    wire        idle_seen;
    wire        done_seen;
    wire        activity_seen;
@@ -57,7 +57,7 @@
  
    // CROSSINGS
    pna_sync u_request_sync (
-@@ -136,6 +141,13 @@
+@@ -138,6 +143,13 @@
      .q     (activity_seen)
    );
  
@@ -71,7 +71,7 @@
    // DECODE
    wire [9:0]  word_address = apb_paddr[11:2];
    // A transfer starts on any selected cycle that no response is pending for, so an access whose setup
-@@ -180,8 +192,8 @@
+@@ -182,8 +194,8 @@
          ADDRESS_REF_EXPONENT[3:0]:  local_read_data = {27'd0, ref_exponent};
          ADDRESS_CLOCK_SELECT[3:0]:  local_read_data = {31'd0, clock_select};
          ADDRESS_STATUS[3:0]:        local_read_data = {24'd0, status};
@@ -82,23 +82,18 @@
          ADDRESS_MULTIPLIERS[3:0]:   local_read_data = MULTIPLIERS;
          default:                    local_read_data = 32'd0;
        endcase
-@@ -256,6 +268,7 @@
-       pulses <= 11'd1;
-       ref_exponent <= 5'd0;
+@@ -287,8 +299,10 @@
+   always @(posedge pclk or negedge presetn) begin
+     if (!presetn) begin
        irq_enable <= 1'b0;
 +      drop_enable <= 1'b0;
-     end else if (local_write) begin
-       if (word_address == ADDRESS_FIT_LENGTH && apb_pstrb[0]) begin
-         fit_length <= apb_pwdata[1:0];
-@@ -276,6 +289,7 @@
-       end
-       if (word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
-         irq_enable <= apb_pwdata[0];
-+        drop_enable <= apb_pwdata[1];
-       end
+     end else if (local_write && word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
+       irq_enable <= apb_pwdata[0];
++      drop_enable <= apb_pwdata[1];
      end
    end
-@@ -296,7 +310,25 @@
+ 
+@@ -307,7 +321,25 @@
                     apb_pstrb[0] && apb_pwdata[0]) begin
          irq_status <= 1'b0;
        end

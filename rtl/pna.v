@@ -44,6 +44,7 @@ module pna #(
   wire        nb_rst_n;
   wire        sys_reset_n;
   wire        apb_reset_n;
+  wire        apb_clear_n;
   wire        select_rst_n;
   wire        clock_select;
   wire        clock_wb_on;
@@ -144,6 +145,14 @@ module pna #(
     .rst_n_out (apb_reset_n)
   );
 
+  // presetn taken at pclk edges, for the APB state that launches core accesses
+  pna_sync u_apb_clear_sync (
+    .clk   (apb_clk),
+    .rst_n (1'b1),
+    .d     (presetn),
+    .q     (apb_clear_n)
+  );
+
   pna_reset_sync u_sys_reset_sync (
     .clk       (sys_clk),
     .rst_n_in  (sys_rst_n),
@@ -233,6 +242,7 @@ module pna #(
   ) u_apb (
     .pclk                 (apb_clk),
     .presetn              (apb_reset_n),
+    .presetn_clocked      (apb_clear_n),
     .select_rst_n         (select_rst_n),
     .apb_psel             (apb_psel),
     .apb_penable          (apb_penable),

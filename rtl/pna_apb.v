@@ -4,6 +4,7 @@ module pna_apb #(
 ) (
   input  wire        pclk,
   input  wire        presetn,               // synchronized release
+  input  wire        presetn_clocked,       // asserted and released at pclk edges
   input  wire        select_rst_n,          // rst_n in pclk, asserted at once
   input  wire        apb_psel,
   input  wire        apb_penable,
@@ -63,6 +64,7 @@ module pna_apb #(
   reg         select_written;        // CLOCK_SELECT written during this rst_n
 
   // pclk end of the handshake
+  reg         responded;             // PREADY, cleared at pclk edges
   reg         access_wait;           // APB transfer waits for the core
   reg         access_started;        // its request has been raised
   reg  [9:0]  timeout_count;
@@ -140,7 +142,7 @@ module pna_apb #(
   wire [9:0]  word_address = apb_paddr[11:2];
   // A transfer starts on any selected cycle that no response is pending for, so an access whose setup
   // phase fell while the slave was still held in reset is answered one cycle late rather than never.
-  wire        setup = apb_psel & ~access_wait & ~apb_pready;
+  wire        setup = apb_psel & ~access_wait & ~responded;
   wire        is_core = (word_address[9:7] != 3'd0) ||
                         (word_address[9:4] == 6'd1) ||
                         (word_address == ADDRESS_CONTROL);
@@ -195,7 +197,14 @@ module pna_apb #(
                 (timeout_count != TIMEOUT_LAST);
   wire complete = access_wait & access_started & request & ack_seen & ~core_reset_seen;
   wire cut = access_wait & core_reset_seen;
-  wire timed_out = access_wait & ~complete & ~cut & ~launch & (timeout_count == TIMEOUT_LAST);
+  wire timed_out = access_wait & ~complete & ~cut & (timeout_count == TIMEOUT_LAST);
+  wire access_end = complete | cut | timed_out;
+  wire refused = core_setup & core_refused;
+  wire respond = local_setup | refused | access_end;
+  wire respond_error = local_setup ? local_error : ~complete | response_error;
+  wire [31:0] respond_data = apb_pwrite ? 32'd0 :
+                             local_setup ? local_read_data :
+                             complete ? response_data : 32'd0;
   wire launch_control = word_address == ADDRESS_CONTROL;
   wire launch_start = launch_control & apb_pwrite & apb_pstrb[0] & apb_pwdata[0];
 
@@ -203,28 +212,34 @@ module pna_apb #(
   wire [31:0] control_data = {ref_exponent, pulses, record_offset, fit_length,
                               apb_pwdata[1] & apb_pstrb[0], apb_pwdata[0] & apb_pstrb[0]};
 
-  // APB TRANSFER
+  // APB RESPONSE
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
+    end else begin
+      apb_pready <= respond;
+      apb_pslverr <= respond & respond_error;
+      if (respond) begin
+        apb_prdata <= respond_data;
+      end
+    end
+  end
+
+  // APB TRANSFER
+  // presetn clears the transfer state and the settings only at a pclk edge,
+  // because they decide the launch and the held data of a core access in the
+  // same cycle. The response above still clears at once.
+  always @(posedge pclk) begin
+    if (!presetn_clocked) begin
+      responded <= 1'b0;
       access_wait <= 1'b0;
       access_started <= 1'b0;
       timeout_count <= 10'd0;
     end else begin
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-
-      if (local_setup) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= local_error;
-        apb_prdata <= apb_pwrite ? 32'd0 : local_read_data;
-      end else if (core_setup && core_refused) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
-        apb_prdata <= 32'd0;
-      end else if (core_setup) begin
+      responded <= respond;
+      if (core_setup && !core_refused) begin
         access_wait <= 1'b1;
         access_started <= 1'b0;
         timeout_count <= 10'd0;
@@ -233,15 +248,7 @@ module pna_apb #(
         if (launch) begin
           access_started <= 1'b1;
         end
-        if (complete) begin
-          apb_pready <= 1'b1;
-          apb_pslverr <= response_error;
-          apb_prdata <= apb_pwrite ? 32'd0 : response_data;
-          access_wait <= 1'b0;
-        end else if (cut || timed_out) begin
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata <= 32'd0;
+        if (access_end) begin
           access_wait <= 1'b0;
         end
       end
@@ -249,13 +256,12 @@ module pna_apb #(
   end
 
   // PCLK REGISTERS
-  always @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+  always @(posedge pclk) begin
+    if (!presetn_clocked) begin
       fit_length <= 2'd0;
       record_offset <= 12'd0;
       pulses <= 11'd1;
       ref_exponent <= 5'd0;
-      irq_enable <= 1'b0;
     end else if (local_write) begin
       if (word_address == ADDRESS_FIT_LENGTH && apb_pstrb[0]) begin
         fit_length <= apb_pwdata[1:0];
@@ -274,13 +280,18 @@ module pna_apb #(
       if (word_address == ADDRESS_REF_EXPONENT && apb_pstrb[0]) begin
         ref_exponent <= apb_pwdata[4:0];
       end
-      if (word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
-        irq_enable <= apb_pwdata[0];
-      end
     end
   end
 
   // INTERRUPT
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      irq_enable <= 1'b0;
+    end else if (local_write && word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
+      irq_enable <= apb_pwdata[0];
+    end
+  end
+
   // done_previous starts high, so a run that ended before presetn is not
   // taken as a new one
   always @(posedge pclk or negedge presetn) begin
@@ -304,8 +315,8 @@ module pna_apb #(
   // Only rst_n clears the select. It is cleared while rst_n is low unless it
   // has been written in the same reset, so the host can reset, select the
   // other source and release.
-  always @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+  always @(posedge pclk) begin
+    if (!presetn_clocked) begin
       select_written <= 1'b0;
     end else if (select_rst_n) begin
       select_written <= 1'b0;
@@ -348,7 +359,10 @@ module pna_apb #(
       start_outstanding <= 1'b0;
       start_guard <= 4'd0;
     end else begin
-      if (launch) begin
+      // presetn reaches the request alone, so a launch that it meets at the
+      // edge is raised whole or not at all. Everything else here and the held
+      // access take the launch without it.
+      if (launch && presetn) begin
         request <= 1'b1;
       end else if (ack_seen) begin
         request <= 1'b0;
@@ -362,7 +376,7 @@ module pna_apb #(
 
       if (launch && launch_start) begin
         start_outstanding <= 1'b1;
-      end else if (request && ack_seen) begin
+      end else if (!request || ack_seen) begin
         start_outstanding <= 1'b0;
       end
 

@@ -31,6 +31,8 @@ module pna_clock_mux (
   wire       nb_requested;
   wire       nb_on_in_wb;
   wire       wb_on_in_nb;
+  wire       wb_force_in_wb;
+  wire       nb_force_in_nb;
   wire       wb_gate_enable;
   wire       nb_gate_enable;
   wire       wb_gated;
@@ -110,12 +112,22 @@ module pna_clock_mux (
     .q     (nb_on_in_wb)
   );
 
+  // A source that starts again under its force holds its enable low until
+  // pclk has seen it off and released the force. Its reset alone clears the
+  // enable for too short a time for pclk to see.
+  pna_sync u_wb_force_in_wb (
+    .clk   (wb_domain_clk),
+    .rst_n (1'b1),
+    .d     (wb_force),
+    .q     (wb_force_in_wb)
+  );
+
   // reset synchronously so that a high phase is never cut short
   always @(negedge wb_domain_clk) begin
     if (!wb_rst_n) begin
       wb_enable <= 1'b0;
     end else begin
-      wb_enable <= wb_requested & ~nb_on_in_wb;
+      wb_enable <= wb_requested & ~nb_on_in_wb & ~wb_force_in_wb;
     end
   end
 
@@ -136,11 +148,18 @@ module pna_clock_mux (
     .q     (wb_on_in_nb)
   );
 
+  pna_sync u_nb_force_in_nb (
+    .clk   (nb_domain_clk),
+    .rst_n (1'b1),
+    .d     (nb_force),
+    .q     (nb_force_in_nb)
+  );
+
   always @(negedge nb_domain_clk) begin
     if (!nb_rst_n) begin
       nb_enable <= 1'b0;
     end else begin
-      nb_enable <= nb_requested & ~wb_on_in_nb;
+      nb_enable <= nb_requested & ~wb_on_in_nb & ~nb_force_in_nb;
     end
   end
 

@@ -19,7 +19,7 @@ port a9 apb_paddr[9]
 port a10 apb_paddr[10]
 port a11 apb_paddr[11]
 register access_wait u_apb.access_wait
-register pready u_apb.apb_pready
+register responded u_apb.responded
 register select u_apb.clock_select
 wire wb_on u_clock_mux.wb_on = u_clock_mux.u_wb_enable_pclk.second_stage & !u_clock_mux.wb_force
 wire nb_on u_clock_mux.nb_on = u_clock_mux.u_nb_enable_pclk.second_stage & !u_clock_mux.nb_force
@@ -41,7 +41,7 @@ gate high_11_8_n nor A=a11 B=a10
 gate high_9_8_n nor A=a9 B=a8
 gate high_7_6_n nor A=a7 B=a6
 gate high_4_3_n nor A=a4 B=a3
-gate busy or A=access_wait B=pready
+gate busy or A=access_wait B=responded
 gate idle_n inverter A=busy
 gate upper_high nand A=high_11_8_n B=high_9_8_n
 gate lower_high nand A=high_7_6_n B=high_4_3_n

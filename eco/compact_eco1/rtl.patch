@@ -1,6 +1,6 @@
 --- a/rtl/pna_apb.v
 +++ b/rtl/pna_apb.v
-@@ -64,6 +64,9 @@
+@@ -65,6 +65,9 @@
    reg         irq_status;
    reg         drop_enable;
    reg         drop_status;
@@ -10,7 +10,7 @@
    reg         select_written;        // CLOCK_SELECT written during this rst_n
  
    // pclk end of the handshake
-@@ -192,8 +195,8 @@
+@@ -194,8 +197,8 @@
          ADDRESS_REF_EXPONENT[3:0]:  local_read_data = {27'd0, ref_exponent};
          ADDRESS_CLOCK_SELECT[3:0]:  local_read_data = {31'd0, clock_select};
          ADDRESS_STATUS[3:0]:        local_read_data = {24'd0, status};
@@ -21,23 +21,19 @@
          ADDRESS_MULTIPLIERS[3:0]:   local_read_data = MULTIPLIERS;
          default:                    local_read_data = 32'd0;
        endcase
-@@ -269,6 +272,7 @@
-       ref_exponent <= 5'd0;
+@@ -300,9 +303,11 @@
+     if (!presetn) begin
        irq_enable <= 1'b0;
        drop_enable <= 1'b0;
 +      switch_enable <= 1'b0;
-     end else if (local_write) begin
-       if (word_address == ADDRESS_FIT_LENGTH && apb_pstrb[0]) begin
-         fit_length <= apb_pwdata[1:0];
-@@ -290,6 +294,7 @@
-       if (word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
-         irq_enable <= apb_pwdata[0];
-         drop_enable <= apb_pwdata[1];
-+        switch_enable <= apb_pwdata[2];
-       end
+     end else if (local_write && word_address == ADDRESS_IRQ_ENABLE && apb_pstrb[0]) begin
+       irq_enable <= apb_pwdata[0];
+       drop_enable <= apb_pwdata[1];
++      switch_enable <= apb_pwdata[2];
      end
    end
-@@ -310,7 +315,7 @@
+ 
+@@ -321,7 +326,7 @@
                     apb_pstrb[0] && apb_pwdata[0]) begin
          irq_status <= 1'b0;
        end
@@ -46,7 +42,7 @@
      end
    end
  
-@@ -331,6 +336,24 @@
+@@ -342,6 +347,24 @@
        end
      end
    end
