@@ -229,7 +229,8 @@ ME-R8   minor     The plan took the spare cells used by kind as   The count by k
                   figure for.
 ME-R9   minor     A write of CLOCK_SELECT that reverses a switch  One setting, on the source last written; the    single (two reversals);
                   before it ends had no stated outcome, and a     interface specification gives the driver a      clock_stop (a switch to a
-                  switch that never ends gives no interrupt.      timeout and the way out.                        stopped clk_wb)
+                  switch gives no interrupt while its new source  timeout and the way out.                        stopped clk_wb)
+                  stays stopped.
 ME-R10  minor     A driver that writes all ones to IRQ_ENABLE     The integration notes and the interface         single (write of all ones
                   now enables the new source.                     specification state it.                         and byte lanes)
 ME-R11  minor     Hold on the path from the enables'              Hold is judged at sign-off; no spare buffer     hold of the

@@ -200,8 +200,8 @@ while rst_n is low is kept; one that lands before rst_n falls is cleared to
 clk_wb.
 
 From release 1.5 the host need not poll: with IRQ_ENABLE bit 2 set, ``irq``
-rises when clk_core runs on the selected source. A switch that never ends
-gives no interrupt, so the driver keeps a timeout (interface specification,
+rises when clk_core runs on the selected source. A switch gives no interrupt
+while the new source stays stopped, so the driver keeps a timeout (interface specification,
 section Clock switch interrupt of release 1.5).
 
 Resets
@@ -219,7 +219,8 @@ sys_rst_n   trace pass-through          24 ns           clk_sys
 The resets are asynchronous, active low and independent, and each releases
 through a synchronizer in the domains that it clears, so they may rise in any
 order. At power-up all three are held low together until pclk and clk_sys
-run. A core access in the first pclk cycles after rst_n rises ends with
+run. The clock sources need not run by then: a selected source that starts
+after rst_n has risen starts clk_core. A core access in the first pclk cycles after rst_n rises ends with
 PSLVERR until clk_core has restarted. The specification gives the outcome of a
 reset in each cycle of a clock switch and of a start (section Resets and
 crossings). The reset lengths are the same in releases 1.1 and 1.2.

@@ -43,7 +43,8 @@ trc_out                out  136    clk_sys   the same bus two cycles later, nort
 The sample ports are timed against clk_core, whichever source drives it. The
 trace bus passes through exactly two clk_sys flop stages: ``trc_out`` in cycle
 t + 2 equals ``trc_in`` in cycle t. While ``sys_rst_n`` is low, ``trc_out`` is
-zero and ``trc_in`` is not sampled.
+zero and ``trc_in`` is not sampled. ``trc_in`` is sampled from the third clk_sys
+edge after ``sys_rst_n`` rises.
 
 APB
 ---
@@ -53,7 +54,11 @@ with PREADY high in the access phase. Core accesses (tables, core status and the
 control register) cross to clk_core and take about 10 pclk cycles, longer at a
 spectrum read. A write with a strobe low leaves that byte unchanged; for the
 window table only strobes 1:0 count. Unmapped addresses read zero and
-writes to them are ignored, without an error.
+writes to them are ignored, without an error, as are writes to read-only
+registers. A write to a pclk register takes effect at the end of its setup
+phase, and ``irq`` follows at the end of the access phase. A transfer whose
+setup phase falls in the first two pclk cycles after ``presetn`` rises gets one
+wait state.
 
 Register map
 ------------
@@ -65,11 +70,14 @@ Offset   Name             Type  Where  Fields
 0x004    FIT_LENGTH       RW    pclk   [1:0] L - 6, fit length N = 2^L; reset 0
 0x008    RECORD_OFFSET    RW    pclk   [11:0] record offset O; reset 0
 0x00C    PULSES           RW    pclk   [10:0] pulses per run, 1 to 1,024;
-                                       reset 1; other values are refused
+                                       reset 1; other values, judged after
+                                       the byte strobes, end with PSLVERR
+                                       and leave the register unchanged
 0x010    REF_EXPONENT     RW    pclk   [4:0] reference exponent R; reset 0
 0x014    CLOCK_SELECT     RW    pclk   [0] 0 = clk_wb, 1 = clk_nb; reset by
                                        rst_n only; written only while idle
-0x018    CONTROL          WO    core   [0] start, [1] abort
+0x018    CONTROL          WO    core   [0] start, [1] abort; acts only
+                                       when byte strobe 0 is high
 0x01C    STATUS           RO    pclk   see below
 0x020    IRQ_ENABLE       RW    pclk   [0] done; [1] dropped (from
                                        release 1.1); reset 0
@@ -81,6 +89,9 @@ Offset   Name             Type  Where  Fields
 0x040    PULSES_DONE      RO    core   [10:0] pulses accumulated in the run
 0x044    PULSES_DROPPED   RO    core   [15:0] pulses dropped, held at 65,535
 0x048    SATURATIONS      RO    core   [15:0] saturated products, held
+                                       at 65,535; counted as products are
+                                       formed, so a read during a pass may
+                                       include part of it
 0x04C    LAST_EXPONENT    RO    core   [4:0] block exponent of the last
                                        record accumulated
 0x050    RUN_SETTINGS     RO    core   the run's copies: [1:0] L - 6,
@@ -93,7 +104,9 @@ Offset   Name             Type  Where  Fields
 
 STATUS bits: [0] idle, [1] done, [2] clk_core active, [3] clk_wb source on,
 [4] clk_nb source on, [5] switch pending, [6] core in reset, [7] core access
-blocked. Bits 0 and 1 follow the core through synchronizers, so they lag by
+blocked. Done is set when a run ends and cleared by the next start and by
+``rst_n``. Core access blocked means that a timed-out core access awaits its
+acknowledge, and core accesses end at once with PSLVERR. Bits 0 and 1 follow the core through synchronizers, so they lag by
 a few pclk cycles. ``irq`` is IRQ_STATUS.done AND IRQ_ENABLE.done, and from
 release 1.1 it is (IRQ_STATUS.done AND IRQ_ENABLE.done) OR
 (IRQ_STATUS.dropped AND IRQ_ENABLE.dropped), a registered level in both. Each
@@ -124,7 +137,10 @@ CONTROL.abort during a run                     No new record is admitted; a
                                                record being written is
                                                discarded and not counted as a
                                                drop; records in the engine or
-                                               cross-spectrum unit are counted
+                                               cross-spectrum unit are finished
+                                               and counted, and so is a
+                                               complete record that waits for
+                                               the engine
 CONTROL with start and abort together          Starts a run while idle; during
                                                a run PSLVERR and no abort
 CLOCK_SELECT write while a run is active       PSLVERR; the select is unchanged
@@ -147,7 +163,9 @@ rst_n during a core access                     The same
 presetn during CONTROL.start                   No run if presetn falls in the
                                                setup phase or the first access
                                                cycle; later the run starts on
-                                               the settings of the write
+                                               the settings of the write; at
+                                               the edge between them, one or
+                                               the other, whole
 rst_n during CONTROL.start                     No run; CLOCK_SELECT and a new
                                                start are accepted once the core
                                                is out of reset
@@ -157,9 +175,11 @@ CLOCK_SELECT write that rst_n meets            Kept if its setup phase ends
 CLOCK_SELECT write that presetn meets          Lost if presetn falls in its
                                                setup phase, else the switch
                                                completes
-STATUS while rst_n is low                      Both sources off, switch pending
-                                               and core in reset; clk_core then
-                                               starts on CLOCK_SELECT
+STATUS while rst_n is low                      Both sources off, switch
+                                               pending, core in reset, idle 1
+                                               and done 0; clk_core then starts
+                                               on CLOCK_SELECT, also if its
+                                               source starts after the release
 Core access in the first cycle after rst_n     PSLVERR at once, since clk_core
                                                has not restarted yet
 =============================================  ================================
@@ -264,9 +284,11 @@ A switch that a CLOCK_SELECT write starts      One setting when clk_core runs
 A write of the source already selected         No switch and no setting
 A switch reversed by a second write before it  One setting, when clk_core runs
 ends                                           on the source last written
-A switch that never ends (the new source       No setting; STATUS shows the
-stopped)                                       switch pending; select the
-                                               previous source again to end it
+A switch to a stopped source, while it stays   No setting; STATUS shows the
+stopped                                        switch pending; the switch ends
+                                               when the source starts or the
+                                               previous source is selected
+                                               again
 W1C of switched in the cycle of its setting    The bit stays set
 ``rst_n`` alone                                Set when clk_core starts on the
                                                select after the release, with
@@ -300,8 +322,7 @@ starts and 0 otherwise. A driver clears it before it enables it:
    14 pclk cycles; 100 pclk cycles (2 us at 50 MHz) leaves a margin of seven.
    At the timeout, STATUS shows the switch pending and both sources off: the
    new source has stopped. Select the previous source again; that switch ends
-   and sets the bit. Moving onto a source that stopped and has come back takes
-   the ``rst_n`` procedure of the integration notes (section Clock select).
+   and sets the bit.
 
 A driver that writes all ones to IRQ_ENABLE now enables the new source too.
 

@@ -682,8 +682,8 @@ Not checked in 1.5
 Known limits of 1.5
 ~~~~~~~~~~~~~~~~~~~
 
-* A switch to a source that has stopped never ends and gives no interrupt;
-  the driver needs its timeout (interface specification, section Clock switch
+* A switch gives no interrupt while the new source stays stopped; the driver
+  needs its timeout (interface specification, section Clock switch
   interrupt of release 1.5).
 * The pclk tree had room on two leaves only, so ``switch_previous`` hangs on
   the pclk trunk net; any later metal fix that needs a pclk flop must move a

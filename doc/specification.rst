@@ -85,7 +85,8 @@ high. It starts with a sample whose gate is high after a sample whose gate was
 low, and ends with the next sample whose gate is low. Samples of a pulse are
 numbered n = 0, 1, 2 from its start. While no run is active, the gate is
 treated as high, so a pulse already in progress when a run starts does not
-take part in it.
+take part in it, and the first pulse of a run needs a valid sample with the
+gate low after the start reaches the core.
 
 CORDIC
 ~~~~~~
@@ -301,15 +302,17 @@ both buffers are free, so no record of one run can reach another.
 
 An abort ends the run early. No new record is admitted, a record being written
 is discarded, and records already in the engine or cross-spectrum unit are
-finished and counted. The sequencer is then idle, and done is not set.
+finished and counted. A complete record that waits for the engine counts as in
+the engine. The sequencer is then idle, and done is not set.
 
 The engine drains its pipeline at the end of each stage, so a stage takes 512
 cycles plus the drain. The cross-spectrum pass of one record runs while the
 engine transforms the next one in the other buffer, so with pulses arriving
 faster than they can be processed the engine sets the interval between
 spectra. The target is 4,608 + 1,024 / m cycles, 5,632 at m = 1. The engine
-takes 4,665 cycles a record (nine stages of 512 cycles and a drain of 6), and the
-bench measures 4,667 between spectra. The testbench's workload run
+takes 4,665 cycles a record: eight stages of 518 cycles (512 and a drain of 6),
+a last stage of 519, so that done follows its last write, and one cycle each to
+start and to signal done. The bench measures 4,667 between spectra. The testbench's workload run
 measures the interval as ``FIGURE spectrum_cycles`` and reads m as
 ``FIGURE multipliers``.
 
@@ -352,8 +355,17 @@ A source that stops high holds its gate open. After ``rst_n`` has been low for 4
 pclk cycles, a pclk flop forces each gated source low through an AND gate behind
 its enable, and keeps it low until that source's enable is seen off in pclk. With
 live clocks the enables are already off by then, so the force changes nothing.
+The force also reaches the source's own clock through a two-flop synchronizer,
+and holds that source's enable low while it is set. A source that starts again
+under its force, after a lone ``rst_n`` or at power-up, therefore keeps its
+enable off until pclk has seen it off and released the force, and then starts
+clk_core. Its reset synchronizer alone would clear the enable for one or two of
+its own periods, too short for pclk to see.
+
 With a stopped source, ``rst_n`` is the way to move to the other one: reset,
-select the other source, release. The activity of clk_core and the state of the
+select the other source, release. A switch to a stopped source stays pending
+until that source starts, which ends it, or until the previous source is
+selected again. The activity of clk_core and the state of the
 mux (each source on, switch pending) are readable in pclk without a core access.
 
 Test muxes select scan_clk under scan_mode at five roots: clk_core after the
@@ -381,6 +393,12 @@ sys_rst_n   trace pass-through                   3 clk_sys cycles (24 ns)
 
 Each reset asserts asynchronously and releases through a two-flop synchronizer
 in the domain that it clears. Under scan_mode the synchronizers are bypassed.
+``presetn`` clears the APB response, IRQ_ENABLE, IRQ_STATUS and ``irq`` at
+once. The run settings, the select's written flag and the transfer state decide
+the launch of a core access and its held data within one cycle, so they take
+``presetn`` through a second two-flop synchronizer of the pin, with no bypass,
+and clear at the second pclk edge after it falls. Both release at the same
+edge.
 ``rst_n`` must be held low while scan_mode falls, so the clock mux restarts from
 a cleared state. The lengths cover every synchronizer and the 4-cycle force of
 the clock mux with margin, at the slowest clock that each reset must reach.
@@ -417,7 +435,10 @@ decides the outcome:
 * A start is handed to the core at the end of its first access cycle, when the
   request is raised. ``presetn`` before that drops the start whole, and from
   then on the run starts on the settings of the write, because ``presetn``
-  never withdraws a raised request and the held data are never reset.
+  never withdraws a raised request and the held data are never reset. The
+  request is the one flop that takes ``presetn`` at its data input, and the
+  held access is loaded at that edge whether the request rises or not, so
+  ``presetn`` at the edge gives one outcome or the other, whole.
 * ``rst_n`` at any point of a start leaves the core idle with no run, and
   CLOCK_SELECT and a new start are accepted once the core is out of reset.
 * clk_core restarts only after the mux has enabled its source, and the core
@@ -435,7 +456,14 @@ Crossings:
 * clk_core to pclk: the idle and done levels, the clk_core activity toggle.
 * The clock select into clk_wb and clk_nb, and each source's enable into the
   other source's clock and into pclk.
-* The resets, as above. The trace pass-through stays in clk_sys.
+* The resets, as above. The trace pass-through stays in clk_sys. Two resets
+  reach data inputs in pclk while they assert. ``presetn`` reaches the request
+  alone, and the flops that it clears at once reach only data inputs of flops
+  that it also clears at once (``make check-presetn-crossing`` checks both on
+  the netlist). ``rst_n``
+  reaches the select, its written flag and the clock mux's request flops, each
+  of which keeps a whole value or is cleared at the next edge, and the mux acts
+  on the reset only after 4 pclk cycles.
 * From release 1.1, clk_core to pclk: the drop notice, by its own four-phase
   request and acknowledge (section Drop notice).
 
@@ -484,8 +512,8 @@ Resets:
 
 * ``presetn`` clears IRQ_ENABLE and IRQ_STATUS and the pclk end of the
   handshake (synchronizer and acknowledge). A request that is still up when
-  ``presetn`` ends is seen, acknowledged and sets the bit from the third pclk
-  cycle after the release, so a notice in flight is delivered rather than
+  ``presetn`` ends is seen, acknowledged and sets the bit at the fifth pclk
+  edge after the release, so a notice in flight is delivered rather than
   lost. A notice whose acknowledge the core had already seen may set the bit a
   second time in this way.
 * ``rst_n`` clears the core end: the flag, the request and the acknowledge's
@@ -1144,10 +1172,8 @@ A W1C in each cycle around the setting            set if the W1C is in the setti
                                                   cycle or before, else cleared
 ================================================  ====================================  ==========
 
-A switch to a source that has stopped never ends, and STATUS shows it pending
-with both sources off. The clock mux of release 1.3 keeps the new source
-forced off even when it comes back, so the way out is to select the previous
-source again (or the ``rst_n`` procedure of section Clock mux). The interface
+While the new source of a switch stays stopped, STATUS shows the switch
+pending with both sources off and the bit stays clear. The interface
 specification gives the driver its timeout and the order of clearing and
 enabling.
 

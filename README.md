@@ -80,7 +80,7 @@ Open:
   ([tb/README.rst](tb/README.rst)).
 * 1.6's hold (+0.057 ns) is the smallest of any release; two floorplans were
   compared.
-* In 1.5 a switch to a stopped source gives no interrupt; the driver keeps a
+* In 1.5 a switch gives no interrupt while the new source stays stopped; the driver keeps a
   timeout.
 
 ## Running it
