@@ -117,6 +117,12 @@ set_max_delay -ignore_clock_latency 7.272 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.272 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+# presetn also reaches the data input of a plain synchronizer, whose output
+# clears the APB state at a pclk edge. The timer counts that input as
+# unconstrained unless the port has a clock, so it is given pclk at zero
+# delay. The bound above still holds every presetn path, and hold is not
+# checked.
+set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports sys_rst_n]
 set_false_path -hold -from [get_ports sys_rst_n]
 

@@ -142,6 +142,12 @@ functional inputs, functional outputs   40.0        shift       no flop takes it
                                                                 the tester strobes only scan_out
 ======================================  ==========  ==========  ===========================================
 
+presetn also drives the data input of a plain two-flop synchronizer in pclk,
+whose output clears the APB transfer state and settings at a pclk edge. The
+timer counts a data input as unconstrained when its only start is a port
+without a clock, so presetn is given pclk at zero input delay. Its bound and
+its removed hold check above still govern every presetn path.
+
 Further exceptions:
 
 * Case analysis as in the mode table. In shift the tester holds every reset

@@ -86,6 +86,11 @@ from = ["u_clock_mux.wb_enable", "u_clock_mux.nb_enable"]
 reason = "each source's enable into the other source's clock and into pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.wb_force", "u_clock_mux.nb_force"]
+reason = "each source's force into its own clock, where it holds that source's enable low while set"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_address", "u_apb.held_write", "u_apb.held_data", "u_apb.held_strobe"]
 reason = "held in pclk from the request until its acknowledge, and taken in clk_core behind the synchronized request"

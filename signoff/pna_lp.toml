@@ -86,6 +86,11 @@ reason = "each source's enable into the other source's clock and into pclk"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_clock_mux.wb_force", "u_clock_mux.nb_force"]
+reason = "each source's force into its own clock, where it holds that source's enable low while set"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_spectrum.u_sequencer.drop_request", "u_apb.drop_ack"]
 reason = "request and acknowledge of the four-phase drop notice handshake, from release 1.1"
 
