@@ -345,6 +345,17 @@ check-presetn-crossing: $(BUILD)/synth.v
 	! scripts/check_presetn_crossing $(BUILD)/ci/presetn_bad.v > $(BUILD)/ci/presetn_bad.txt
 	grep -q '^FAIL u_apb.request.*access_wait' $(BUILD)/ci/presetn_bad.txt
 
+# HELD ACCESS
+# pclk data reaches the flops of other clocks only from the held access or at a synchronizer's first stage.
+# The case gives a window data flop the live fit length register and must fail.
+.PHONY: check-held-access
+check-held-access: $(BUILD)/synth.v
+	@mkdir -p $(BUILD)/ci
+	scripts/check_held_access $(BUILD)/synth.v
+	tests/cases/held_access_live_register.py $(BUILD)/synth.v $(BUILD)/ci/held_access_bad.v
+	! scripts/check_held_access $(BUILD)/ci/held_access_bad.v > $(BUILD)/ci/held_access_bad.txt
+	grep -q '^FAIL u_spectrum.u_window.win_data_in\[2\].*u_apb.fit_length\[0\]' $(BUILD)/ci/held_access_bad.txt
+
 # SIGN-OFF
 # From a clean checkout: the layout to GDS and views, the project's own checks on the routed netlist, then
 # the sign-off command over every check.
@@ -391,8 +402,9 @@ signoff-pna: signoff-pna-checks
 signoff-pna-run:
 	signoff run signoff/pna.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 signoff-pna-checks: gds views check-views clock-figures hold-report picture-route check-sram-controls \
-  check-presetn-crossing
+  check-presetn-crossing check-held-access
 	scripts/check_presetn_crossing $(BUILD)/final.v
+	scripts/check_held_access $(BUILD)/final.v
 	$(MAKE) sim-netlist SIM_NETLIST=$(BUILD)/final.v
 	scripts/ir_sources --def $(BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(BUILD)/pna_power.toml
@@ -612,7 +624,9 @@ signoff-eco1-checks: eco1
 	  SIM_SCAN_CHAINS=$(ECO_BUILD)/reports/scan_chains.txt SIM_DIR=$(ECO_BUILD)/netlist_sim
 	scripts/check_sram_controls $(ECO_SYNTH)/synth.v
 	scripts/check_presetn_crossing $(ECO_SYNTH)/synth.v
+	scripts/check_held_access $(ECO_SYNTH)/synth.v
 	scripts/check_presetn_crossing $(ECO_BUILD)/final.v
+	scripts/check_held_access $(ECO_BUILD)/final.v
 	scripts/ir_sources --def $(ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(ECO_BUILD)/pna_power.toml
 	diff -q $(ECO_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -664,7 +678,9 @@ signoff-grade-checks: grade-outline
 	$(MAKE) --no-print-directory grade-sim-netlist grade-sim-reset-seeds
 	scripts/check_sram_controls $(GRADE_BUILD)/synth.v
 	scripts/check_presetn_crossing $(GRADE_BUILD)/synth.v
+	scripts/check_held_access $(GRADE_BUILD)/synth.v
 	scripts/check_presetn_crossing $(GRADE_BUILD)/final.v
+	scripts/check_held_access $(GRADE_BUILD)/final.v
 	scripts/ir_sources --def $(GRADE_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(GRADE_BUILD)/pna_power.toml
 	diff -q $(GRADE_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -714,7 +730,9 @@ signoff-lp-checks: grade-outline
 	$(MAKE) --no-print-directory lp-sim-reset-seeds
 	scripts/check_sram_controls $(LP_BUILD)/synth.v
 	scripts/check_presetn_crossing $(LP_BUILD)/synth.v
+	scripts/check_held_access $(LP_BUILD)/synth.v
 	scripts/check_presetn_crossing $(LP_BUILD)/final.v
+	scripts/check_held_access $(LP_BUILD)/final.v
 	scripts/ir_sources --def $(LP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(LP_BUILD)/pna_power.toml
 	diff -q $(LP_BUILD)/pna_power.toml signoff/pna_power.toml || \
@@ -853,7 +871,9 @@ signoff-compact-checks: lp-source grade-outline
 	  RESET_DIR=$(COMPACT_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
 	scripts/check_sram_controls $(COMPACT_BUILD)/synth.v
 	scripts/check_presetn_crossing $(COMPACT_BUILD)/synth.v
+	scripts/check_held_access $(COMPACT_BUILD)/synth.v
 	scripts/check_presetn_crossing $(COMPACT_BUILD)/final.v
+	scripts/check_held_access $(COMPACT_BUILD)/final.v
 	scripts/ir_sources --def $(COMPACT_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(COMPACT_BUILD)/pna_power.toml
 	diff -q $(COMPACT_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
@@ -1044,7 +1064,9 @@ signoff-compact-eco1-checks: lp-source grade-outline compact-eco-synth
 	  RESET_DIR=$(COMPACT_ECO_BUILD)/reset_runs RESET_RUNS="$(LP_RESET_RUNS)"
 	scripts/check_sram_controls $(COMPACT_ECO_SYNTH)/synth.v
 	scripts/check_presetn_crossing $(COMPACT_ECO_SYNTH)/synth.v
+	scripts/check_held_access $(COMPACT_ECO_SYNTH)/synth.v
 	scripts/check_presetn_crossing $(COMPACT_ECO_BUILD)/final.v
+	scripts/check_held_access $(COMPACT_ECO_BUILD)/final.v
 	scripts/ir_sources --def $(COMPACT_ECO_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(COMPACT_ECO_BUILD)/pna_power.toml
 	diff -q $(COMPACT_ECO_BUILD)/pna_power.toml signoff/pna_compact_power.toml || \
@@ -1120,7 +1142,9 @@ signoff-sp-checks: sp-source grade-outline
 	$(MAKE) --no-print-directory sp-sim-multipliers-2 sp-sim-cycles sp-sim-cases
 	scripts/check_sram_controls $(SP_BUILD)/synth.v
 	scripts/check_presetn_crossing $(SP_BUILD)/synth.v
+	scripts/check_held_access $(SP_BUILD)/synth.v
 	scripts/check_presetn_crossing $(SP_BUILD)/final.v
+	scripts/check_held_access $(SP_BUILD)/final.v
 	scripts/ir_sources --def $(SP_BUILD)/final.def --pitch $(IR_STRAP_PITCH) --offset $(IR_STRAP_OFFSET) \
 	  --output $(SP_BUILD)/pna_power.toml
 	diff -q $(SP_BUILD)/pna_power.toml signoff/pna_sp_power.toml || \
