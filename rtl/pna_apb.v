@@ -71,6 +71,7 @@ module pna_apb #(
   reg         request;
   reg         blocked;
   reg         start_outstanding;
+  reg         start_launched;        // a start's launch, one cycle before
   reg  [3:0]  start_guard;
   reg  [9:0]  held_address;          // never reset
   reg         held_write;
@@ -374,9 +375,9 @@ module pna_apb #(
         blocked <= 1'b0;
       end
 
-      if (launch && launch_start) begin
+      if (start_launched && request) begin
         start_outstanding <= 1'b1;
-      end else if (!request || ack_seen) begin
+      end else if (request && ack_seen) begin
         start_outstanding <= 1'b0;
       end
 
@@ -386,6 +387,14 @@ module pna_apb #(
         start_guard <= idle_seen ? start_guard - 4'd1 : 4'd0;
       end
     end
+  end
+
+  // A start counts as outstanding from the cycle after its launch, once its
+  // request is seen up, so a launch that presetn dropped leaves no start
+  // behind. The access holds the APB transfer meanwhile, so no select write
+  // can slip in.
+  always @(posedge pclk) begin
+    start_launched <= launch & launch_start;
   end
 
   // held access, never reset so that a cut access writes all or nothing
