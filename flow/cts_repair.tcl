@@ -12,6 +12,34 @@ report_scenes $report_dir/cts_timing_before_repair.txt
 # out by buffer_ports.
 buffer_ports -inputs -outputs
 
+# SCAN INPUT BUFFERS
+# buffer_ports leaves a port alone when an earlier repair has buffered it already, and that slew buffer sits
+# near the loads. Where a chain's first flop lies across the die, its scan input then drives a wire of a
+# millimetre or more, whose delay the block's timing model misses by over 10 ps. Such an input gets a buffer
+# of its own at the core edge beside its pin, as the other inputs have, which repair may not move.
+set core [[block] getCoreArea]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bterm [[block] findBTerm "$scan_in_port\[$chain\]"]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest ne {} && $nearest > [dbu $scan_input_reach]} {
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    set buffer [insert_buffer -buffer_cell $scan_input_buffer -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [um $x] [um $y]] -buffer_name scan_input_$chain]
+    set_dont_touch $buffer
+  }
+}
+
 # SETUP AND HOLD
 repair_design
 repair_timing -setup -setup_margin $setup_margin

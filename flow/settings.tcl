@@ -92,6 +92,9 @@ set scan_out_gate sg13g2_and2_2
 set scan_mode_port scan_mode
 set scan_enable_port scan_en
 set scan_in_port scan_in
+# Farthest that a scan input's nearest load may sit from its pin before the pin gets a buffer of its own
+set scan_input_reach 100
+set scan_input_buffer sg13g2_buf_1
 set scan_out_port scan_out
 set sync_first_stage_pattern *first_stage*
 set test_clock_mux_pattern *_test_mux.u_mux
