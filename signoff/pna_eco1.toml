@@ -126,20 +126,20 @@ start = "build/pna/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # The gates of the old cones of irq and of bit 1 of the read data, left unread once their D pins moved, as
 # the change list eco/pna_eco1.changes names them
-except = ["_049103_", "_049822_", "_049823_", "_049824_", "_049825_", "_049826_", "_049827_", "_049828_", "_049829_", "_049830_", "_049831_", "_063754_", "_063755_", "_072522_", "hold13672"]
+except = ["_050017_", "_050018_", "_050019_", "_050020_", "_050021_", "_050022_", "_050023_", "_050024_", "_050025_", "_050026_", "_050027_", "_073107_", "_073943_", "_073985_"]
 reason = "release 1.1 is an ECO on the routed database of release 1.0; the excepted gates are the dead 1.0 gates that the ECO removes"
 
 # ECO SIZE
-# From the change list: 126 new cells (9 registers, 117 gates), 15 dead gates removed. Counted apart: three
-# leaf buffers of the clock joins, five buffers that keep start nets within the fanout limit, and no repair
+# From the change list: 120 new cells (9 registers, 111 gates), 14 dead gates removed. Counted apart: two
+# leaf buffers of the clock joins, six buffers that keep start nets within the fanout limit, and no repair
 # cell, since the new paths met the margins unrepaired.
 [[goal]]
 figure = "cells_added"
-max = 134
+max = 128
 
 [[goal]]
 figure = "cells_removed"
-max = 15
+max = 14
 
 [[goal]]
 figure = "cells_moved"
