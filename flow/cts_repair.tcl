@@ -12,36 +12,53 @@ report_scenes $report_dir/cts_timing_before_repair.txt
 # out by buffer_ports.
 buffer_ports -inputs -outputs
 
-# SCAN INPUT BUFFERS
-# buffer_ports leaves a port alone when an earlier repair has buffered it already, and that slew buffer sits
-# near the loads. Where a chain's first flop lies across the die, its scan input then drives a wire of a
-# millimetre or more, whose delay the block's timing model misses by over 10 ps. Such an input gets a buffer
-# of its own at the core edge beside its pin, as the other inputs have, which repair may not move.
+# INPUT BUFFERS AT THE PINS
+# buffer_ports leaves an input alone when an earlier repair has buffered it already, and setup repair may
+# then remove that buffer or move it off towards the loads (smp_valid and scan_in[7] of release 1.0). So
+# an input whose only load is not a buffer within port_buffer_reach of its pin gets a buffer of its own at
+# the core edge beside the pin. Once repair_design has sized them, the input buffers are kept in place.
 set core [[block] getCoreArea]
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set bterm [[block] findBTerm "$scan_in_port\[$chain\]"]
+set input_buffers {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match $port_buffer_ignored [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
   set box [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq {} || $distance < $nearest} {
-      set nearest $distance
-    }
+  set load [lindex $loads 0]
+  lassign [$load getLocation] x y
+  if {[llength $loads] == 1 && [string match $port_buffer_masters [[$load getMaster] getName]]
+      && abs($x - $pin_x) + abs($y - $pin_y) <= [dbu $port_buffer_reach]} {
+    lappend input_buffers [$load getName]
+    continue
   }
-  if {$nearest ne {} && $nearest > [dbu $scan_input_reach]} {
-    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
-    set buffer [insert_buffer -buffer_cell $scan_input_buffer -net [get_nets [[$bterm getNet] getName]] \
-      -location [list [um $x] [um $y]] -buffer_name scan_input_$chain]
-    set_dont_touch $buffer
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
+    -buffer_name port_buffer
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match $port_buffer_masters [[[$iterm getInst] getMaster] getName]]} {
+      lappend input_buffers [[$iterm getInst] getName]
+    }
   }
 }
 
 # SETUP AND HOLD
 repair_design
+foreach name $input_buffers {
+  set_dont_touch [get_cells $name]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement

@@ -92,9 +92,6 @@ set scan_out_gate sg13g2_and2_2
 set scan_mode_port scan_mode
 set scan_enable_port scan_en
 set scan_in_port scan_in
-# Farthest that a scan input's nearest load may sit from its pin before the pin gets a buffer of its own
-set scan_input_reach 100
-set scan_input_buffer sg13g2_buf_1
 set scan_out_port scan_out
 set sync_first_stage_pattern *first_stage*
 set test_clock_mux_pattern *_test_mux.u_mux
@@ -118,6 +115,10 @@ set sram_lead_rounds 3
 # TIMING REPAIR
 set setup_margin 0.3            ;# kept in hand at each repair ahead of detailed routing
 set hold_margin 0.1             ;# hold into the SRAMs at the fast corner needs it
+set port_buffer_cell sg13g2_buf_1
+set port_buffer_masters sg13g2_buf_*
+set port_buffer_ignored sg13g2_antenna*
+set port_buffer_reach 100       ;# um from its pin that an input's buffer may stand
 set repair_modes {wideband precision shift}
 
 # GLOBAL ROUTE
