@@ -368,6 +368,9 @@ if {[info exists outline_def]} {
       incr kept
     }
   }
+  # A source pin in the die margin beyond the source core lands on the nearest track inside this core.
+  set pin_y_min [expr {int(ceil(double([dbu $core_y0]) / $pitch_y)) * $pitch_y}]
+  set pin_y_max [expr {int(floor(double([dbu $core_y1]) / $pitch_y)) * $pitch_y}]
   set pin_gap_min {}
   foreach side {west east} {
     set pins [lsort -integer -index 0 [dict get $side_pins $side]]
@@ -375,18 +378,30 @@ if {[info exists outline_def]} {
     foreach a [lrange $pins 0 end-1] b [lrange $pins 1 end] {
       set gap [expr {min($gap, [lindex $b 0] - [lindex $a 0])}]
     }
+    # Scaled onto this core's tracks, then spread upwards to the gap, and downwards again from the top of the
+    # core where that overran it.
+    set heights {}
     set previous ""
     foreach item $pins {
-      lassign $item y x pin
-      set y [expr {round(([dbu $core_y0] + ($y - $source_core_y0) * $pin_scale) / $pitch_y) * $pitch_y}]
+      set y [expr {round(([dbu $core_y0] + ([lindex $item 0] - $source_core_y0) * $pin_scale) / $pitch_y) * $pitch_y}]
+      set y [expr {min(max($y, $pin_y_min), $pin_y_max)}]
       if {$previous ne "" && $y < $previous + $gap} {
         set y [expr {$previous + $gap}]
       }
-      if {$y > [dbu $core_y1]} {
-        error "the $side pins do not fit the edge at a spacing of [um $gap] um"
-      }
-      fix_pin $pin $x $y $pin_source_def
+      lappend heights $y
       set previous $y
+    }
+    set next ""
+    for {set index [expr {[llength $heights] - 1}]} {$index >= 0} {incr index -1} {
+      set limit [expr {$next eq "" ? $pin_y_max : $next - $gap}]
+      lset heights $index [expr {min([lindex $heights $index], $limit)}]
+      set next [lindex $heights $index]
+    }
+    if {[llength $heights] > 0 && [lindex $heights 0] < $pin_y_min} {
+      error "the $side pins do not fit the edge at a spacing of [um $gap] um"
+    }
+    foreach item $pins y $heights {
+      fix_pin [lindex $item 2] [lindex $item 1] $y $pin_source_def
       incr kept
     }
     lappend pin_gap_min $side [um $gap]
