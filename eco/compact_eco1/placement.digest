@@ -1,4 +1,4 @@
-# Placement of the routed pna_compact DEF that release 1.4 released: make's rebuild of commit 27ce19f, judged
-# by compact-signoff-2. Written by scripts/placement_digest.
-instances 128287
-sha256 858662342b9e60aad2da06a08caeac4dbbdacdbc50a5755df8992ba7945c7555
+# Placement of the routed pna_compact DEF that release 1.4 hands off with the reset mends: make's build of the
+# committed sources, judged by its sign-off run of this commit's records. Written by scripts/placement_digest.
+instances 128915
+sha256 b95946ea7afc66af4c9f76f8f46b75cbc03e5981c640337612b30b5db3ea4c07

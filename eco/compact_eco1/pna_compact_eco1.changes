@@ -18,7 +18,7 @@ port a8 apb_paddr[8]
 port a9 apb_paddr[9]
 port a10 apb_paddr[10]
 port a11 apb_paddr[11]
-register access_wait u_apb.access_wait
+wire wait_n u_apb.access_wait_n = !u_apb.access_wait
 register responded u_apb.responded
 register select u_apb.clock_select
 wire wb_on u_clock_mux.wb_on = u_clock_mux.u_wb_enable_pclk.second_stage & !u_clock_mux.wb_force
@@ -28,8 +28,6 @@ data prdata2_old u_apb.apb_prdata[2]
 
 # NEW REGISTERS
 # Each takes the clock, reset and scan enable trees of a neighbouring APB register, with its scan input tied low.
-# The pclk leaves have room for two more flops only, so the last takes the trunk. That is the previous value of
-# switch pending, whose input comes from across the die and whose output meets two gates before a register.
 flop switch_enable u_apb.switch_enable D=switch_enable_next like=u_apb.irq_enable
 flop switch_status u_apb.switch_status D=switch_status_next like=u_apb.irq_enable
 flop switch_previous u_apb.switch_previous D=pending like=u_apb.irq_enable
@@ -41,11 +39,11 @@ gate high_11_8_n nor A=a11 B=a10
 gate high_9_8_n nor A=a9 B=a8
 gate high_7_6_n nor A=a7 B=a6
 gate high_4_3_n nor A=a4 B=a3
-gate busy or A=access_wait B=responded
-gate idle_n inverter A=busy
+gate responded_n inverter A=responded
+gate idle and A=wait_n B=responded_n
 gate upper_high nand A=high_11_8_n B=high_9_8_n
 gate lower_high nand A=high_7_6_n B=high_4_3_n
-gate setup_n nand A=idle_n B=psel
+gate setup_n nand A=idle B=psel
 gate a5_n inverter A=a5
 gate setup_a5_n or A=setup_n B=a5_n
 gate other_high or A=upper_high B=lower_high
