@@ -31,27 +31,27 @@ Steps of each level
      - model and its cases, the cases of 1.3 against their generator, sign-off lock, design, bench, coverage
        and mutants, command check, flow to global placement, which fails on an unconstrained endpoint, a
        constraint that matches nothing, an illegal macro or an unconnected supply, equivalence of its last
-       netlist with the RTL and the floorplan and scan check, reset rule, netlist simulations and their bad
+       netlist with the RTL and the floorplan and scan check, reset, presetn and held access rules, netlist simulations and their bad
        inputs, four-state bench, reset runs and their bad inputs, early sign-off
    * - 1.1
      - patched copy, its sign-off lock, design, bench, coverage and mutants, synthesis, four-state run and
-       clock switch simulation of the synthesized netlist, reset rule, bench, reset runs, bad
+       clock switch simulation of the synthesized netlist, reset, presetn and held access rules, bench, reset runs, bad
        inputs, early sign-off
    * - 1.2
-     - grade copy, lock, design and bench checks, synthesis, reset rule, bad inputs, early sign-off
+     - grade copy, lock, design and bench checks, synthesis, reset, presetn and held access rules, bad inputs, early sign-off
    * - 1.3
-     - copy, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset rule, gating
+     - copy, lock, design and bench checks, gated-stretch runs in Verilator, synthesis, reset, presetn and held access rules, gating
        bad inputs, early sign-off
    * - 1.4
      - lock and design checks, synthesis, early sign-off
    * - 1.5
      - ECO copy, its lock, design and bench checks (new-bit checks and the extra bench), the two bad inputs of
-       the clock switch notice, synthesis, reset rule, four-state run and clock switch simulation counting the
+       the clock switch notice, synthesis, reset, presetn and held access rules, four-state run and clock switch simulation counting the
        new bit on the synthesized netlist, early sign-off
    * - 1.6
      - derivative copy, its lock, design and bench checks (TWIDDLE reset checks and the extra bench), the
        description's runs at m = 2, the cycle comparison with the copy of 1.5, the two bad inputs of the
-       single-port access, synthesis, reset rule, early sign-off
+       single-port access, synthesis, reset, presetn and held access rules, early sign-off
 
 The layouts of releases 1.1 to 1.6 are not in CI: each starts from the routed
 1.0 database (or, for 1.5, the routed 1.4 database), which only ``make
@@ -172,9 +172,23 @@ Earlier runs
      - 175 s
      - 211 s
      - 307 s
+   * - c0efa35
+     - three lanes at THREADS=6
+     - loaded
+     - 64 of 64
+     - 1269 s
+     - 1011 s
+     - 963 s
+     - 214 s
+     - 583 s
+     - 196 s
+     - 258 s
+     - 287 s
 
 At 62f8cfd release 1.4 had only its lock and design checks; its synthesis and
-early sign-off, and those of 1.5, came with a66e35c. The loaded runs shared the
+early sign-off, and those of 1.5, came with a66e35c. With c0efa35 each level gained
+the presetn crossing check and the held access check of its synthesized netlist
+(1.0 with their bad inputs), 12 steps in all. The loaded runs shared the
 machine with a sign-off make, so their times are not the aim's measure.
 
 The durations of each ``make signoff`` are in the sign-off record

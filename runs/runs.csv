@@ -90,3 +90,10 @@ sp-signoff-1,1e0bc0e,sign-off of pna_sp before the bench patch (frozen could not
 sp-signoff-2,f2f818a,sign-off (release 1.6 pna_sp; recorded; 42.54 mW),0.437,0.000,0.057,,0,2432748,sp.rst
 release-9,d69f991,release (1.6 pna_sp),0.437,0.000,0.057,,0,2432748,sp.rst
 sp-signoff-3,a66e35c,sign-off (1.6 pna_sp rebuilt; seven-level make; --release),0.437,0.000,0.057,,0,2432748,signoff.rst
+signoff-13,42128dd,sign-off (release 1.0 pna with the reset mends; recorded; 79.46 mW),0.346,0.000,0.114,,0,2980243,resets.rst
+eco1-signoff-9,42128dd,sign-off (release 1.1 pna_eco1 with the reset mends; recorded; 79.50 mW),0.346,0.000,0.098,,0,2980243,resets.rst
+grade-signoff-8,42128dd,sign-off (release 1.2 pna_150 with the reset mends; recorded; 88.13 mW),0.499,0.000,0.095,,0,2980243,resets.rst
+lp-signoff-7,f6072f5,sign-off (release 1.3 pna_lp with the reset mends; recorded; 43.29 mW),0.430,0.000,0.093,,0,2980243,resets.rst
+compact-signoff-5,c0efa35,sign-off (release 1.4 pna_compact with the reset mends; recorded; 43.46 mW),0.352,0.000,0.077,,0,2527784,resets.rst
+compact-eco1-signoff-5,c0efa35,sign-off (release 1.5 pna_compact_eco1 with the reset mends; recorded; 43.48 mW),0.352,0.000,0.077,,0,2527784,resets.rst
+sp-signoff-4,c0efa35,sign-off (release 1.6 pna_sp with the reset mends; recorded; 42.79 mW),0.560,0.000,0.075,,0,2432748,resets.rst

@@ -604,3 +604,39 @@ runs of 1.3, 1.4 and 1.5 caught their four faults each. The gated-stretch runs
 passed in Verilator and the four-state simulator on the 1.3 copy and on the
 1.1 copy. The run of pna_sp there (sp-signoff-3, ``--release``) passed record
 19 of 19 and its four faults. The make took 215 minutes in all.
+
+Seven levels with the reset mends
+---------------------------------
+
+The reset mends changed the shared RTL, so every level was laid out again in
+this checkout: ``make signoff-checks`` one level after the other, then each
+level's sign-off command with ``--record`` and four threads, started as soon as
+the next level's build had begun, at most three at a time, and the
+gated-stretch runs of 1.3 (``make signoff-lp-bench``). runs/resets.rst gives
+the causes, the gaps of the flow that the rebuild found, and the figures
+before and after. Every command ended in SIGNOFF PASS::
+
+    SIGNOFF PASS pna: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pna_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS pna_150: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS pna_lp: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS pna_compact: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS pna_compact_eco1: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS pna_sp: 31 passed; not applicable: rebuilt, levels, record
+
+These are runs signoff-13, eco1-signoff-9 and grade-signoff-8 (commit
+42128dd), lp-signoff-7 (f6072f5), and compact-signoff-5,
+compact-eco1-signoff-5 and sp-signoff-4 (c0efa35); the commits between them
+changed no input of the earlier levels. Each wrote its figures into
+runs/signoff.csv, so its own record check was not applicable. The runs of 1.3,
+1.4 and 1.5 caught their four faults each, and the gated-stretch runs passed in
+Verilator and the four-state simulator on the 1.3 copy and on the 1.1 copy.
+
+The project's own checks passed on every level but one item of 1.6: the view
+check of pna_sp failed at shift slow, where the model's hold slack at all
+eight scan inputs is 10.4 ps under flat timing against 10 ps allowed (131
+passed, 1 failed). ``make signoff-sp-checks`` stops there, so the rest of its
+recipe was run by hand and passed: the other flow targets with ``make -k``,
+the netlist simulations and their bad inputs, the reset runs from random
+starts, the m = 2 runs, the cycle comparison with 1.5, the bad inputs of the
+single-port access, and the reset, presetn and held access rules.
