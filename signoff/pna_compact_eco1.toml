@@ -130,9 +130,9 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # ECO SIZE
 # No cell is added, removed, moved or resized. The connection plan eco/compact_eco1/pna_compact_eco1.plan
-# touches 76 nets: 37 new nets of the spare outputs, 27 nets that gain a spare input, 10 spare tie nets and
-# the two old D nets of irq and bit 2 of the read data. The router also moved two signal neighbours, a reset
-# net of the cross-spectrum unit and one of its operand nets, which the run record names, so 78 nets change.
+# touches 76 nets: 37 new nets of the spare outputs, 28 nets that gain a spare input, 9 spare tie nets and
+# the two old D nets of irq and bit 2 of the read data. The router also moved two signal neighbours, which
+# the routed neighbour check names, so 78 nets change.
 [[goal]]
 figure = "cells_added"
 max = 0
