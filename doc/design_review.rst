@@ -194,8 +194,7 @@ ME-R1   serious   With clk_wb selected, rst_n alone stops both    Every fall of 
 ME-R2   serious   Tree building and repair leave pclk leaves,     The planner reads each tapped net's loads from  fanout check of the
                   the synchronized presetn net, scan_en and the   the 1.4 database and joins only a net with      pna_compact_eco1 sign-off;
                   buffered apb nets with up to 8 loads, so a      room; the plan lists every count before and     clock figures of its
-                  spare pin joined to one can make 9.             after. switch_previous takes the pclk trunk of  routed netlist
-                                                                  the same polarity, since only two leaves had
+                  spare pin joined to one can make 9.             after. Each spare flop joins a pclk leaf with   routed netlist
                                                                   room. No spare buffer is in a clock path.
 ME-R3   serious   A spare flop with its scan enable tied low      Each used spare flop joins the scan_en tree on  shift-mode timing and
                   keeps loading its D in shift, so apb inputs     SCE with SCD tied low, so it loads 0 in shift.  unconstrained endpoints of

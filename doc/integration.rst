@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``pna`` is delivered as one hard macro, 2207.16 x 1391.04 um with
+The block ``pna`` is delivered as one hard macro, 2206.68 x 1387.26 um with
 its lower-left corner at the origin. ``make handoff`` collects the hand-off
 from the routed database of the sign-off run: the GDS, the LEF abstract, a
 Liberty timing model for each mode and corner, the routed netlist, the SPEF of
@@ -18,10 +18,14 @@ pin order. ``make handoff RELEASE=1.4`` collects the compact derivative
 ``pna_compact`` and ``make handoff RELEASE=1.5`` its metal-only ECO
 ``pna_compact_eco1``, which adds the clock switch interrupt in the metal and
 via layers of the routed 1.4 database (section Clock switch interrupt of
-release 1.5). Figures below come from run signoff-4 (commit a57d8a9) for 1.0, from
-run eco1-signoff-1 (commit c518180) for 1.1, from run grade-signoff-1 (commit
-525052d) for 1.2 and from run lp-signoff-1 (commit ac55df9) for 1.3 unless
-another run is named.
+release 1.5). Every level is handed off as rebuilt with the reset mends, which
+gave release 1.0 a new die and new pin places on the same edges (release
+notes, section Reset mends in every level). The power table below is that of
+the hand-off. Other figures below come from run signoff-4 (commit a57d8a9) for
+1.0, from run eco1-signoff-1 (commit c518180) for 1.1, from run
+grade-signoff-1 (commit 525052d) for 1.2 and from run lp-signoff-1 (commit
+ac55df9) for 1.3 unless another run is named, and the release notes give the
+figures of the hand-off.
 
 Views
 -----
@@ -295,13 +299,13 @@ run, in wideband at the typical corner. Every release has the same grid:
 =======  ================  ==============  ===============  ======================
 Release  Level             Workload power  Static drop      Run
 =======  ================  ==============  ===============  ======================
-1.0      pna               80.9 mW         0.49% (5.91 mV)  signoff-4
-1.1      pna_eco1          80.9 mW         0.49% (5.93 mV)  eco1-signoff-1
-1.2      pna_150           88.0 mW         0.55% (6.59 mV)  grade-signoff-1
-1.3      pna_lp            42.8 mW         0.48% (5.74 mV)  lp-signoff-1
-1.4      pna_compact       42.4 mW         0.45% (5.40 mV)  compact-signoff-2
-1.5      pna_compact_eco1  42.4 mW         0.45% (5.40 mV)  compact-eco1-signoff-2
-1.6      pna_sp            42.5 mW         0.27% (3.27 mV)  sp-signoff-2
+1.0      pna               79.5 mW         0.39% (4.73 mV)  signoff-13
+1.1      pna_eco1          79.5 mW         0.39% (4.74 mV)  eco1-signoff-9
+1.2      pna_150           88.1 mW         0.39% (4.65 mV)  grade-signoff-8
+1.3      pna_lp            43.3 mW         0.39% (4.69 mV)  lp-signoff-7
+1.4      pna_compact       43.5 mW         0.47% (5.69 mV)  compact-signoff-5
+1.5      pna_compact_eco1  43.5 mW         0.47% (5.70 mV)  compact-eco1-signoff-5
+1.6      pna_sp            42.8 mW         0.26% (3.18 mV)  sp-signoff-4
 =======  ================  ==============  ===============  ======================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
@@ -320,14 +324,16 @@ Compact derivative
 
 Release 1.4 (level ``pna_compact``) is a smaller block with the port list,
 modes, constraints and views of release 1.3. Its die is 2043.00 x 1273.86 um
-(2,602,496 um2, 1.604 : 1), 15.2% smaller than release 1.0's. The core is
+(2,602,496 um2, 1.604 : 1), 15.2% smaller than the first layout of release 1.0
+and 14.99% smaller than the rebuilt one. The core is
 2020.32 x 1251.18 um, 11.52 um from the west edge, 11.16 um from the east edge
 and 11.34 um from the north and south edges.
 
 Every pin keeps its edge, layer, shape and place in the order of its edge. The
-trace pins, clk_sys and sys_rst_n keep their pitch and lie 164.16 um further
+trace pins, clk_sys and sys_rst_n keep their pitch and lie 163.68 um further
 west than in 1.0, so the corridor stays at the east end. The west and east
-pins are spaced again over the shorter edge.
+pins are spaced again over the shorter edge, and a pin that 1.0 has in its die
+margin beyond the core lands on the nearest track of this core.
 
 ================  =========  =====  ======  ==================  ============
 Pin               Direction  Edge   Layer   Position (um)       Order
@@ -407,8 +413,8 @@ south edges.
 
 Every pin keeps its edge, layer, shape and place in the order of its edge, as
 in 1.4. The trace pins, clk_sys and sys_rst_n keep their pitch and lie
-173.28 um further west than in 1.0, and the west and east pins are spaced
-again over the shorter edge (ratio 0.8840, at least 0.84 um apart).
+172.80 um further west than in 1.0, and the west and east pins are spaced
+again over the shorter edge (ratio 0.8864, at least 0.84 um apart).
 
 ================  =========  =====  ======  ==================  ============
 Pin               Direction  Edge   Layer   Position (um)       Order

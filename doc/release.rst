@@ -1,12 +1,65 @@
 Releases
 ========
 
-Release 1.0 of ``pna`` is the routed database of commit a57d8a9, signed off
-by run signoff-4 (``make signoff``, recorded) and by run release-1
-(``signoff run signoff/pna.toml --release``), both ending in SIGNOFF PASS with
-nothing open. The RTL is that of commit 9d61362. ``make handoff`` on that
-commit rebuilds the hand-off into build/handoff/ with a manifest of the
-SHA-256 sum, kind, mode and corner of each file, the commit and the run.
+Every release is handed off as the routed database that ``make signoff``
+builds with the reset mends of section Reset mends in every level, signed off
+by the run that its table names. ``make handoff RELEASE=1.x HANDOFF_RUN=RUN``
+rebuilds a release's hand-off into build/handoff/ with a manifest of the
+SHA-256 sum, kind, mode and corner of each file, the commit and the run. The
+section of each release gives how that level is made; figures there that name
+an earlier run are those of the level's first layout.
+
+Reset mends in every level
+--------------------------
+
+Every level carries two mends of the RTL that all releases share
+(specification, sections Clock mux and Resets and crossings; runs/resets.rst):
+
+* clk_core starts on the selected source when that source starts only after a
+  lone ``rst_n`` or the power-up resets have ended, at any phase against pclk.
+  Before, the clock mux could keep such a source forced off for good.
+* ``presetn`` reaches the launch of a core access through one flop, the
+  request, so a ``presetn`` that meets the launch edge gives no request or the
+  whole access. The run settings, the select's written flag and the transfer
+  state clear at the second pclk edge after ``presetn`` falls; the APB
+  response, IRQ_ENABLE, IRQ_STATUS and ``irq`` still clear at once.
+
+``make signoff`` built all seven levels again. Releases 1.0, 1.2, 1.3, 1.4 and
+1.6 are new runs of their flows. Release 1.1 is the same ECO on the new 1.0
+database (9 registers and 111 gates from the change list, 14 dead gates
+removed, two clock leaf buffers and six fanout buffers, 225 nets routed
+again), and release 1.5 the same metal-only change on the new 1.4 database (37
+spare cells, 76 nets touched).
+
+What the top sees besides the function:
+
+* Release 1.0 has a new die, 2206.68 x 1387.26 um (3,061,239 um2, against
+  2207.16 x 1391.04 um before), which the outline rule of 52% utilization
+  gives for the new synthesis. Every pin keeps its edge, but at a new place,
+  and the pin order of the west, east and south edges changed. Releases 1.1 to
+  1.3 take that die and those pins, and releases 1.4 and 1.6 keep their own
+  dies and take the new order on each edge.
+* pna_compact's die of 2,602,496 um2 stays under its goal of 2,609,700 um2,
+  which is 15% under the 3,070,248 um2 of the first 1.0 layout. Against the new
+  1.0 die it is 14.99% smaller.
+* The constraints give ``presetn`` pclk at zero input delay (constraints notes,
+  section Exceptions). The port list, registers, clocks, modes and budgets are
+  unchanged.
+
+The sign-off runs of the hand-off, each ``make signoff-LEVEL-run`` with
+``--record`` on the build of the commit named:
+
+========  =================  ========================  =========  ========================================
+Release   Level              Run                       Commit     Result
+========  =================  ========================  =========  ========================================
+1.0       pna                signoff-13                42128dd    SIGNOFF PASS, 29 passed, recorded
+1.1       pna_eco1           eco1-signoff-9            42128dd    SIGNOFF PASS, 30 passed, recorded
+1.2       pna_150            grade-signoff-8           42128dd    SIGNOFF PASS, 30 passed, recorded
+1.3       pna_lp             lp-signoff-7              f6072f5    SIGNOFF PASS, 31 passed, recorded
+1.4       pna_compact        compact-signoff-5         c0efa35    SIGNOFF PASS, 31 passed, recorded
+1.5       pna_compact_eco1   compact-eco1-signoff-5    c0efa35    SIGNOFF PASS, 31 passed, recorded
+1.6       pna_sp             sp-signoff-4              c0efa35    SIGNOFF PASS, 31 passed, recorded
+========  =================  ========================  =========  ========================================
 
 Contents
 --------
@@ -95,9 +148,6 @@ Not checked
   against gross faults.
 * Warnings while a model is read (pins without timing in a mode) are not
   judged.
-* The kit's extra DRC rules were not run on this database ([decks]
-  extra_rules = false, as for every release of this size); they passed at
-  m = 2 (runs/signoff.rst).
 * The SRAM models are the kit's. Their Liberty views are given at the slow and
   fast corners, and sign-off treats the macros as black boxes for DRC and LVS.
 
@@ -134,9 +184,9 @@ grid and every placed cell of 1.0 are kept.
    :alt: The cells of release 1.1 in the corner of the APB registers and the sequencer
 
 The picture shows the corner of the APB registers (right) and the sequencer
-(left) after the ECO, 407 x 300 um, with 132 of the 134 new cells in red, the
+(left) after the ECO, 407 x 300 um, with 119 of the 128 new cells in red, the
 1.0 cells in grey and fill in light grey. It is drawn by ``make picture-eco1``
-from the database of run eco1-signoff-1.
+from the database of run eco1-signoff-9.
 
 Method
 ~~~~~~
@@ -150,13 +200,13 @@ release 1.1; runs/eco1.rst):
 * The copy is synthesized once. That netlist is the equivalence reference
   (``files.synth``) and the source of the change list.
 * ``eco/pna_eco1.changes`` is derived against the routed 1.0 netlist and
-  committed: 9 registers and 117 gates added, the D pins of ``irq`` and bit 1
-  of the read data moved to their new cones, 15 dead gates removed.
+  committed: 9 registers and 111 gates added, the D pins of ``irq`` and bit 1
+  of the read data moved to their new cones, 14 dead gates removed.
 * ``flow/eco1_apply.tcl`` applies it with every start cell locked, joins the
-  new flops to leaves of their own ungated clock branch (three new leaf
-  buffers), stitches them into chains 0, 1 and 2, buffers five start nets that
-  the new loads would take over the fanout limit, and routes the 226 changed
-  nets again. ``flow/eco1_repair.tcl`` times the result on its own extraction
+  new flops to leaves of their own ungated clock branch (two new leaf
+  buffers), stitches them into the chains, buffers six start nets that the new
+  loads would take over the fanout limit, and routes the 225 changed nets
+  again. ``flow/eco1_repair.tcl`` times the result on its own extraction
   scaled to the corners and found nothing to repair.
 
 Sign-off runs
@@ -182,8 +232,8 @@ What was checked
   resynthesized one and with the patched RTL; crossings, with the drop notice's
   request and acknowledge as a synchronizer crossing of their own; the frozen
   check against the routed 1.0 DEF (ports, pins, pin order, outline and
-  placement, the 15 dead gates excepted); the ECO's own goals (cells added at
-  most 134, removed at most 15, moved and resized 0); timing, electrical,
+  placement, the 14 dead gates excepted); the ECO's own goals (cells added at
+  most 128, removed at most 14, moved and resized 0); timing, electrical,
   layout, drop, DRC with the extra rules (862 rules, no marker) and LVS.
 * The project's own checks on the ECO's routed netlist and views: scan shift
   through all eight chains at their new lengths, the four-state run, the clock
@@ -230,7 +280,7 @@ Releases 1.0 and 1.1 are unchanged, and ``make signoff`` signs them off first.
    :alt: Routed layout of pna_150
 
 The routed layout of pna_150, drawn by ``make grade-flow
-GRADE_TARGET=picture-route`` from the database of run grade-signoff-1. The
+GRADE_TARGET=picture-route`` from the database of run grade-signoff-8. The
 macros stand where 1.0 has them.
 
 Method
@@ -335,7 +385,7 @@ of 1.1. Its workload power is 42.8 mW against 80.9 mW for 1.1. Releases 1.0 to
    :alt: Routed layout of pna_lp
 
 The routed layout of pna_lp, drawn by ``make lp-flow
-LP_TARGET=picture-route`` from the database of run lp-signoff-1. The macros
+LP_TARGET=picture-route`` from the database of run lp-signoff-7. The macros
 stand where 1.0 has them.
 
 pna_lp is signed off by run lp-signoff-2 (``make signoff`` on a clean checkout
@@ -449,7 +499,7 @@ die carries 86 groups of spare cells. Releases 1.0 to 1.3 are unchanged, and
    :alt: Routed layout of pna_compact
 
 The routed layout of pna_compact, drawn by ``make compact-flow
-COMPACT_TARGET=picture-route`` from the database of run compact-signoff-2. The
+COMPACT_TARGET=picture-route`` from the database of run compact-signoff-5. The
 corridor at the east end is 190.56 um wide.
 
 Method
@@ -559,9 +609,9 @@ unchanged.
    :alt: The east end of pna_compact_eco1 with the used spare cells and the new wire segments
 
 The east end of the die (x 1540 to 2043 um, y 40 to 580 um), drawn by ``make
-picture-compact-eco`` from the routed ECO database that compact-eco1-signoff-2
+picture-compact-eco`` from the routed ECO database that compact-eco1-signoff-5
 judged: the 37 used spare cells in red and framed, the other cells in grey,
-fill in light grey, SRAMs in blue, and in orange the 581 wire segments of the
+fill in light grey, SRAMs in blue, and in orange the 510 wire segments of the
 ECO's nets that the routed DEF of 1.4 does not hold. The APB registers sit
 at the east edge near y = 166 um.
 
@@ -685,14 +735,11 @@ Known limits of 1.5
 * A switch gives no interrupt while the new source stays stopped; the driver
   needs its timeout (interface specification, section Clock switch
   interrupt of release 1.5).
-* The pclk tree had room on two leaves only, so ``switch_previous`` hangs on
-  the pclk trunk net; any later metal fix that needs a pclk flop must move a
-  load first.
-* 823 spare cells remain, 83 of them flops. The seven groups nearest the APB
-  registers have 33 cells left, ten of which lie under clock or trace wires.
-* Two signal nets beside the ECO were rerouted by the router (net718, a reset
-  net of the cross-spectrum unit, and one of its operand nets); timing with
-  them is part of the sign-off.
+* 823 spare cells remain, 83 of them flops; the plan names the four near the
+  APB registers that lie under clock or trace wires.
+* Two signal nets beside the ECO were rerouted by the router (``_000050_`` and
+  ``net15396``, which the routed neighbour check names); timing with them is
+  part of the sign-off.
 * The other limits of 1.4 stand.
 
 Release 1.6
@@ -828,22 +875,23 @@ Known limits of 1.6
 Figures of every release
 ------------------------
 
-Each release's figures, by the runs that the README and the sections above
-name (the six-level make of commit e574e38 reproduced those of 1.0 to 1.5).
-The README keeps the columns of releases 1.0, 1.2 and 1.6.
+Each release's figures as handed off, from the sign-off runs of section Reset
+mends in every level and the project's clock figures and clock switch
+simulation on the same databases. The README keeps the columns of releases
+1.0, 1.2 and 1.6.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Required
-     - 1.0
-     - 1.1
-     - pna_150 (1.2)
-     - pna_lp (1.3)
-     - pna_compact (1.4)
-     - pna_compact_eco1 (1.5)
-     - pna_sp (1.6)
+     - 1.0, signoff-13
+     - 1.1, eco1-signoff-9
+     - pna_150 (1.2), grade-signoff-8
+     - pna_lp (1.3), lp-signoff-7
+     - pna_compact (1.4), compact-signoff-5
+     - pna_compact_eco1 (1.5), compact-eco1-signoff-5
+     - pna_sp (1.6), sp-signoff-4
    * - Core clock, wideband / precision
      - 7.272 ns (pna_150 6.666 ns) / 10 ns
      - met
@@ -855,85 +903,85 @@ The README keeps the columns of releases 1.0, 1.2 and 1.6.
      - met
    * - Setup, every mode, slow and fast corner, 5% OCV
      - >= 0
-     - +0.445 ns
-     - +0.445 ns
-     - +0.493 ns
-     - +0.438 ns
-     - +0.445 ns
-     - +0.445 ns
-     - +0.437 ns
+     - +0.346 ns
+     - +0.346 ns
+     - +0.499 ns
+     - +0.430 ns
+     - +0.352 ns
+     - +0.352 ns
+     - +0.560 ns
    * - Hold, every mode and corner
      - >= 0
-     - +0.113 ns
-     - +0.085 ns
-     - +0.090 ns
-     - +0.062 ns
-     - +0.083 ns
-     - +0.083 ns
-     - +0.057 ns
+     - +0.114 ns
+     - +0.098 ns
+     - +0.095 ns
+     - +0.093 ns
+     - +0.077 ns
+     - +0.077 ns
+     - +0.075 ns
    * - clk_core skew / insertion, slow
      - <= 0.6 / 3.0 ns
-     - 0.307 / 2.434 ns
-     - 0.306 / 2.433 ns
-     - 0.337 / 2.543 ns
-     - 0.315 / 2.526 ns
-     - 0.292 / 2.293 ns
-     - 0.292 / 2.293 ns
-     - 0.369 / 2.373 ns
+     - 0.331 / 2.672 ns
+     - 0.331 / 2.672 ns
+     - 0.248 / 2.470 ns
+     - 0.277 / 2.537 ns
+     - 0.281 / 2.536 ns
+     - 0.281 / 2.536 ns
+     - 0.360 / 2.429 ns
    * - clk_sys skew / insertion, slow
      - <= 0.5 / 2.7 ns
-     - 0.045 / 1.247 ns
-     - 0.045 / 1.246 ns
-     - 0.064 / 1.196 ns
-     - 0.040 / 0.988 ns
-     - 0.049 / 0.869 ns
-     - 0.049 / 0.869 ns
-     - 0.067 / 1.116 ns
+     - 0.047 / 0.818 ns
+     - 0.047 / 0.818 ns
+     - 0.038 / 0.931 ns
+     - 0.044 / 1.161 ns
+     - 0.035 / 0.941 ns
+     - 0.035 / 0.941 ns
+     - 0.036 / 0.890 ns
    * - Static drop per rail
      - <= 3%
-     - 0.49%
-     - 0.49%
-     - 0.55%
-     - 0.48%
-     - 0.45%
-     - 0.45%
-     - 0.27%
+     - 0.39%
+     - 0.39%
+     - 0.39%
+     - 0.39%
+     - 0.47%
+     - 0.47%
+     - 0.26%
    * - Workload power
      - pna_lp and later <= 68.8 mW
-     - 80.9 mW
-     - 80.9 mW
-     - 88.0 mW
+     - 79.5 mW
+     - 79.5 mW
+     - 88.1 mW
+     - 43.3 mW
+     - 43.5 mW
+     - 43.5 mW
      - 42.8 mW
-     - 42.4 mW
-     - 42.5 mW
-     - 42.5 mW
    * - Die
      - 1.0's slot; pna_compact <= 2,609,700 um2, pna_sp <= 2,507,900 um2, each at 1.5 to 1.7 : 1
-     - 2207.16 x 1391.04 um
-     - 2207.16 x 1391.04 um
-     - same, frozen
-     - same, frozen
+     - 2206.68 x 1387.26 um, 3,061,239 um2, 1.591 : 1
+     - 2206.68 x 1387.26 um, 3,061,239 um2, 1.591 : 1
+     - 2206.68 x 1387.26 um, 3,061,239 um2, 1.591 : 1
+     - 2206.68 x 1387.26 um, 3,061,239 um2, 1.591 : 1
      - 2043.00 x 1273.86 um, 2,602,496 um2, 1.604 : 1
-     - that of 1.4, frozen
+     - 2043.00 x 1273.86 um, 2,602,496 um2, 1.604 : 1
      - 2033.88 x 1232.28 um, 2,506,310 um2, 1.651 : 1
    * - Pins
      - 1.0's (pna_compact and pna_sp: edge and order)
      - its own
-     - 1.0's
-     - frozen, 0 changes
-     - frozen, 0 changes
-     - edge and order, 0 changes
-     - 1.4's, frozen, 0 changes
-     - edge and order, 0 changes
-   * - Utilization (cells and macros over core)
+     - 1.0's, frozen (frozen check pass)
+     - 1.0's, frozen (frozen check pass)
+     - 1.0's, frozen (frozen check pass)
+     - 1.0's edge and order (frozen check pass)
+     - 1.4's, frozen (frozen check pass)
+     - 1.0's edge and order (frozen check pass)
+   * - Utilization, routed (cells and macros over core)
      - reported
-     - 51.9% floorplan
-     - 51.9% (1.0)
-     - 54.7% routed
-     - 54.2% routed
-     - 61.0% floorplan, 63.7% routed
-     - 63.7% routed, as 1.4
-     - 59.2% floorplan, 62.2% routed
+     - 54.3%
+     - 54.4%
+     - 54.8%
+     - 54.4%
+     - 64.4%
+     - 64.4%
+     - 62.7%
    * - Spectrum interval
      - <= 5,632 cycles
      - 4,667
@@ -950,8 +998,8 @@ The README keeps the columns of releases 1.0, 1.2 and 1.6.
      - 3.330 ns
      - 3.640 ns
      - 3.640 ns
-     - 3.640 ns, 200 settings of the new bit
-     - 3.640 ns, 200 settings of the new bit
+     - 3.640 ns
+     - 3.640 ns
    * - DRC (extra rules), LVS, antenna, router
      - clean
      - clean
@@ -964,36 +1012,36 @@ The README keeps the columns of releases 1.0, 1.2 and 1.6.
    * - Coverage, lines / branches
      - >= 90%
      - 99.0% / 97.0%
-     - 99.1% / 97.0%
-     - 99.1% / 97.0%
+     - 99.1% / 97.1%
+     - 99.1% / 97.1%
      - 99.1% / 97.1%
      - 99.1% / 97.1%
      - 99.1% / 97.1%
      - 99.1% / 97.1%
    * - Mutants, all / control
      - 26 of 30 / 14 of 20
-     - 29 / 17
-     - 29 / 17
-     - 29 / 17
-     - 30 / 17
-     - 30 / 17
-     - 30 / 17
-     - 30 / 17
+     - 29 / 18
+     - 29 / 18
+     - 29 / 18
+     - 30 / 18
+     - 30 / 18
+     - 30 / 18
+     - 30 / 18
    * - Placed logic, fill left out
      - reported
-     - 962,394 um2
-     - 963,938 um2
-     - 972,085 um2
-     - 958,852 um2
-     - 949,006 um2 (974,991 before the area recovery)
-     - 949,006 um2, cells of 1.4 unchanged
-     - 945,798 um2
+     - 957,713 um2
+     - 959,183 um2
+     - 972,540 um2
+     - 961,001 um2
+     - 966,391 um2
+     - 966,391 um2
+     - 957,873 um2
    * - Sign-off
      - SIGNOFF PASS
      - PASS
      - PASS
      - PASS
-     - PASS (and release-5)
-     - PASS (and release-7)
-     - PASS (and release-8)
+     - PASS
+     - PASS
+     - PASS
      - PASS

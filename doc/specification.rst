@@ -1191,10 +1191,8 @@ netlist, takes the groups nearest the APB registers, and writes the plan
 
 * Every tapped net keeps within the fanout of 8, clock, reset and scan enable
   nets included; the plan lists each with its load count before and after.
-* The pclk tree of 1.4 has 26 leaves with 206 sinks. Two leaves had room for a
-  spare flop's clock; the third flop, ``switch_previous``, takes the trunk net
-  of the same polarity (``clknet_0``, 4 loads to 5). No spare buffer is in a
-  clock path.
+* Each spare flop's clock joins a leaf of the pclk tree of 1.4 that has room
+  for it. No spare buffer is in a clock path.
 * Each used spare flop takes the pclk domain's synchronized reset on RESET_B
   and joins the scan_en tree on SCE, with SCD left tied low, so in shift mode it
   loads 0 like a chain flop loads its scan input, and no apb input reaches a
@@ -1476,12 +1474,12 @@ The macros total 661,636 um2.
 * The widest row (four record macros, 1,667 um, plus the throat and the
   corridor) must fit the core width with at least 50 um to spare.
 
-The synthesis of the frozen RTL sets the sizes. With 888,655 um2 of standard
+The synthesis of the frozen RTL sets the sizes. With 888,035 um2 of standard
 cells (scan flops included) and 661,637 um2 of macros, 52% gives a core of
-2.99 mm2, drawn as 2184.48 x 1368.36 um (1.60 : 1) inside a die of
-2207.16 x 1391.04 um, 3,070,248 um2. The measured utilization is 51.9%. The
-record row with its throat and corridor needs 1,901.56 um, which leaves 283 um of
-the core width to spare.
+2.98 mm2, drawn as 2184.00 x 1364.58 um (1.60 : 1) inside a die of
+2206.68 x 1387.26 um, 3,061,239 um2. The routed utilization is 54.3% (run
+signoff-13). The record row with its throat and corridor needs 1,901.56 um,
+which leaves 282 um of the core width to spare.
 
 This outline is frozen with the RTL: the die is at most 3,070,300 um2, as the
 limits hold it. The die's lower-left corner is at the origin, so the abstract

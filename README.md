@@ -33,24 +33,24 @@ Each column is one sign-off run and its commit. The clock figures (`make
 clock-figures`) and the clock switch simulation are the project's own checks
 on the same database.
 
-| Target | Required | 1.0: signoff-10, 27ce19f | 1.2: grade-signoff-3, b053b88 | 1.6: sp-signoff-2, f2f818a |
+| Target | Required | 1.0: signoff-13, 42128dd | 1.2: grade-signoff-8, 42128dd | 1.6: sp-signoff-4, c0efa35 |
 |---|---|---|---|---|
 | Clock, wideband / precision | 7.272 ns (1.2: 6.666) / 10 ns | met | met | met |
-| Setup, 3 modes, slow and fast, 5% OCV | >= 0 | +0.445 ns | +0.493 ns | +0.437 ns |
-| Hold, 3 modes, slow and fast | >= 0 | +0.113 ns | +0.090 ns | +0.057 ns |
-| clk_core skew / insertion | <= 0.6 / 3.0 ns | 0.307 / 2.434 | 0.337 / 2.543 | 0.369 / 2.373 |
-| clk_sys skew / insertion | <= 0.5 / 2.7 ns | 0.045 / 1.247 | 0.064 / 1.196 | 0.067 / 1.116 |
-| Static drop per rail | <= 3% | 0.49% | 0.55% | 0.27% |
-| Workload power | 1.3 and later <= 68.8 mW | 80.9 mW | 88.0 mW | 42.5 mW |
-| Die (um) | 1.0's; 1.6 <= 2,507,900 um2, 1.5 to 1.7 : 1 | 2207.16 x 1391.04 | 1.0's, frozen | 2033.88 x 1232.28 (2,506,310 um2, 1.651 : 1) |
+| Setup, 3 modes, slow and fast, 5% OCV | >= 0 | +0.346 ns | +0.499 ns | +0.560 ns |
+| Hold, 3 modes, slow and fast | >= 0 | +0.114 ns | +0.095 ns | +0.075 ns |
+| clk_core skew / insertion | <= 0.6 / 3.0 ns | 0.331 / 2.672 | 0.248 / 2.470 | 0.360 / 2.429 |
+| clk_sys skew / insertion | <= 0.5 / 2.7 ns | 0.047 / 0.818 | 0.038 / 0.931 | 0.036 / 0.890 |
+| Static drop per rail | <= 3% | 0.39% | 0.39% | 0.26% |
+| Workload power | 1.3 and later <= 68.8 mW | 79.5 mW | 88.1 mW | 42.8 mW |
+| Die (um) | 1.0's; 1.6 <= 2,507,900 um2, 1.5 to 1.7 : 1 | 2206.68 x 1387.26 (3,061,239 um2, 1.591 : 1) | 1.0's, frozen | 2033.88 x 1232.28 (2,506,310 um2, 1.651 : 1) |
 | Pins | 1.0's (1.6: edge and order) | own | frozen, 0 changes | edge and order, 0 changes |
-| Utilization | reported | 51.9% floorplan | 54.7% routed | 59.2% floorplan, 62.2% routed |
+| Utilization, routed | reported | 54.3% | 54.8% | 62.7% |
 | Spectrum interval | <= 5,632 cycles | 4,667 | 4,667 | 4,667 |
 | Shortest clk_core phase, 200 clock switches | >= 3.6 ns (1.2: 3.3) | 3.640 ns | 3.330 ns | 3.640 ns |
 | DRC with extra rules, LVS, antenna | clean | clean | clean | clean |
-| Coverage, lines / branches | >= 90% | 99.0 / 97.0% | 99.1 / 97.0% | 99.1 / 97.1% |
-| Mutants killed, all / control | >= 26 of 30 / 14 of 20 | 29 / 17 | 29 / 17 | 30 / 17 |
-| Placed logic, fill left out | reported | 962,394 um2 | 972,085 um2 | 945,798 um2 |
+| Coverage, lines / branches | >= 90% | 99.0 / 97.0% | 99.1 / 97.1% | 99.1 / 97.1% |
+| Mutants killed, all / control | >= 26 of 30 / 14 of 20 | 29 / 18 | 29 / 18 | 30 / 18 |
+| Placed logic, fill left out | reported | 957,713 um2 | 972,540 um2 | 957,873 um2 |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
 
 Releases 1.1, 1.3, 1.4 and 1.5 are in [doc/release.rst](doc/release.rst).
@@ -59,34 +59,47 @@ Releases 1.1, 1.3, 1.4 and 1.5 are in [doc/release.rst](doc/release.rst).
 
 Closed:
 
-* Every release ends in SIGNOFF PASS with every recorded figure in `make
-  signoff` from a clean checkout of f2f818a (sp-signoff-3 and six others,
-  [runs/signoff.rst](runs/signoff.rst)); the lock check was not applicable in
-  that clone and passed in sp-signoff-2 and release-9.
-* Releases 1.3 to 1.6 pass `--release`: release-5 (b053b88), release-7
-  (485b665), release-8 (e574e38), release-9 (d69f991).
-* In 1.6 every event of five runs falls in the same cycle as in 1.5 (`make
-  sp-sim-cycles`, f2f818a), and the layout routes with no overflow on the data-flow floorplan
-  ([runs/sp.rst](runs/sp.rst)).
+* Every release carries the two reset mends: clk_core starts when its source
+  starts after a lone rst_n, and presetn reaches the launch of a core access
+  through one flop ([runs/resets.rst](runs/resets.rst)). All seven levels were
+  built again and end in SIGNOFF PASS with their figures recorded: signoff-13,
+  eco1-signoff-9, grade-signoff-8, lp-signoff-7, compact-signoff-5,
+  compact-eco1-signoff-5 and sp-signoff-4 (commits in the release notes).
+* `make check-presetn-crossing` and `make check-held-access` check the netlist
+  of every level for the presetn rule and for pclk data that reaches another
+  clock outside the held access; both fail on their bad inputs and run in CI.
+* Releases 1.3 to 1.6 passed `--release` on their first layouts: release-5
+  (b053b88), release-7 (485b665), release-8 (e574e38), release-9 (d69f991).
 
 Open:
 
-* No top has been timed against the hand-off views, and the layouts of 1.1 to
-  1.6 are not in CI (they need the routed 1.0 DEF).
-* The block is about twice the requirements' estimate (55,462 synthesized
-  cells against about 32,500); m is 1, and m = 2 of 1.6 is simulated, not laid
-  out.
-* Three mutants survive in 1.3 to 1.6 and four in 1.0 to 1.2
-  ([tb/README.rst](tb/README.rst)).
-* 1.6's hold (+0.057 ns) is the smallest of any release; two floorplans were
-  compared.
-* In 1.5 a switch gives no interrupt while the new source stays stopped; the driver keeps a
-  timeout.
+* The rebuilt 1.0 is a new slot: its die is 2206.68 x 1387.26 um (was
+  2207.16 x 1391.04), and every pin keeps its edge but not its place, nor its
+  order on the west, east and south edges. 1.1 to 1.3 take that slot, and 1.4
+  and 1.6 take the new order. pna_compact is 14.99% smaller than the rebuilt
+  1.0 (15.2% against the first, on which its goal is set).
+* The view check of 1.6 fails one item: at shift slow the model's hold slack
+  at all eight scan inputs is 10.4 ps under flat timing, against 10 ps
+  allowed, so `make signoff` stops at 1.6's checks. The rest of them and
+  sp-signoff-4 were run by hand.
+* The bench no longer catches the bad input rtl_start_live_settings
+  (`make check-held-access` does), and the testbench notes still list it.
+* No level has run `--release` since the mends. No top has been timed against
+  the hand-off views, and the layouts of 1.1 to 1.6 are not in CI.
+* The block is about twice the requirements' estimate (55,350 synthesized
+  cells in 1.0 against about 32,500); m is 1, and m = 2 of 1.6 is simulated,
+  not laid out.
+* Mutants survive: one of 30 in 1.0 to 1.2 and two of the 20 in control
+  logic in every level, as each run's report names them;
+  [tb/README.rst](tb/README.rst) lists those of the first layouts.
+* In 1.5 a switch gives no interrupt while the new source stays stopped; the
+  driver keeps a timeout.
 
 ## Running it
 
-`bash .ci/run` is the test command of CI. For 8e8da60 its 52 steps passed in
-973 s in three lanes, in a clean clone on an idle machine
+`bash .ci/run` is the test command of CI. For c0efa35 its 64 steps passed in
+1269 s in three lanes, in a clean clone at six threads beside four sign-off
+runs; 52 steps took 973 s on an idle machine for 8e8da60
 ([runs/ci.rst](runs/ci.rst) gives the steps, lanes and times). `make signoff` rebuilds all seven levels to GDS
 and views with the project's checks and runs the seven sign-off commands.
 `make handoff RELEASE=1.x HANDOFF_RUN=RUN` collects a release's views and
