@@ -61,6 +61,11 @@ Release   Level              Run                       Commit     Result
 1.6       pna_sp             sp-signoff-4              c0efa35    SIGNOFF PASS, 31 passed, recorded
 ========  =================  ========================  =========  ========================================
 
+``signoff run signoff/LEVEL.toml --release`` then passed on the same databases
+of releases 1.4, 1.5 and 1.6, each with 32 items and its record: runs
+release-10 (pna_compact), release-11 (pna_compact_eco1) and release-12
+(pna_sp), commit 8bdf5e8.
+
 Contents
 --------
 

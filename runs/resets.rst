@@ -164,7 +164,8 @@ Open and not checked
   0cb8613 against that of the rebuild). Keeping the first slot
   would need the 1.0 floorplan to read its outline and pins from a committed
   pin table; this round did not do it.
-* No level ran ``--release`` after the mends.
+* Releases 1.0 to 1.3 did not run ``--release`` after the mends; 1.4 to 1.6
+  passed it (runs/signoff.rst).
 * ``scripts/check_sram_controls`` takes the kit's delay cells for latches. It
   runs on synthesized netlists, which hold none, so no result changes; the two
   new checks do not share the fault.

@@ -97,3 +97,6 @@ lp-signoff-7,f6072f5,sign-off (release 1.3 pna_lp with the reset mends; recorded
 compact-signoff-5,c0efa35,sign-off (release 1.4 pna_compact with the reset mends; recorded; 43.46 mW),0.352,0.000,0.077,,0,2527784,resets.rst
 compact-eco1-signoff-5,c0efa35,sign-off (release 1.5 pna_compact_eco1 with the reset mends; recorded; 43.48 mW),0.352,0.000,0.077,,0,2527784,resets.rst
 sp-signoff-4,c0efa35,sign-off (release 1.6 pna_sp with the reset mends; recorded; 42.79 mW),0.560,0.000,0.075,,0,2432748,resets.rst
+release-10,8bdf5e8,release (1.4 pna_compact with the reset mends),0.352,0.000,0.077,,0,2527784,signoff.rst
+release-11,8bdf5e8,release (1.5 pna_compact_eco1 with the reset mends),0.352,0.000,0.077,,0,2527784,signoff.rst
+release-12,8bdf5e8,release (1.6 pna_sp with the reset mends),0.560,0.000,0.075,,0,2432748,signoff.rst

@@ -640,3 +640,15 @@ recipe was run by hand and passed: the other flow targets with ``make -k``,
 the netlist simulations and their bad inputs, the reset runs from random
 starts, the m = 2 runs, the cycle comparison with 1.5, the bad inputs of the
 single-port access, and the reset, presetn and held access rules.
+
+The release runs of releases 1.4, 1.5 and 1.6 followed on the same databases
+at commit 8bdf5e8, which adds only documents and records to c0efa35, three at a
+time with four threads each::
+
+    SIGNOFF PASS pna_compact: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pna_compact_eco1: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS pna_sp: 32 passed; not applicable: rebuilt, levels
+
+These are release-10, release-11 and release-12; each passed its record check
+against the figures that compact-signoff-5, compact-eco1-signoff-5 and
+sp-signoff-4 wrote.

@@ -68,8 +68,9 @@ Closed:
 * `make check-presetn-crossing` and `make check-held-access` check the netlist
   of every level for the presetn rule and for pclk data that reaches another
   clock outside the held access; both fail on their bad inputs and run in CI.
-* Releases 1.3 to 1.6 passed `--release` on their first layouts: release-5
-  (b053b88), release-7 (485b665), release-8 (e574e38), release-9 (d69f991).
+* Releases 1.4, 1.5 and 1.6 pass `--release` with the mends, record
+  included: release-10, release-11 and release-12 (8bdf5e8). Releases 1.3 to
+  1.6 passed it on their first layouts (release-5 to release-9).
 
 Open:
 
@@ -84,8 +85,9 @@ Open:
   sp-signoff-4 were run by hand.
 * The bench no longer catches the bad input rtl_start_live_settings
   (`make check-held-access` does), and the testbench notes still list it.
-* No level has run `--release` since the mends. No top has been timed against
-  the hand-off views, and the layouts of 1.1 to 1.6 are not in CI.
+* Releases 1.0 to 1.3 have not run `--release` since the mends. No top has
+  been timed against the hand-off views, and the layouts of 1.1 to 1.6 are
+  not in CI.
 * The block is about twice the requirements' estimate (55,350 synthesized
   cells in 1.0 against about 32,500); m is 1, and m = 2 of 1.6 is simulated,
   not laid out.
