@@ -191,20 +191,6 @@ tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
   echo "PASS $(1): $(2) fails as expected"
 endef
 
-# A bad input that the bench no longer catches still runs, and its miss is listed in tests/cases/README.rst
-# with the check that catches it instead. The target fails if the run catches it again, so that the list
-# stays true.
-# $(call expect_reset_miss,CASE,RUN,CHECK)
-define expect_reset_miss
-@rm -rf $(RESET_DIR)/cases/$(1) && mkdir -p $(RESET_DIR)/cases
-tests/cases/$(1).py $(RESET_DIR)/cases/$(1)
-@status=0; \
-  $(call reset_sim,$(call case_rtl,$(1))) +test=$(2) +period_ns=$(SIM_WB_PERIOD) > $(RESET_DIR)/cases/$(1).log 2>&1 || status=$$?; \
-  if [ "$$($(call judge_reset_log,$(RESET_DIR)/cases/$(1).log,$$status))" != pass ]; then \
-    echo "FAIL $(1): listed as a miss of $(2), but $(2) fails on it"; exit 1; fi; \
-  echo "MISS $(1): $(2) passes on this bad input, as listed; $(3) catches it"
-endef
-
 # The unchanged RTL in the run of a case must pass, so that the case is seen to fail for its change alone.
 # $(call expect_reset_pass,RUN)
 define expect_reset_pass
@@ -221,7 +207,7 @@ sim-reset-cases:
 	$(call expect_reset_failure,rtl_enable_async_reset,resets)
 	$(call expect_reset_failure,rtl_select_written_kept,resets)
 	$(call expect_reset_failure,rtl_done_previous_low,resets)
-	$(call expect_reset_miss,rtl_start_live_settings,table_reset,check_held_access)
+	$(call expect_reset_failure,rtl_start_live_settings,late_ack)
 	$(call expect_reset_failure,rtl_start_outstanding_kept,table_reset)
 	@verdict=$$($(call judge_reset_log,tests/cases/reset_run_no_probe.log,0)); \
 	  if [ "$$verdict" = pass ]; then echo "FAIL reset_run_no_probe: a log without the phase line passed"; exit 1; fi; \
