@@ -94,10 +94,12 @@ the first form of the mend:
 * ``rtl_start_live_settings``: the settings registers now clear two pclk edges
   after ``presetn`` falls, later than the core copies a start launched before
   it, so table_reset passes on it. This is a property of any mend that clears
-  the settings at a pclk edge. The case stays in as a listed miss
-  (tests/cases/README.rst), and ``make check-held-access`` catches the same
+  the settings at a pclk edge. ``make check-held-access`` catches the same
   fault in the netlist: the synthesized bad RTL fails on 44 clk_core flops
-  reached from the settings registers.
+  reached from the settings registers. The testbench's late_ack run now writes
+  other settings while a timed-out start waits, and fails on the case with
+  "RUN_SETTINGS after a late start reads 0002a5a3, expected 00010000"
+  (``make sim-reset-cases``, which expects that line).
 
 Sign-off of the first form also found two gaps, mended before the layouts
 below: the new force synchronizers were not listed as crossings, and the plain

@@ -83,8 +83,6 @@ Open:
   at all eight scan inputs is 10.4 ps under flat timing, against 10 ps
   allowed, so `make signoff` stops at 1.6's checks. The rest of them and
   sp-signoff-4 were run by hand.
-* The bench no longer catches the bad input rtl_start_live_settings
-  (`make check-held-access` does), and the testbench notes still list it.
 * Releases 1.0 to 1.3 have not run `--release` since the mends. No top has
   been timed against the hand-off views, and the layouts of 1.1 to 1.6 are
   not in CI.
