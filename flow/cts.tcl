@@ -118,6 +118,56 @@ foreach iterm $sram_pins {
 }
 close $lead_report
 
+# CLOCK PORT BUFFERS
+# Only where the settings ask for it. The tree builder puts a clock's root buffer where its sinks balance,
+# which can leave the port's net hundreds of microns long. Flat timing of the routed layout then sees the
+# wire's resistance shield part of its capacitance from the driver at the port, while the hand-off timing
+# model lumps the whole net onto its clock pin, so the model's clock arrives late and its input hold at that
+# clock reads low. A clock input whose nearest load stands further than clock_port_reach from its pin gets a
+# root buffer at the core edge beside the pin, which keeps the port's net short; the long wire then lies
+# inside the block, where both views time it alike.
+if {[info exists clock_port_reach]} {
+  set core [[block] getCoreArea]
+  set port_report [open $report_dir/clock_port_buffers.txt w]
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq {} || $nearest <= $clock_port_reach} {
+      puts $port_report [format "%s nearest_load_um %s kept" [$bterm getName] $nearest]
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
+      -buffer_name clock_port_buffer
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set tree_net [[output_iterm $inst] getNet]
+      $tree_net setSigType CLOCK
+      if {$rule ne "NULL"} {
+        $tree_net setNonDefaultRule $rule
+      }
+      puts $port_report [format "%s nearest_load_um %.1f buffer %s net %s" [$bterm getName] $nearest \
+        [$inst getName] [$tree_net getName]]
+    }
+  }
+  close $port_report
+}
+
 detailed_placement -max_displacement $max_displacement
 check_placement
 report_cts -out_file $report_dir/cts.txt

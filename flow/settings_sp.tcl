@@ -44,6 +44,7 @@ set tie_group_span 20.0
 
 # CLOCK TREE
 set mux_side_arrival_max 0.5    ;# clock mux enable flops near clk_wb and clk_nb, not at the clk_core arrival
+set clock_port_reach 100.0      ;# um from its pin that a clock input's nearest load may stand
 
 # TIMING REPAIR
 # Chains of repair buffers are taken out after the first repair, which then puts back only those it needs.
