@@ -99,18 +99,18 @@ pna_lp,timed_endpoints,28816
 pna_lp,wire_length_um,2.96046e+06
 pna_sp,bench_multipliers,1
 pna_sp,bench_spectrum_cycles,4667
-pna_sp,cell_area_um2,957873
+pna_sp,cell_area_um2,954220
 pna_sp,core_area_um2,2.43275e+06
 pna_sp,die_area_um2,2.50631e+06
 pna_sp,die_aspect,1.6505
 pna_sp,excepted_endpoints,2304
 pna_sp,exceptions,61
-pna_sp,hold_slack_ns,0.074975
+pna_sp,hold_slack_ns,0.070667
 pna_sp,max_delays_ns,65.272
 pna_sp,period_ns,7.272
-pna_sp,power_mw,42.7866
-pna_sp,setup_slack_ns,0.560369
+pna_sp,power_mw,42.7187
+pna_sp,setup_slack_ns,0.579542
 pna_sp,spectrum_cycles_over_target,-965
 pna_sp,synth_cells,53775
 pna_sp,timed_endpoints,28509
-pna_sp,wire_length_um,2.68863e+06
+pna_sp,wire_length_um,2.69034e+06
