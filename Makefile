@@ -511,6 +511,15 @@ handoff: handoff-views
 	  done
 	cut -f1-4,6 $(HANDOFF_DIR)/MANIFEST.tsv | column -t
 
+# The clock table of the integration notes (section Clocks): insertion and skew from each level's clock
+# figures, arrivals and port skew from its sign-off run. It reads the builds as make signoff leaves them.
+.PHONY: handoff-figures
+handoff-figures:
+	$(PYTHON_EXE) scripts/handoff_figures --level 1.0:$(BUILD):$(SIGNOFF_OUT) \
+	  --level 1.1:$(ECO_BUILD):$(ECO_SIGNOFF_OUT) --level 1.2:$(GRADE_BUILD):$(GRADE_SIGNOFF_OUT) \
+	  --level 1.3:$(LP_BUILD):$(LP_SIGNOFF_OUT) --level 1.4:$(COMPACT_BUILD):$(COMPACT_SIGNOFF_OUT) \
+	  --level 1.5:$(COMPACT_ECO_BUILD):$(COMPACT_ECO_SIGNOFF_OUT) --level 1.6:$(SP_BUILD):$(SP_SIGNOFF_OUT)
+
 # RELEASE 1.1 ECO
 # The RTL, testbench and model changes are patches applied to a copy; the 1.0 sources and flow stay as
 # they are, and the ECO starts from the routed 1.0 database.
