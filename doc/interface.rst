@@ -56,9 +56,10 @@ spectrum read. A write with a strobe low leaves that byte unchanged; for the
 window table only strobes 1:0 count. Unmapped addresses read zero and
 writes to them are ignored, without an error, as are writes to read-only
 registers. A write to a pclk register takes effect at the end of its setup
-phase, and ``irq`` follows at the end of the access phase. A transfer whose
-setup phase falls in the first two pclk cycles after ``presetn`` rises gets one
-wait state.
+phase, and ``irq`` follows at the end of the access phase. No transfer ends
+before the fourth pclk edge after ``presetn`` rises (up to two more when
+``presetn`` rises at a pclk edge). One whose setup phase starts earlier waits
+for it.
 
 Register map
 ------------

@@ -397,8 +397,10 @@ in the domain that it clears. Under scan_mode the synchronizers are bypassed.
 once. The run settings, the select's written flag and the transfer state decide
 the launch of a core access and its held data within one cycle, so they take
 ``presetn`` through a second two-flop synchronizer of the pin, with no bypass,
-and clear at the second pclk edge after it falls. Both release at the same
-edge.
+and clear at the second pclk edge after it falls. They release at the second
+pclk edge after ``presetn`` rises, or one of them an edge later when the rise
+meets an edge, so the first transfers can wait up to two cycles more and a pclk
+register write in them can take effect twice.
 ``rst_n`` must be held low while scan_mode falls, so the clock mux restarts from
 a cleared state. The lengths cover every synchronizer and the 4-cycle force of
 the clock mux with margin, at the slowest clock that each reset must reach.
@@ -1478,7 +1480,7 @@ The synthesis of the frozen RTL sets the sizes. With 888,035 um2 of standard
 cells (scan flops included) and 661,637 um2 of macros, 52% gives a core of
 2.98 mm2, drawn as 2184.00 x 1364.58 um (1.60 : 1) inside a die of
 2206.68 x 1387.26 um, 3,061,239 um2. The routed utilization is 54.3% (run
-signoff-13). The record row with its throat and corridor needs 1,901.56 um,
+signoff-14). The record row with its throat and corridor needs 1,901.56 um,
 which leaves 282 um of the core width to spare.
 
 This outline is frozen with the RTL: the die is at most 3,070,300 um2, as the
