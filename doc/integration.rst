@@ -20,12 +20,9 @@ pin order. ``make handoff RELEASE=1.4`` collects the compact derivative
 via layers of the routed 1.4 database (section Clock switch interrupt of
 release 1.5). Every level is handed off as rebuilt with the reset mends, which
 gave release 1.0 a new die and new pin places on the same edges (release
-notes, section Reset mends in every level). The power table below is that of
-the hand-off. Other figures below come from run signoff-4 (commit a57d8a9) for
-1.0, from run eco1-signoff-1 (commit c518180) for 1.1, from run
-grade-signoff-1 (commit 525052d) for 1.2 and from run lp-signoff-1 (commit
-ac55df9) for 1.3 unless another run is named, and the release notes give the
-figures of the hand-off.
+notes, section Reset mends in every level). The pins, clock, hold, scan and
+power figures below are those of the hand-off: its routed databases and the
+sign-off runs that the release notes name there.
 
 Views
 -----
@@ -63,40 +60,40 @@ Pins
 
 Signal pins are on the die edge, on Metal3 on the east and west edges and on
 Metal2 on the north and south edges. The table is written by
-``scripts/pin_table`` from the routed DEF. Positions run along the edge from
-the die's lower-left corner (y on the east and west edges, x on the north and
-south edges).
+``scripts/pin_table`` from the routed DEF of the hand-off. Positions run along
+the edge from the die's lower-left corner (y on the east and west edges, x on
+the north and south edges).
 
 ================  =========  =====  ======  ==================  ============
 Pin               Direction  Edge   Layer   Position (um)       Order
 ================  =========  =====  ======  ==================  ============
-apb_paddr[11:0]   input      east   Metal3  2.10 to 232.26      by placement
-apb_penable       input      east   Metal3  3.78
-apb_prdata[31:0]  output     east   Metal3  175.14 to 227.22    by placement
-apb_pready        output     east   Metal3  237.30
-apb_psel          input      east   Metal3  238.14
-apb_pslverr       output     east   Metal3  233.94
-apb_pstrb[3:0]    input      east   Metal3  131.46 to 191.94    bit 0 last
-apb_pwdata[31:0]  input      east   Metal3  145.74 to 199.50    by placement
-apb_pwrite        input      east   Metal3  225.54
-clk_nb            input      west   Metal3  665.70
+apb_paddr[11:0]   input      east   Metal3  2.10 to 1383.90     by placement
+apb_penable       input      east   Metal3  1384.74
+apb_prdata[31:0]  output     east   Metal3  159.18 to 227.22    by placement
+apb_pready        output     east   Metal3  230.58
+apb_psel          input      east   Metal3  237.30
+apb_pslverr       output     east   Metal3  226.38
+apb_pstrb[3:0]    input      east   Metal3  154.98 to 183.54    by placement
+apb_pwdata[31:0]  input      east   Metal3  145.74 to 202.86    by placement
+apb_pwrite        input      east   Metal3  219.66
+clk_nb            input      west   Metal3  664.02
 clk_sys           input      south  Metal2  2055.84
-clk_wb            input      west   Metal3  666.54
-irq               output     east   Metal3  226.38
-pclk              input      east   Metal3  293.58
-presetn           input      east   Metal3  287.70
-rst_n             input      west   Metal3  277.62
-scan_clk          input      west   Metal3  667.38
-scan_en           input      west   Metal3  8.82
-scan_in[7:0]      input      west   Metal3  266.70 to 1139.04   by placement
-scan_mode         input      west   Metal3  430.50
-scan_out[7:0]     output     west   Metal3  135.66 to 1356.18   bit 0 first
-smp_data[63:0]    input      west   Metal3  801.78 to 1227.66   by placement
-smp_gate          input      west   Metal3  445.62
-smp_valid         input      west   Metal3  437.22
-sys_rst_n         input      south  Metal2  2052.96
-trc_in[135:0]     input      south  Metal2  2063.52 to 2193.12  bit 0 first
-trc_out[135:0]    output     north  Metal2  2063.52 to 2193.12  bit 0 first
+clk_wb            input      west   Metal3  664.86
+irq               output     east   Metal3  231.42
+pclk              input      east   Metal3  299.46
+presetn           input      east   Metal3  255.78
+rst_n             input      west   Metal3  280.14
+scan_clk          input      west   Metal3  665.70
+scan_en           input      west   Metal3  1384.74
+scan_in[7:0]      input      west   Metal3  262.92 to 1119.72   by placement
+scan_mode         input      west   Metal3  821.94
+scan_out[7:0]     output     west   Metal3  120.54 to 1360.80   bit 0 first
+smp_data[63:0]    input      west   Metal3  780.78 to 1059.66   by placement
+smp_gate          input      west   Metal3  837.90
+smp_valid         input      west   Metal3  839.58
+sys_rst_n         input      south  Metal2  2056.80
+trc_in[135:0]     input      south  Metal2  2063.04 to 2192.64  bit 0 first
+trc_out[135:0]    output     north  Metal2  2063.04 to 2192.64  bit 0 first
 ================  =========  =====  ======  ==================  ============
 
 The trace bus runs straight through the corridor at the east end of the die:
@@ -116,55 +113,71 @@ pclk each pass only a test mux ahead of their trees. The block's trees were
 built in the layout, so the top balances against the latencies below and
 builds nothing inside.
 
-Insertion delay (latest register) and skew from the clock pins, in ns, from
-the routed layout (``make clock-figures``):
+Each release's trees were built in its own layout. The table gives, in ns,
+the insertion delay (latest register) and skew from the clock pins of the
+routed layout (``make clock-figures``), and the mean clock arrival at the
+block's port registers, which the port budgets count from (sign-off's own
+extraction and timing). A top that writes its own constraints for the block's
+ports should take these arrivals as the clock latency of each clock at the
+block. ``make handoff-figures`` writes the table from the routed builds and
+the sign-off runs of the hand-off (release notes, section Reset mends in every
+level).
 
-==========  =========  =======  ============  ==========  ============  ==========
-Clock       Mode       Release  Slow insert.  Slow skew   Fast insert.  Fast skew
-==========  =========  =======  ============  ==========  ============  ==========
-clk_core    wideband   1.0      2.434         0.307       1.007         0.145
-clk_core    wideband   1.1      2.433         0.306       1.007         0.145
-clk_core    precision  1.0      2.249         0.307       0.929         0.145
-clk_core    precision  1.1      2.248         0.306       0.929         0.145
-clk_core    wideband   1.2      2.543         0.337       1.037         0.130
-clk_core    precision  1.2      2.531         0.337       1.032         0.130
-clk_sys     both       1.0      1.247         0.045       0.516         0.016
-clk_sys     both       1.1      1.246         0.045       0.516         0.016
-clk_sys     both       1.2      1.196         0.064       0.507         0.040
-clk_core    wideband   1.3      2.526         0.315       1.022         0.129
-clk_core    precision  1.3      2.505         0.315       1.014         0.129
-clk_sys     both       1.3      0.988         0.040       0.410         0.008
-==========  =========  =======  ============  ==========  ============  ==========
+========  =========  =======  =======  =====  =======  =====  =======  =======
+Clock     Mode       Release  Slow     Slow   Fast     Fast   Arrival  Arrival
+                              insert.  skew   insert.  skew   slow     fast
+========  =========  =======  =======  =====  =======  =====  =======  =======
+clk_core  wideband   1.0      2.672    0.331  1.072    0.127  2.471    1.078
+clk_core  wideband   1.1      2.672    0.331  1.072    0.127  2.471    1.078
+clk_core  wideband   1.2      2.470    0.248  1.004    0.114  2.341    1.000
+clk_core  wideband   1.3      2.537    0.277  1.037    0.123  2.387    1.045
+clk_core  wideband   1.4      2.536    0.281  1.039    0.126  2.382    1.026
+clk_core  wideband   1.5      2.536    0.281  1.039    0.126  2.382    1.026
+clk_core  wideband   1.6      2.432    0.364  0.974    0.136  2.215    0.940
+clk_core  precision  1.0      2.554    0.331  1.023    0.127  2.360    1.029
+clk_core  precision  1.1      2.555    0.331  1.023    0.127  2.360    1.029
+clk_core  precision  1.2      2.460    0.248  1.000    0.114  2.332    0.997
+clk_core  precision  1.3      2.439    0.277  0.994    0.123  2.292    1.001
+clk_core  precision  1.4      2.275    0.281  0.936    0.126  2.136    0.928
+clk_core  precision  1.5      2.275    0.281  0.936    0.126  2.136    0.928
+clk_core  precision  1.6      2.338    0.364  0.932    0.136  2.125    0.899
+clk_sys   both       1.0      0.818    0.047  0.339    0.019  0.778    0.349
+clk_sys   both       1.1      0.818    0.047  0.339    0.019  0.778    0.349
+clk_sys   both       1.2      0.931    0.038  0.384    0.011  0.893    0.405
+clk_sys   both       1.3      1.161    0.044  0.492    0.030  1.111    0.488
+clk_sys   both       1.4      0.941    0.035  0.397    0.018  0.911    0.414
+clk_sys   both       1.5      0.941    0.035  0.397    0.018  0.912    0.414
+clk_sys   both       1.6      0.896    0.040  0.370    0.017  0.863    0.383
+pclk      both       1.0      -        -      -        -      0.951    0.427
+pclk      both       1.1      -        -      -        -      0.954    0.428
+pclk      both       1.2      -        -      -        -      1.258    0.543
+pclk      both       1.3      -        -      -        -      1.004    0.448
+pclk      both       1.4      -        -      -        -      0.989    0.446
+pclk      both       1.5      -        -      -        -      0.991    0.447
+pclk      both       1.6      -        -      -        -      1.135    0.505
+scan_clk  shift      1.0      -        -      -        -      2.195    0.955
+scan_clk  shift      1.1      -        -      -        -      2.196    0.955
+scan_clk  shift      1.2      -        -      -        -      2.129    0.912
+scan_clk  shift      1.3      -        -      -        -      2.179    0.947
+scan_clk  shift      1.4      -        -      -        -      1.923    0.839
+scan_clk  shift      1.5      -        -      -        -      1.923    0.839
+scan_clk  shift      1.6      -        -      -        -      2.076    0.888
+========  =========  =======  =======  =====  =======  =====  =======  =======
 
-The ECO of release 1.1 joined its nine flops to leaves of their own ungated
-branches, through three new leaf buffers under existing parents for seven of
-them, so the trees and their figures are those of 1.0 within 1 ps.
+The registers of every port group lie within sign-off's port skew of these
+arrivals: 0.083 ns in 1.0 and 1.1, 0.098 ns in 1.2, 0.188 ns in 1.3,
+0.112 ns in 1.4 and 1.5, and 0.216 ns in 1.6. The ECO of release 1.1 joined
+its nine flops to leaves of their own ungated branches, so its trees are those
+of 1.0 within 3 ps. In 1.6, scan_clk and pclk pass a root buffer beside their
+pins, since their trees start more than 100 um from them.
 
-The SRAM clock pins lead the mean register arrival of clk_core by 0.14 to
-0.22 ns, which gives the read paths the lead and the SRAM inputs hold margin.
-In 1.2 the trees were built again. The clock mux's enable flops take clk_wb
-and clk_nb from near the source roots (0.42 and 0.40 ns at the slow corner
-against about 1.9 ns in 1.0), because they launch on the falling edge into the
-gating check at the mux's AND gates.
-
-Port budgets count from the mean clock arrival at the block's registers. A top
-that writes its own constraints for the block's ports should take these
-arrivals as the clock latency of each clock at the block, in ns (sign-off's
-own extraction and timing). The registers at each port group lie within
-0.07 ns of these figures for clk_core, 0.02 ns for pclk and clk_sys and 0.39 ns
-for scan_clk at the slow corner (sign-off's port skew), every group within
-0.21 ns in 1.2, and within 0.50 ns in 1.3:
-
-==========  =========  =======  =======  ======  ======  ======  ======
-Clock       Mode       Slow     Fast     Slow    Fast    Slow    Fast
-                                         (1.2)   (1.2)   (1.3)   (1.3)
-==========  =========  =======  =======  ======  ======  ======  ======
-clk_core    wideband   2.300    0.989    2.368   1.016   2.374   1.021
-clk_core    precision  2.124    0.914    2.356   1.013   2.356   1.014
-pclk        both       0.961    0.433    1.152   0.529   0.967   0.428
-clk_sys     both       1.181    0.524    1.142   0.514   0.965   0.433
-scan_clk    shift      2.090    0.898    2.132   0.918   2.169   0.933
-==========  =========  =======  =======  ======  ======  ======  ======
+The SRAM clock pins lead the mean register arrival of clk_core by 0.07 to
+0.22 ns at the slow corner (the flow's estimate when the tree is built), which
+gives the read paths the lead and the SRAM inputs hold margin. From release
+1.2 on, the clock mux's enable flops take clk_wb and clk_nb from near the
+source roots (0.41 to 0.50 ns at the slow corner, the same estimate), because
+they launch on the falling edge into the gating check at the mux's AND gates;
+in 1.0 and 1.1 the tree builder delays them towards the clk_core arrival.
 
 The budgets are:
 
@@ -179,10 +192,11 @@ The budgets are:
 * In the functional modes scan_in has 2.909 ns (2.666 ns for pna_150), and in
   shift mode the functional ports are bounded at 40 ns without clock latency.
 
-The hold slack that the block keeps at its inputs at the fast corner is at
-least 0.297 ns for the sample inputs, 0.144 ns for APB and 0.114 ns for the
-trace inputs (``make hold-report``). No hold buffer sits on a sample or APB
-input path, so the sample inputs hold by their minimum budget of 0.3 ns alone.
+The hold slack that the block keeps at its inputs at the fast corner is, in
+every release, at least 0.275 ns for the sample inputs, 0.118 ns
+for APB and 0.093 ns for the trace inputs (``make hold-report`` on each
+hand-off build). No hold buffer sits on a sample or APB input path, so the
+sample inputs hold by their minimum budget of 0.3 ns alone.
 
 Clock select
 ------------
@@ -260,18 +274,18 @@ scan_clk (25 MHz). There are eight chains from ``scan_in[k]`` to
 =====  ============  ============  ============  ============  =======
 Chain  Flops (1.0)   Flops (1.1)   Flops (1.2)   Flops (1.3)   Lockups
 =====  ============  ============  ============  ============  =======
-0      832           837           843           837           3
-1      832           835           843           837           1
-2      832           833           842           837           0
-3      832           832           842           837           0
-4      831           831           842           836           0
-5      831           831           842           836           0
-6      831           831           842           836           0
-7      831           831           842           836           0
+0      833           838           844           838           3
+1      833           833           844           838           1
+2      833           837           843           838           0
+3      833           833           843           838           0
+4      832           832           843           837           0
+5      832           832           843           837           0
+6      832           832           843           837           0
+7      832           832           843           837           0
 =====  ============  ============  ============  ============  =======
 
 In release 1.1 the five new pclk flops are in chain 0 and the four new clk_core
-flops in chains 1 and 2, each between two flops of its own clock branch, so no
+flops in chain 2, each between two flops of its own clock branch, so no
 lockup latch was added. The chains of 1.2 were stitched afresh between the
 scan pins that 1.0 placed, so the same scan_in and scan_out pins serve chains
 of other flops, and so were those of 1.3.
@@ -299,13 +313,13 @@ run, in wideband at the typical corner. Every release has the same grid:
 =======  ================  ==============  ===============  ======================
 Release  Level             Workload power  Static drop      Run
 =======  ================  ==============  ===============  ======================
-1.0      pna               79.5 mW         0.39% (4.73 mV)  signoff-13
-1.1      pna_eco1          79.5 mW         0.39% (4.74 mV)  eco1-signoff-9
-1.2      pna_150           88.1 mW         0.39% (4.65 mV)  grade-signoff-8
-1.3      pna_lp            43.3 mW         0.39% (4.69 mV)  lp-signoff-7
-1.4      pna_compact       43.5 mW         0.47% (5.69 mV)  compact-signoff-5
-1.5      pna_compact_eco1  43.5 mW         0.47% (5.70 mV)  compact-eco1-signoff-5
-1.6      pna_sp            42.8 mW         0.26% (3.18 mV)  sp-signoff-4
+1.0      pna               79.5 mW         0.39% (4.73 mV)  signoff-14
+1.1      pna_eco1          79.5 mW         0.39% (4.74 mV)  eco1-signoff-10
+1.2      pna_150           88.1 mW         0.39% (4.65 mV)  grade-signoff-9
+1.3      pna_lp            43.3 mW         0.39% (4.69 mV)  lp-signoff-8
+1.4      pna_compact       43.5 mW         0.47% (5.69 mV)  compact-signoff-6
+1.5      pna_compact_eco1  43.5 mW         0.47% (5.70 mV)  compact-eco1-signoff-6
+1.6      pna_sp            42.7 mW         0.26% (3.18 mV)  sp-signoff-5
 =======  ================  ==============  ===============  ======================
 
 The requirements allow 3% for the rail, so at least 2.45% remains for the top's
@@ -338,31 +352,31 @@ margin beyond the core lands on the nearest track of this core.
 ================  =========  =====  ======  ==================  ============
 Pin               Direction  Edge   Layer   Position (um)       Order
 ================  =========  =====  ======  ==================  ============
-apb_paddr[11:0]   input      east   Metal3  2.94 to 213.78      by placement
-apb_penable       input      east   Metal3  4.62
-apb_prdata[31:0]  output     east   Metal3  162.96 to 208.74    by placement
-apb_pready        output     east   Metal3  217.98
-apb_psel          input      east   Metal3  218.82
-apb_pslverr       output     east   Metal3  215.04
-apb_pstrb[3:0]    input      east   Metal3  121.38 to 176.40    bit 0 last
-apb_pwdata[31:0]  input      east   Metal3  134.40 to 183.54    by placement
-apb_pwrite        input      east   Metal3  207.06
+apb_paddr[11:0]   input      east   Metal3  11.34 to 1261.68    by placement
+apb_penable       input      east   Metal3  1262.52
+apb_prdata[31:0]  output     east   Metal3  147.00 to 209.58    by placement
+apb_pready        output     east   Metal3  212.52
+apb_psel          input      east   Metal3  218.40
+apb_pslverr       output     east   Metal3  208.74
+apb_pstrb[3:0]    input      east   Metal3  143.64 to 169.68    by placement
+apb_pwdata[31:0]  input      east   Metal3  134.40 to 187.32    by placement
+apb_pwrite        input      east   Metal3  202.44
 clk_nb            input      west   Metal3  609.84
-clk_sys           input      south  Metal2  1891.68
+clk_sys           input      south  Metal2  1892.16
 clk_wb            input      west   Metal3  610.68
-irq               output     east   Metal3  207.90
-pclk              input      east   Metal3  269.22
-presetn           input      east   Metal3  264.18
-rst_n             input      west   Metal3  254.94
+irq               output     east   Metal3  213.36
+pclk              input      east   Metal3  275.52
+presetn           input      east   Metal3  235.62
+rst_n             input      west   Metal3  257.88
 scan_clk          input      west   Metal3  611.52
-scan_en           input      west   Metal3  9.24
-scan_in[7:0]      input      west   Metal3  244.86 to 1042.44   by placement
-scan_mode         input      west   Metal3  394.80
-scan_out[7:0]     output     west   Metal3  125.16 to 1241.10   bit 0 first
-smp_data[63:0]    input      west   Metal3  734.16 to 1123.50   by placement
-smp_gate          input      west   Metal3  408.24
-smp_valid         input      west   Metal3  400.68
-sys_rst_n         input      south  Metal2  1888.80
+scan_en           input      west   Metal3  1262.52
+scan_in[7:0]      input      west   Metal3  241.92 to 1027.74   by placement
+scan_mode         input      west   Metal3  754.74
+scan_out[7:0]     output     west   Metal3  111.30 to 1248.66   bit 0 first
+smp_data[63:0]    input      west   Metal3  716.94 to 972.72    by placement
+smp_gate          input      west   Metal3  769.44
+smp_valid         input      west   Metal3  770.70
+sys_rst_n         input      south  Metal2  1893.12
 trc_in[135:0]     input      south  Metal2  1899.36 to 2028.96  bit 0 first
 trc_out[135:0]    output     north  Metal2  1899.36 to 2028.96  bit 0 first
 ================  =========  =====  ======  ==================  ============
@@ -380,25 +394,11 @@ columns, 18 points left out under the macro rows), 1,032 cells and
 XOR, a 2:1 mux, two inverters, a buffer and its two ties, named
 ``spare_ROW_COLUMN_KIND``. Their inputs are tied and their outputs unloaded, so
 a fix in the metal layers cuts the ties it needs. The spare flops are on no
-scan chain. The chains hold 837, 837, 837, 837, 836, 836, 836 and 836 flops
+scan chain. The chains hold 838, 838, 838, 838, 837, 837, 837 and 837 flops
 with the lockup latches of 1.3.
 
-The trees of pna_compact were built again on the new die. Insertion delay and
-skew from the clock pins, in ns (``make clock-figures``), and the mean clock
-arrival at the port registers that its port budgets count from (sign-off's own
-extraction and timing, run compact-signoff-2), with every port group within
-0.07 ns of it:
-
-==========  =========  ============  ==========  ============  ==========  =======  =======
-Clock       Mode       Slow insert.  Slow skew   Fast insert.  Fast skew   Arrival  Arrival
-                                                                           slow     fast
-==========  =========  ============  ==========  ============  ==========  =======  =======
-clk_core    wideband   2.293         0.292       0.946         0.135       2.170    0.961
-clk_core    precision  2.284         0.292       0.942         0.135       2.160    0.957
-clk_sys     both       0.869         0.049       0.364         0.018       0.856    0.390
-pclk        both       -             -           -             -           1.161    0.524
-scan_clk    shift      -             -           -             -           1.938    0.862
-==========  =========  ============  ==========  ============  ==========  =======  =======
+The trees of pna_compact were built again on the new die; their figures are in
+section Clocks.
 
 Single-port derivative
 ----------------------
@@ -419,31 +419,31 @@ again over the shorter edge (ratio 0.8864, at least 0.84 um apart).
 ================  =========  =====  ======  ==================  ============
 Pin               Direction  Edge   Layer   Position (um)       Order
 ================  =========  =====  ======  ==================  ============
-apb_paddr[11:0]   input      east   Metal3  3.36 to 207.48      by placement
-apb_penable       input      east   Metal3  5.04
-apb_prdata[31:0]  output     east   Metal3  158.76 to 202.44    by placement
-apb_pready        output     east   Metal3  211.26
-apb_psel          input      east   Metal3  212.10
-apb_pslverr       output     east   Metal3  208.32
-apb_pstrb[3:0]    input      east   Metal3  117.60 to 170.94    bit 0 last
-apb_pwdata[31:0]  input      east   Metal3  130.20 to 177.66    by placement
-apb_pwrite        input      east   Metal3  200.76
-clk_nb            input      west   Metal3  589.68
-clk_sys           input      south  Metal2  1882.56
-clk_wb            input      west   Metal3  590.52
-irq               output     east   Metal3  201.60
-pclk              input      east   Metal3  260.82
-presetn           input      east   Metal3  255.78
-rst_n             input      west   Metal3  246.54
-scan_clk          input      west   Metal3  591.36
-scan_en           input      west   Metal3  9.24
-scan_in[7:0]      input      west   Metal3  236.88 to 1008.00   by placement
-scan_mode         input      west   Metal3  381.78
-scan_out[7:0]     output     west   Metal3  121.38 to 1199.94   bit 0 first
-smp_data[63:0]    input      west   Metal3  710.22 to 1086.54   by placement
-smp_gate          input      west   Metal3  395.22
-smp_valid         input      west   Metal3  387.66
-sys_rst_n         input      south  Metal2  1879.68
+apb_paddr[11:0]   input      east   Metal3  11.34 to 1220.10    by placement
+apb_penable       input      east   Metal3  1220.94
+apb_prdata[31:0]  output     east   Metal3  143.22 to 202.86    by placement
+apb_pready        output     east   Metal3  205.80
+apb_psel          input      east   Metal3  211.68
+apb_pslverr       output     east   Metal3  202.02
+apb_pstrb[3:0]    input      east   Metal3  139.86 to 165.90    by placement
+apb_pwdata[31:0]  input      east   Metal3  130.62 to 181.86    by placement
+apb_pwrite        input      east   Metal3  196.14
+clk_nb            input      west   Metal3  590.10
+clk_sys           input      south  Metal2  1883.04
+clk_wb            input      west   Metal3  590.94
+irq               output     east   Metal3  206.64
+pclk              input      east   Metal3  266.70
+presetn           input      east   Metal3  228.06
+rst_n             input      west   Metal3  249.48
+scan_clk          input      west   Metal3  591.78
+scan_en           input      west   Metal3  1220.94
+scan_in[7:0]      input      west   Metal3  234.36 to 993.72    by placement
+scan_mode         input      west   Metal3  729.96
+scan_out[7:0]     output     west   Metal3  107.94 to 1207.50   bit 0 first
+smp_data[63:0]    input      west   Metal3  693.42 to 940.80    by placement
+smp_gate          input      west   Metal3  744.24
+smp_valid         input      west   Metal3  745.50
+sys_rst_n         input      south  Metal2  1884.00
 trc_in[135:0]     input      south  Metal2  1890.24 to 2019.84  bit 0 first
 trc_out[135:0]    output     north  Metal2  1890.24 to 2019.84  bit 0 first
 ================  =========  =====  ======  ==================  ============
@@ -454,19 +454,9 @@ the new east edge, and two short VDD segments at x = 35.66 um beside the west
 ends of ACR and REC0. The supply sources that the static drop is judged with
 are the crossings with the same TopMetal2 straps of the top (150 um for each
 net, VDD first at 75 um), in ``signoff/pna_sp_power.toml`` from its routed
-DEF. Run sp-signoff-2 read a drop of 0.27% (3.27 mV) at 42.54 mW.
+DEF.
 
 The die carries 87 groups of spare cells on the grid of 150 um, of the kinds
 of 1.4 (870 cells and their 174 ties, 14,049 um2). The eight scan chains hold
-832, 832, 832, 832, 831, 831, 831 and 831 flops. The mean clock arrival at
-the port registers (run sp-signoff-2), which the port budgets count from:
-
-==========  =========  =======  =======
-Clock       Mode       Slow     Fast
-==========  =========  =======  =======
-clk_core    wideband   2.219    0.975
-clk_core    precision  2.187    0.963
-clk_sys     both       1.058    0.461
-pclk        both       0.901    0.399
-scan_clk    shift      1.986    0.876
-==========  =========  =======  =======
+833, 833, 833, 833, 832, 832, 832 and 832 flops. Its clock figures are in
+section Clocks.

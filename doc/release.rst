@@ -46,25 +46,32 @@ What the top sees besides the function:
   section Exceptions). The port list, registers, clocks, modes and budgets are
   unchanged.
 
-The sign-off runs of the hand-off, each ``make signoff-LEVEL-run`` with
-``--record`` on the build of the commit named:
+The sign-off runs of the hand-off are one ``make signoff SIGNOFF_ARGS=--record``
+on the build of commit 2092136, which ran the project's checks of every level
+and then the seven commands, three at a time:
 
 ========  =================  ========================  =========  ========================================
 Release   Level              Run                       Commit     Result
 ========  =================  ========================  =========  ========================================
-1.0       pna                signoff-13                42128dd    SIGNOFF PASS, 29 passed, recorded
-1.1       pna_eco1           eco1-signoff-9            42128dd    SIGNOFF PASS, 30 passed, recorded
-1.2       pna_150            grade-signoff-8           42128dd    SIGNOFF PASS, 30 passed, recorded
-1.3       pna_lp             lp-signoff-7              f6072f5    SIGNOFF PASS, 31 passed, recorded
-1.4       pna_compact        compact-signoff-5         c0efa35    SIGNOFF PASS, 31 passed, recorded
-1.5       pna_compact_eco1   compact-eco1-signoff-5    c0efa35    SIGNOFF PASS, 31 passed, recorded
-1.6       pna_sp             sp-signoff-4              c0efa35    SIGNOFF PASS, 31 passed, recorded
+1.0       pna                signoff-14                2092136    SIGNOFF PASS, 29 passed, recorded
+1.1       pna_eco1           eco1-signoff-10           2092136    SIGNOFF PASS, 30 passed, recorded
+1.2       pna_150            grade-signoff-9           2092136    SIGNOFF PASS, 30 passed, recorded
+1.3       pna_lp             lp-signoff-8              2092136    SIGNOFF PASS, 31 passed, recorded
+1.4       pna_compact        compact-signoff-6         2092136    SIGNOFF PASS, 31 passed, recorded
+1.5       pna_compact_eco1   compact-eco1-signoff-6    2092136    SIGNOFF PASS, 31 passed, recorded
+1.6       pna_sp             sp-signoff-5              2092136    SIGNOFF PASS, 31 passed, recorded
 ========  =================  ========================  =========  ========================================
 
-``signoff run signoff/LEVEL.toml --release`` then passed on the same databases
-of releases 1.4, 1.5 and 1.6, each with 32 items and its record: runs
-release-10 (pna_compact), release-11 (pna_compact_eco1) and release-12
-(pna_sp), commit 8bdf5e8.
+The databases of releases 1.0 to 1.5 are those of the runs before (signoff-13,
+eco1-signoff-9, grade-signoff-8, lp-signoff-7, compact-signoff-5 and
+compact-eco1-signoff-5), which gave the same figures; release 1.6 was laid out
+again from its clock tree with root buffers at two clock pins (section
+Tolerance of the model check).
+``signoff run signoff/pna_sp.toml --release`` then passed on the new 1.6
+database at commit dd3320b with 32 items and its record (release-13). Releases
+1.4 and 1.5 passed it on their unchanged databases at commit 8bdf5e8, before
+the testbench's late_ack change (release-10 and release-11). Releases 1.0 to
+1.3 have not run it since the reset mends.
 
 Contents
 --------
@@ -91,15 +98,18 @@ How the views were checked
 --------------------------
 
 ``make check-views`` (run by ``make signoff``) compares the views with the
-layout and with flat timing of the routed netlist. On the release database it
-gave 133 passed and 0 failed, and each of the six bad copies failed as expected.
+layout and with flat timing of the routed netlist. On the hand-off databases
+it passed every item, 133 for each of releases 1.0 to 1.5 and 132 for 1.6,
+whose GDS holds one macro master fewer, and each of the six bad copies failed
+as expected at every level.
 
-* LEF: size equal to the DEF's die and the GDS top cell (2207.16 x 1391.04 um),
-  all 452 pins on the DEF's layers and places with the DEF's directions, VDD and
-  VSS on TopMetal1 alone, nothing on TopMetal2, and Metal1 to Metal5 blocked
-  everywhere but within 2 um of a pin on the same layer.
-* GDS: ``pna`` the only top cell, its box the die, and each of the four SRAM
-  masters referenced as often as the DEF places it (ten instances).
+* LEF: size equal to the DEF's die and the GDS top cell (2206.68 x 1387.26 um
+  for 1.0), all 452 pins on the DEF's layers and places with the DEF's
+  directions, VDD and VSS on TopMetal1 alone, nothing on TopMetal2, and Metal1
+  to Metal5 blocked everywhere but within 2 um of a pin on the same layer.
+* GDS: ``pna`` the only top cell, its box the die, and each SRAM master
+  referenced as often as the DEF places it (ten instances of four masters, of
+  three in 1.6).
 * Liberty: each of the six models has every port with its direction, and each
   port's capacitance is within 0.5 fF of the routed net's load. The model is
   then placed as a black box in a context netlist that wires every port
@@ -136,6 +146,15 @@ timing:
   corner) and never falls below it.
 * Table interpolation of slews and loads differed by -6 to +4 ps. We allow
   10 ps.
+* A clock port's net is lumped in the model: its whole capacitance loads the
+  port's driving cell at the model's clock pin, while flat timing sees the
+  wire's resistance shield part of it. A port net that runs hundreds of
+  microns to its tree puts the model's clock late: at shift slow the scan
+  inputs' offset grew with scan_clk's port wire, from 2 ps at 9 fF (1.4) to
+  8 ps at 48 fF (1.3) and 10.4 ps at 60 fF in 1.6's first hand-off. The flow
+  of 1.6 puts a root buffer beside each clock pin whose tree starts more than
+  100 um away (scan_clk and pclk), which leaves 4 fF and 1 ps. Releases 1.0
+  to 1.5 keep their layouts without it.
 * In shift mode the functional ports are bounded without clock latency, which
   a model cannot leave out of its arcs, so such a port may move by up to the
   latest clock arrival.
@@ -798,7 +817,10 @@ Method
   and the floorplan are derived in the specification from a trial synthesis
   and placement, and each floorplan was judged at global route
   (runs/sp.rst). Power grid, clock trees, spare cells, scan chains, tie
-  sharing and area recovery are those of 1.4.
+  sharing and area recovery are those of 1.4. After the tree is built, a
+  clock pin whose nearest load stands more than 100 um away gets a root
+  buffer beside it (scan_clk and pclk), so that the timing model's clock pins
+  see short port nets (section Tolerance of the model check).
 * ``signoff/pna_sp.toml`` is that of pna_compact with the three macro kinds,
   the derivative's copy as the design, bench and fault source, and
   ``[frozen]`` against the routed DEF of release 1.0 as make rebuilds it
@@ -843,9 +865,9 @@ What was checked
   3.27 mV), DRC with the extra rules and LVS.
 * The project's checks on the routed netlist and views (``make
   signoff-sp-checks``): the floorplan check and its bad input, equivalence of
-  the stitched netlist, the view check (132 passed, 0 failed) and its six bad
-  copies, the clock figures (clk_core 0.369 / 2.373 ns, clk_sys 0.067 /
-  1.116 ns, slow), the scan flop check and its bad input, scan shift of all
+  the stitched netlist, the view check and its six bad copies (section How
+  the views were checked), the clock figures (clk_core 0.369 / 2.373 ns,
+  clk_sys 0.067 / 1.116 ns, slow), the scan flop check and its bad input, scan shift of all
   eight chains, the four-state run, the clock switch simulation (200 switches,
   shortest clk_core phase 3.640 ns, 200 settings of IRQ_STATUS.switched) and
   the netlist bad inputs, the reset rule, the reset runs from random starts
@@ -873,9 +895,10 @@ Known limits of 1.6
 * The level takes m = 1 or 2 only; elaboration stops for m = 3 and 4.
 * pdngen adds two short VDD segments at x = 35.66 um beside ACR and REC0, so
   VDD has 28 TopMetal1 shapes and VSS 27 (integration notes).
-* The hold slack at the fast corner (+0.057 ns) is the smallest of any
-  release, and the flow's figure (+0.053 ns) stood just above the 0.05 ns
-  margin of its routed repair, which therefore added no cell.
+* The hold slack at the fast corner is the smallest of any release (+0.071 ns
+  in sp-signoff-5, +0.057 ns in sp-signoff-2). In the first layout the flow's
+  figure (+0.053 ns) stood just above the 0.05 ns margin of its routed repair,
+  which therefore added no cell.
 
 Figures of every release
 ------------------------
@@ -890,13 +913,13 @@ simulation on the same databases. The README keeps the columns of releases
 
    * - Target
      - Required
-     - 1.0, signoff-13
-     - 1.1, eco1-signoff-9
-     - pna_150 (1.2), grade-signoff-8
-     - pna_lp (1.3), lp-signoff-7
-     - pna_compact (1.4), compact-signoff-5
-     - pna_compact_eco1 (1.5), compact-eco1-signoff-5
-     - pna_sp (1.6), sp-signoff-4
+     - 1.0, signoff-14
+     - 1.1, eco1-signoff-10
+     - pna_150 (1.2), grade-signoff-9
+     - pna_lp (1.3), lp-signoff-8
+     - pna_compact (1.4), compact-signoff-6
+     - pna_compact_eco1 (1.5), compact-eco1-signoff-6
+     - pna_sp (1.6), sp-signoff-5
    * - Core clock, wideband / precision
      - 7.272 ns (pna_150 6.666 ns) / 10 ns
      - met
@@ -914,7 +937,7 @@ simulation on the same databases. The README keeps the columns of releases
      - +0.430 ns
      - +0.352 ns
      - +0.352 ns
-     - +0.560 ns
+     - +0.580 ns
    * - Hold, every mode and corner
      - >= 0
      - +0.114 ns
@@ -923,7 +946,7 @@ simulation on the same databases. The README keeps the columns of releases
      - +0.093 ns
      - +0.077 ns
      - +0.077 ns
-     - +0.075 ns
+     - +0.071 ns
    * - clk_core skew / insertion, slow
      - <= 0.6 / 3.0 ns
      - 0.331 / 2.672 ns
@@ -932,7 +955,7 @@ simulation on the same databases. The README keeps the columns of releases
      - 0.277 / 2.537 ns
      - 0.281 / 2.536 ns
      - 0.281 / 2.536 ns
-     - 0.360 / 2.429 ns
+     - 0.364 / 2.432 ns
    * - clk_sys skew / insertion, slow
      - <= 0.5 / 2.7 ns
      - 0.047 / 0.818 ns
@@ -941,7 +964,7 @@ simulation on the same databases. The README keeps the columns of releases
      - 0.044 / 1.161 ns
      - 0.035 / 0.941 ns
      - 0.035 / 0.941 ns
-     - 0.036 / 0.890 ns
+     - 0.040 / 0.896 ns
    * - Static drop per rail
      - <= 3%
      - 0.39%
@@ -959,7 +982,7 @@ simulation on the same databases. The README keeps the columns of releases
      - 43.3 mW
      - 43.5 mW
      - 43.5 mW
-     - 42.8 mW
+     - 42.7 mW
    * - Die
      - 1.0's slot; pna_compact <= 2,609,700 um2, pna_sp <= 2,507,900 um2, each at 1.5 to 1.7 : 1
      - 2206.68 x 1387.26 um, 3,061,239 um2, 1.591 : 1
@@ -986,7 +1009,7 @@ simulation on the same databases. The README keeps the columns of releases
      - 54.4%
      - 64.4%
      - 64.4%
-     - 62.7%
+     - 62.5%
    * - Spectrum interval
      - <= 5,632 cycles
      - 4,667
@@ -1040,7 +1063,7 @@ simulation on the same databases. The README keeps the columns of releases
      - 961,001 um2
      - 966,391 um2
      - 966,391 um2
-     - 957,873 um2
+     - 954,220 um2
    * - Sign-off
      - SIGNOFF PASS
      - PASS

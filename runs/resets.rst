@@ -159,7 +159,8 @@ Open and not checked
   against 2.19 ns in pna_compact), and the common offset of all eight ports
   points at the clock side of the model rather than the port wires; the cause
   was not found. ``make signoff-sp-checks`` stops there, and its other steps
-  were run by hand and passed.
+  were run by hand and passed. (The cause was later found in the port wire of
+  scan_clk and mended in the 1.6 flow: runs/views.rst.)
 * The rebuild gave 1.0 a new die (2206.68 x 1387.26 um) from the outline rule,
   and the pin placer put 448 of the 450 signal pins at new places on their
   edges, in a new order on the west, east and south edges (the floorplan of

@@ -100,3 +100,11 @@ sp-signoff-4,c0efa35,sign-off (release 1.6 pna_sp with the reset mends; recorded
 release-10,8bdf5e8,release (1.4 pna_compact with the reset mends),0.352,0.000,0.077,,0,2527784,signoff.rst
 release-11,8bdf5e8,release (1.5 pna_compact_eco1 with the reset mends),0.352,0.000,0.077,,0,2527784,signoff.rst
 release-12,8bdf5e8,release (1.6 pna_sp with the reset mends),0.560,0.000,0.075,,0,2432748,signoff.rst
+signoff-14,2092136,sign-off (release 1.0 pna; make signoff with the late_ack bench; recorded; 79.46 mW),0.346,0.000,0.114,,0,2980243,views.rst
+eco1-signoff-10,2092136,sign-off (release 1.1 pna_eco1; make signoff with the late_ack bench; recorded; 79.50 mW),0.346,0.000,0.098,,0,2980243,views.rst
+grade-signoff-9,2092136,sign-off (release 1.2 pna_150; make signoff with the late_ack bench; recorded; 88.13 mW),0.499,0.000,0.095,,0,2980243,views.rst
+lp-signoff-8,2092136,sign-off (release 1.3 pna_lp; make signoff with the late_ack bench; recorded; 43.29 mW),0.430,0.000,0.093,,0,2980243,views.rst
+compact-signoff-6,2092136,sign-off (release 1.4 pna_compact; make signoff with the late_ack bench; recorded; 43.46 mW),0.352,0.000,0.077,,0,2527784,views.rst
+compact-eco1-signoff-6,2092136,sign-off (release 1.5 pna_compact_eco1; make signoff with the late_ack bench; recorded; 43.48 mW),0.352,0.000,0.077,,0,2527784,views.rst
+sp-signoff-5,2092136,sign-off (release 1.6 pna_sp; make signoff with the late_ack bench; recorded; 42.72 mW),0.580,0.000,0.071,,0,2432748,views.rst
+release-13,dd3320b,release (1.6 pna_sp with the clock port buffers),0.580,0.000,0.071,,0,2432748,views.rst

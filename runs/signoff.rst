@@ -652,3 +652,14 @@ time with four threads each::
 These are release-10, release-11 and release-12; each passed its record check
 against the figures that compact-signoff-5, compact-eco1-signoff-5 and
 sp-signoff-4 wrote.
+
+Every level with the late_ack bench and the clock port buffers of 1.6
+----------------------------------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record SIGNOFF_LANE_THREADS=4`` on the build
+of commit 2092136 passed the project's checks of all seven levels and ended in
+SIGNOFF PASS seven times: signoff-14, eco1-signoff-10, grade-signoff-9,
+lp-signoff-8, compact-signoff-6, compact-eco1-signoff-6 and sp-signoff-5.
+Only pna_sp was laid out again, and only its figures moved in
+runs/signoff.csv. ``--release`` on pna_sp followed (release-13). The cause of
+1.6's view check miss, its mend and the runs are in runs/views.rst.

@@ -33,24 +33,24 @@ Each column is one sign-off run and its commit. The clock figures (`make
 clock-figures`) and the clock switch simulation are the project's own checks
 on the same database.
 
-| Target | Required | 1.0: signoff-13, 42128dd | 1.2: grade-signoff-8, 42128dd | 1.6: sp-signoff-4, c0efa35 |
+| Target | Required | 1.0: signoff-14, 2092136 | 1.2: grade-signoff-9, 2092136 | 1.6: sp-signoff-5, 2092136 |
 |---|---|---|---|---|
 | Clock, wideband / precision | 7.272 ns (1.2: 6.666) / 10 ns | met | met | met |
-| Setup, 3 modes, slow and fast, 5% OCV | >= 0 | +0.346 ns | +0.499 ns | +0.560 ns |
-| Hold, 3 modes, slow and fast | >= 0 | +0.114 ns | +0.095 ns | +0.075 ns |
-| clk_core skew / insertion | <= 0.6 / 3.0 ns | 0.331 / 2.672 | 0.248 / 2.470 | 0.360 / 2.429 |
-| clk_sys skew / insertion | <= 0.5 / 2.7 ns | 0.047 / 0.818 | 0.038 / 0.931 | 0.036 / 0.890 |
+| Setup, 3 modes, slow and fast, 5% OCV | >= 0 | +0.346 ns | +0.499 ns | +0.580 ns |
+| Hold, 3 modes, slow and fast | >= 0 | +0.114 ns | +0.095 ns | +0.071 ns |
+| clk_core skew / insertion | <= 0.6 / 3.0 ns | 0.331 / 2.672 | 0.248 / 2.470 | 0.364 / 2.432 |
+| clk_sys skew / insertion | <= 0.5 / 2.7 ns | 0.047 / 0.818 | 0.038 / 0.931 | 0.040 / 0.896 |
 | Static drop per rail | <= 3% | 0.39% | 0.39% | 0.26% |
-| Workload power | 1.3 and later <= 68.8 mW | 79.5 mW | 88.1 mW | 42.8 mW |
+| Workload power | 1.3 and later <= 68.8 mW | 79.5 mW | 88.1 mW | 42.7 mW |
 | Die (um) | 1.0's; 1.6 <= 2,507,900 um2, 1.5 to 1.7 : 1 | 2206.68 x 1387.26 (3,061,239 um2, 1.591 : 1) | 1.0's, frozen | 2033.88 x 1232.28 (2,506,310 um2, 1.651 : 1) |
 | Pins | 1.0's (1.6: edge and order) | own | frozen, 0 changes | edge and order, 0 changes |
-| Utilization, routed | reported | 54.3% | 54.8% | 62.7% |
+| Utilization, routed | reported | 54.3% | 54.8% | 62.5% |
 | Spectrum interval | <= 5,632 cycles | 4,667 | 4,667 | 4,667 |
 | Shortest clk_core phase, 200 clock switches | >= 3.6 ns (1.2: 3.3) | 3.640 ns | 3.330 ns | 3.640 ns |
 | DRC with extra rules, LVS, antenna | clean | clean | clean | clean |
 | Coverage, lines / branches | >= 90% | 99.0 / 97.0% | 99.1 / 97.1% | 99.1 / 97.1% |
 | Mutants killed, all / control | >= 26 of 30 / 14 of 20 | 29 / 18 | 29 / 18 | 30 / 18 |
-| Placed logic, fill left out | reported | 957,713 um2 | 972,540 um2 | 957,873 um2 |
+| Placed logic, fill left out | reported | 957,713 um2 | 972,540 um2 | 954,220 um2 |
 | Sign-off | SIGNOFF PASS | PASS | PASS | PASS |
 
 Releases 1.1, 1.3, 1.4 and 1.5 are in [doc/release.rst](doc/release.rst).
@@ -61,16 +61,25 @@ Closed:
 
 * Every release carries the two reset mends: clk_core starts when its source
   starts after a lone rst_n, and presetn reaches the launch of a core access
-  through one flop ([runs/resets.rst](runs/resets.rst)). All seven levels were
-  built again and end in SIGNOFF PASS with their figures recorded: signoff-13,
-  eco1-signoff-9, grade-signoff-8, lp-signoff-7, compact-signoff-5,
-  compact-eco1-signoff-5 and sp-signoff-4 (commits in the release notes).
+  through one flop ([runs/resets.rst](runs/resets.rst)).
+* One `make signoff SIGNOFF_ARGS=--record` on the build of 2092136 ran the
+  project's checks of all seven levels, every one passing, and then the seven
+  sign-off commands, all SIGNOFF PASS with their figures recorded:
+  signoff-14, eco1-signoff-10, grade-signoff-9, lp-signoff-8,
+  compact-signoff-6, compact-eco1-signoff-6 and sp-signoff-5.
+* The view check of 1.6 passes 132 of 132. Its model had read hold at the
+  scan inputs 10.4 ps under flat timing, because scan_clk's port net ran
+  560 um to the tree's root and the model lumps that net on its clock pin;
+  the 1.6 flow now puts a root buffer beside such a clock pin, and the offset
+  is 1 ps ([runs/views.rst](runs/views.rst)).
+* The testbench's late_ack run catches the bad input rtl_start_live_settings
+  again, and `make sim-reset-cases` expects that failure.
 * `make check-presetn-crossing` and `make check-held-access` check the netlist
   of every level for the presetn rule and for pclk data that reaches another
   clock outside the held access; both fail on their bad inputs and run in CI.
-* Releases 1.4, 1.5 and 1.6 pass `--release` with the mends, record
-  included: release-10, release-11 and release-12 (8bdf5e8). Releases 1.3 to
-  1.6 passed it on their first layouts (release-5 to release-9).
+* Release 1.6 passes `--release` on its new database, record included
+  (release-13, dd3320b); 1.4 and 1.5 passed it on their unchanged databases
+  before the late_ack change (release-10 and release-11, 8bdf5e8).
 
 Open:
 
@@ -79,13 +88,11 @@ Open:
   order on the west, east and south edges. 1.1 to 1.3 take that slot, and 1.4
   and 1.6 take the new order. pna_compact is 14.99% smaller than the rebuilt
   1.0 (15.2% against the first, on which its goal is set).
-* The view check of 1.6 fails one item: at shift slow the model's hold slack
-  at all eight scan inputs is 10.4 ps under flat timing, against 10 ps
-  allowed, so `make signoff` stops at 1.6's checks. The rest of them and
-  sp-signoff-4 were run by hand.
-* Releases 1.0 to 1.3 have not run `--release` since the mends. No top has
-  been timed against the hand-off views, and the layouts of 1.1 to 1.6 are
-  not in CI.
+* The model check's scan input offset at shift slow follows each level's
+  scan_clk port wire: 1.0 to 1.5 keep their layouts without the clock port
+  buffer, at 2 to 8 ps of the 10 ps allowed (1.3: 8 ps).
+* Releases 1.0 to 1.3 have not run `--release` since the mends. No top has been timed against the hand-off views, and the
+  layouts of 1.1 to 1.6 are not in CI.
 * The block is about twice the requirements' estimate (55,350 synthesized
   cells in 1.0 against about 32,500); m is 1, and m = 2 of 1.6 is simulated,
   not laid out.
@@ -103,7 +110,8 @@ runs; 52 steps took 973 s on an idle machine for 8e8da60
 ([runs/ci.rst](runs/ci.rst) gives the steps, lanes and times). `make signoff` rebuilds all seven levels to GDS
 and views with the project's checks and runs the seven sign-off commands.
 `make handoff RELEASE=1.x HANDOFF_RUN=RUN` collects a release's views and
-manifest in build/handoff/.
+manifest in build/handoff/, and `make handoff-figures` writes the clock table
+of the integration notes from the builds and sign-off runs.
 
 | Release | Flow |
 |---|---|
