@@ -184,12 +184,25 @@ Earlier runs
      - 196 s
      - 258 s
      - 287 s
+   * - f726fa3
+     - three lanes at THREADS=6
+     - loaded
+     - 64 of 64
+     - 974 s
+     - 765 s
+     - 731 s
+     - 182 s
+     - 382 s
+     - 154 s
+     - 209 s
+     - 257 s
 
 At 62f8cfd release 1.4 had only its lock and design checks; its synthesis and
 early sign-off, and those of 1.5, came with a66e35c. With c0efa35 each level gained
 the presetn crossing check and the held access check of its synthesized netlist
 (1.0 with their bad inputs), 12 steps in all. The loaded runs shared the
-machine with a sign-off make, so their times are not the aim's measure.
+machine with a sign-off make (at f726fa3, one release run of pna_sp at six
+threads), so their times are not the aim's measure.
 
 The durations of each ``make signoff`` are in the sign-off record
 (runs/signoff.rst), with the runs that it made.

@@ -104,9 +104,9 @@ Open:
 
 ## Running it
 
-`bash .ci/run` is the test command of CI. For c0efa35 its 64 steps passed in
-1269 s in three lanes, in a clean clone at six threads beside four sign-off
-runs; 52 steps took 973 s on an idle machine for 8e8da60
+`bash .ci/run` is the test command of CI. For f726fa3 its 64 steps passed in
+974 s in three lanes, in a clean clone with an empty HOME at six threads
+beside one sign-off run; 52 steps took 973 s on an idle machine for 8e8da60
 ([runs/ci.rst](runs/ci.rst) gives the steps, lanes and times). `make signoff` rebuilds all seven levels to GDS
 and views with the project's checks and runs the seven sign-off commands.
 `make handoff RELEASE=1.x HANDOFF_RUN=RUN` collects a release's views and
